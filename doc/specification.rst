@@ -1,0 +1,332 @@
+========================================
+Nosean-CTD block specification
+========================================
+
+1 Design
+========
+
+Nosean-CTD is the JPEG XL AC coefficient-token decoder of a 4K60 image
+decoder. An input unit takes the section stream, loads the entropy tables
+and hands AC group sections to two identical decode lanes. Each lane
+interleaves the ANS streams of ``GROUPS`` groups and issues at most one token
+per cycle. Decoded varblocks leave each lane on its own 64-bit coefficient
+port. Configuration and status sit behind an APB slave on its own clock.
+
+The block is implemented flat, as one level named ``nosean_ctd``, in ASAP7
+at 800 MHz. The ports, records and registers are specified in the
+interface specification. This document gives the decoding rules, the
+units, the clocking, the memories and the floorplan.
+
+2 Throughput
+============
+
+A 3840x2160 frame at 60 frames per second with all three channels coded in
+full carries 1.49 G coefficients per second. One nonzero-count token per
+8x8 block raises this to 1.52 G tokens per second. Two lanes at one token
+per cycle give 1.6 G tokens per second at 800 MHz, so the sustained
+workload must fill at least 95% of the issue slots, which is 1,900 tokens
+per 1,000 core cycles over both lanes.
+
+A group's next token depends on its previous token through the context
+map, the distribution table, the symbol select, the state update and the
+next context. This recursion takes four cycles, so each lane needs four
+slots with data and block space to issue every cycle. Slots beyond four are
+spares that cover for slots waiting on data or block space.
+
+3 Units
+=======
+
+The block is built from the following modules, one module per file.
+
+==================  ========================================================================
+Module              Contents
+==================  ========================================================================
+``nosean_ctd``      unit instances only
+``ctd_in``          record parser, input buffer, table loader, slot bookkeeping, requests
+``ctd_lane``        slot scheduler and the four units below, two instances
+``ctd_bitrd``       one bit window per slot, refill from the input buffer
+``ctd_rans``        alias-table memory, symbol select, state update, renormalization
+``ctd_ctx``         nonzero prediction with the top-row memory, contexts, context map
+``ctd_coef``        hybrid-integer values, coefficient orders, assembly pool, drain
+``ctd_apb``         APB registers, APB domain
+``ctd_cdc``         configuration handshake into the core, status back to APB
+``ctd_clkrst``      reset synchronizers, shift phase generator, clock multiplexers
+==================  ========================================================================
+
+SRAMs, clock gates, clock multiplexers and synchronizers are reached only
+through wrapper modules (``ctd_sram_*``, ``ctd_clock_gate``,
+``ctd_clock_mux``, ``ctd_sync``, ``ctd_reset_sync``).
+
+4 Decoding
+==========
+
+4.1 Group
+---------
+
+A group is one AC group section and its list of varblock descriptors. Its
+group start gives the section length in bits and the number of varblocks.
+Decoding runs as follows.
+
+1. The ANS state is the first 32 bits of the section.
+2. For each varblock, in descriptor order, one nonzero-count token gives
+   ``nz``, and then coefficient tokens follow for scan positions
+   ``k = covered, covered + 1, ...`` while ``nz_left > 0``, where
+   ``nz_left`` starts at ``nz`` and falls by one at each nonzero
+   coefficient.
+3. After the last varblock, the ANS state must equal ``0x0013_0000``.
+
+4.2 Bit reader
+--------------
+
+Bits are read least significant first, in section order (interface
+specification, Section 3.1). ``read(n)`` returns the next ``n`` bits as an
+unsigned number whose bit 0 is the first bit read. Reading a bit at or past
+the section length is a group error.
+
+4.3 ANS
+-------
+
+Each context maps through the context map to a cluster (0 to 63), and each
+cluster has a distribution of 512 slots over 32 symbols, stored as an alias
+table of 32 words. A distribution word is laid out as follows.
+
+=======  ==================================================================
+Bits     Field
+=======  ==================================================================
+3:0      ``cutoff``
+8:4      ``right``, the symbol of the slots at and above the cutoff
+17:9     ``right_offset``
+26:18    ``freq_left``, frequency of the bucket's own symbol (0 means 512)
+35:27    ``freq_right``, frequency of ``right`` (0 means 512)
+38:36    zero
+=======  ==================================================================
+
+A token with context ``c`` is decoded from the 32-bit state ``x`` as
+follows, where ``cluster = map[c]`` and ``slot = x % 512``.
+
+.. code-block:: text
+
+   bucket = slot >> 4
+   pos    = slot & 15
+   word   = distribution[cluster * 32 + bucket]
+   if pos < cutoff:  symbol = bucket; freq = freq_left;  offset = pos
+   else:             symbol = right;  freq = freq_right; offset = right_offset + pos - cutoff
+   x = freq * (x >> 9) + offset
+   if x < 65536:     x = (x << 16) | read(16)
+
+The precision is 9 bits, with 16-bit renormalization. The alias word holds
+both frequencies and the right part's offset, which at 9 bits of precision
+is 36 bits and fits the 39-bit distribution memory. At JPEG XL's own 12-bit
+precision the word would need 48 bits (design review, finding R11).
+
+4.4 Hybrid integers
+-------------------
+
+A symbol ``t`` from 0 to 27 gives an unsigned value ``u``:
+
+.. code-block:: text
+
+   if t < 16:  u = t
+   else:       n = t - 12;  u = (1 << n) | read(n)
+
+so a token reads at most 16 renormalization bits and 15 extra bits. A
+symbol above 27 is a group error. A coefficient's signed value is
+``(u >> 1) ^ -(u & 1)``, from -32,768 to 32,767.
+
+4.5 Varblocks
+-------------
+
+Each varblock has a 32-bit descriptor, laid out as follows.
+
+=======  ==================================================================
+Bits     Field
+=======  ==================================================================
+4:0      column of its top-left 8x8 block in the group (0 to 31)
+9:5      row of its top-left 8x8 block (0 to 31)
+11:10    size: 0 8x8, 1 16 wide by 8 tall, 2 8 wide by 16 tall, 3 16x16
+13:12    channel (0 to 2)
+16:14    context set (0 to 7)
+31:17    zero
+=======  ==================================================================
+
+``covered`` is 1, 2, 2 or 4 for the four sizes, and ``log_covered`` is 0,
+1, 1 or 2. A varblock has ``64 x covered`` natural positions, row-major,
+8 or 16 wide. A descriptor whose varblock leaves the 32x32 block grid, or
+whose channel is 3, is a group error.
+
+4.6 Contexts
+------------
+
+Context index ``c`` is ``set x 512 + local``, with ``set`` from the
+descriptor. Its cluster is byte ``c % 16`` (bits 5:0) of context map word
+``c / 16``.
+
+Nonzero-count token. Each lane keeps, per slot and channel, a count for
+every 8x8 block. After a varblock's count token gives ``nz``, every block
+that the varblock covers gets ``(nz + covered - 1) >> log_covered``. The
+prediction ``p`` for a varblock at block ``(row, col)`` uses ``top``, the
+count at ``(row - 1, col)``, and ``left``, the count at ``(row, col - 1)``,
+of the same channel and group:
+
+.. code-block:: text
+
+   if row > 0 and col > 0:  p = (top + left + 1) >> 1
+   elif row > 0:            p = top
+   elif col > 0:            p = left
+   else:                    p = 32
+   local = p if p < 8 else 4 + (p >> 1)
+
+A count above ``63 x covered`` is a group error. A block that no earlier
+varblock of the group covered reads a count of zero.
+
+Coefficient tokens. With ``prev`` starting at 1 if ``nz <= 4 x covered``
+and 0 otherwise, and set after each coefficient to 1 if its ``u`` is not
+zero:
+
+.. code-block:: text
+
+   n     = (nz_left + covered - 1) >> log_covered
+   q     = k >> log_covered
+   local = 37 + (NONZERO_CTX[n] + FREQ_CTX[q]) * 2 + prev
+
+The two tables follow the zero-density contexts of the JPEG XL core coding
+system, with entry 0 (never used) set to zero.
+
+.. code-block:: text
+
+   FREQ_CTX    =  0,  0,  1,  2,  3,  4,  5,  6,  7,  8,  9, 10, 11, 12, 13, 14,
+                 15, 15, 16, 16, 17, 17, 18, 18, 19, 19, 20, 20, 21, 21, 22, 22,
+                 23, 23, 23, 23, 24, 24, 24, 24, 25, 25, 25, 25, 26, 26, 26, 26,
+                 27, 27, 27, 27, 28, 28, 28, 28, 29, 29, 29, 29, 30, 30, 30, 30
+   NONZERO_CTX =  0,  0, 31, 62, 62, 93, 93, 93, 93,123,123,123,123,152,152,152,
+                152,152,152,152,152,180,180,180,180,180,180,180,180,180,180,180,
+                180,180,180,180,180,206,206,206,206,206,206,206,206,206,206,206,
+                206,206,206,206,206,206,206,206,206,206,206,206,206,206,206,206
+
+The coefficient at scan position ``k`` goes to natural position
+``order[size][k]``, read from the order memory: entry ``k`` of size ``s`` is
+byte ``k % 8`` of word ``base[s] + k / 8``, with ``base`` 0, 8, 24 and 40
+for the four sizes. Entries 0 to ``covered - 1`` name the low-frequency
+positions, which are never decoded and drain as zero. A coefficient placed
+twice keeps its later value.
+
+4.7 Group errors
+----------------
+
+A group error ends the group at once. Its causes are a read past the
+section length, a symbol above 27, a count above ``63 x covered``, a
+descriptor outside the grid or with channel 3, and a final ANS state other
+than ``0x0013_0000``. The token that meets the error is discarded. A
+varblock whose count token was decoded before the error drains with the
+coefficients decoded so far, with header bit 29 set. An error on a count
+token or a descriptor drains nothing for that varblock, and no later
+varblock of the group is drained. A final-state error follows the last
+varblock, which drains as usual.
+
+5 Microarchitecture
+===================
+
+5.1 Token loop
+--------------
+
+Each lane's loop has four stages, and a slot has at most one token in it.
+Long paths are fixed by moving work out of the loop, never by adding a
+stage, because an added stage would need a fifth ready slot to keep the
+lane issuing every cycle. G. Pastuszak, "A high-performance architecture
+of Arithmetic Coder in JPEG2000", Section 3, shows the same limit for
+context-state feedback, and Section 4 shows why chaining two symbols in one
+cycle stacks their delays.
+
+=====  ===========================================================================
+Cycle  Work
+=====  ===========================================================================
+1      context map read, cluster select, distribution address from the state
+2      distribution read, symbol select, frequency and offset
+3      state multiply-add, zero test of the symbol, ``nz_left`` and ``k`` update
+4      renormalization and extra bits from the bit window, next context index
+=====  ===========================================================================
+
+5.2 Slot scheduler
+------------------
+
+Each cycle the scheduler issues from one ready slot with no token in the
+loop, in round-robin order among the ready slots. A slot is ready when all
+of the following hold:
+
+* its group is current and its state is loaded;
+* its bit window holds at least 31 bits, or every bit left in its section;
+* if its next token is a count token, the next descriptor is present, the
+  count writes of its previous varblock have landed and the prediction of
+  the next one is formed, and the lane's band reservation allows the new
+  varblock (Section 5.4);
+* ``halt`` is 0 and the coefficient unit is not stalling.
+
+A slot never issues twice within four cycles, for any ``GROUPS``.
+
+5.3 Lane interfaces
+-------------------
+
+The input unit and each lane exchange the following signals, all in the
+core domain.
+
+=====================  =====  =============================================================
+Signal                 Dir    Meaning
+=====================  =====  =============================================================
+``start_*``            in     a slot's group becomes current: slot, bits, varblocks, group id
+``desc_*``             in     a descriptor beat for a slot, at most two held per slot
+``desc_taken``         out    one pulse per slot when a descriptor beat is used up
+``word_req``           out    one bit per slot: the window has room for 64 bits
+``word_grant``         in     one-hot: the request is granted, at most one in flight per slot
+``word_*``             in     the granted word, with its slot, in grant order
+``group_end``          out    one pulse per slot when its group ends, normally or by error
+``idle``               out    nothing current, nothing in flight, nothing left to drain
+``tab_*``              in     table writes: memory, word address, data
+``abort``              in     drop every slot and open varblock
+=====================  =====  =============================================================
+
+After ``group_end``, the lane ignores words and descriptor beats of that
+slot until its next ``start``. The input unit requests and discards the
+rest of the group, and starts the slot's next group only once no granted
+word of the old group is still in flight.
+
+5.4 Coefficient unit and assembly pool
+--------------------------------------
+
+The coefficient unit receives, in per-slot order, a varblock open from each
+count token, each coefficient with its scan position, and a cut from a
+group error. It reads the natural position from the order memory and
+writes the coefficient into the assembly pool.
+
+The pool is two 128x64 two-port memories, 16 bands of 64 coefficients (16
+words). A varblock claims a band when its first coefficient lands there,
+up to four bands for a 16x16, and each band returns to the pool as soon as
+its own last word has drained. A write queue of 16 entries holds
+coefficients whose band is not free yet. Each word has a written flag,
+cleared when its band is claimed. A word's first write fills the whole
+word with zeros in the other three coefficients, later writes use the
+write mask, and the drain sends zeros for any word whose flag is clear or
+whose band was never claimed.
+
+A new varblock is admitted only if the maximum band needs (1, 2 or 4) of
+all open varblocks, this one included, total at most 16. A varblock is
+open from its count token until its last coefficient is written. Open
+varblocks can then always claim their bands, since every other held band
+belongs to a complete varblock that is draining. Counting only varblocks
+with tokens still to issue is not enough, because the write queue may hold
+a finished varblock's last coefficients behind a coefficient that waits for
+a band (design review, R2 and the second review's case 4).
+
+Complete varblocks drain in order of completion, from a queue of 16
+entries. The unit stalls the scheduler while fewer than eight entries of
+the write queue or the drain queue are free, which covers every token in
+flight.
+
+5.5 Input unit
+--------------
+
+The input buffer is one 128x64 two-port memory, 32 chunk spaces of four
+words. Each slot holds at most two chunk spaces. The record parser checks
+each header, writes group data into its reserved space, passes descriptor
+beats and table words to the lanes, and holds pass and table records until
+both lanes are idle. One read per cycle serves the window refills of both
+lanes, granted round-robin among requesting slots that have a word.
