@@ -24,40 +24,40 @@ group slots per lane, a parameter of the RTL (4 in this release).
 The ports are listed in the following table. Every functional port is
 sampled or driven on the rising edge of its clock.
 
-=====================  ====  =====  ==========  =========================================
-Port                   Dir   Width  Clock       Function
-=====================  ====  =====  ==========  =========================================
-``clk``                in    1      --          core clock, 800 MHz
-``rst_n``              in    1      async       core reset, active low
-``sec_valid``          in    1      ``clk``     section beat valid
-``sec_ready``          out   1      ``clk``     section beat accepted when both high
-``sec_data``           in    128    ``clk``     section beat
-``sec_req_valid``      out   1      ``clk``     request valid
-``sec_req_ready``      in    1      ``clk``     request accepted when both high
-``sec_req_slot``       out   4      ``clk``     requesting slot, bit 3 the lane
-``sec_req_desc``       out   1      ``clk``     1 for a descriptor beat, 0 for a data chunk
-``coef0_valid``        out   1      ``clk``     lane 0 beat valid
-``coef0_ready``        in    1      ``clk``     lane 0 beat accepted when both high
-``coef0_hdr``          out   1      ``clk``     lane 0 header beat
-``coef0_last``         out   1      ``clk``     lane 0 final beat of a block
-``coef0_data``         out   64     ``clk``     lane 0 beat
-``coef1_*``            --    --     ``clk``     lane 1, as lane 0
-``apb_pclk``           in    1      --          APB clock, 100 MHz
-``apb_presetn``        in    1      async       APB reset, active low
-``apb_psel``           in    1      ``pclk``    APB select
-``apb_penable``        in    1      ``pclk``    APB enable
-``apb_pwrite``         in    1      ``pclk``    APB write
-``apb_paddr``          in    12     ``pclk``    APB byte address
-``apb_pwdata``         in    32     ``pclk``    APB write data
-``apb_prdata``         out   32     ``pclk``    APB read data
-``apb_pready``         out   1      ``pclk``    APB ready
-``apb_pslverr``        out   1      ``pclk``    APB error
-``test_clk``           in    1      --          test clock, 400 MHz, shift only
-``test_mode``          in    1      static      1 in scan shift
-``scan_en``            in    1      ``test_clk`` scan enable
-``scan_in``            in    32     shift       scan chain inputs
-``scan_out``           out   32     shift       scan chain outputs
-=====================  ====  =====  ==========  =========================================
+=================  ===  =====  ============  =============================================
+Port               Dir  Width  Clock         Function
+=================  ===  =====  ============  =============================================
+``clk``            in   1      --            core clock, 800 MHz
+``rst_n``          in   1      async         core reset, active low
+``sec_valid``      in   1      ``clk``       section beat valid
+``sec_ready``      out  1      ``clk``       section beat accepted when both high
+``sec_data``       in   128    ``clk``       section beat
+``sec_req_valid``  out  1      ``clk``       request valid
+``sec_req_ready``  in   1      ``clk``       request accepted when both high
+``sec_req_slot``   out  4      ``clk``       requesting slot, bit 3 the lane
+``sec_req_desc``   out  1      ``clk``       1 for a descriptor beat, 0 for a data chunk
+``coef0_valid``    out  1      ``clk``       lane 0 beat valid
+``coef0_ready``    in   1      ``clk``       lane 0 beat accepted when both high
+``coef0_hdr``      out  1      ``clk``       lane 0 header beat
+``coef0_last``     out  1      ``clk``       lane 0 final beat of a block
+``coef0_data``     out  64     ``clk``       lane 0 beat
+``coef1_*``        --   --     ``clk``       lane 1, as lane 0
+``apb_pclk``       in   1      --            APB clock, 100 MHz
+``apb_presetn``    in   1      async         APB reset, active low
+``apb_psel``       in   1      ``pclk``      APB select
+``apb_penable``    in   1      ``pclk``      APB enable
+``apb_pwrite``     in   1      ``pclk``      APB write
+``apb_paddr``      in   12     ``pclk``      APB byte address
+``apb_pwdata``     in   32     ``pclk``      APB write data
+``apb_prdata``     out  32     ``pclk``      APB read data
+``apb_pready``     out  1      ``pclk``      APB ready
+``apb_pslverr``    out  1      ``pclk``      APB error
+``test_clk``       in   1      --            test clock, 400 MHz, shift only
+``test_mode``      in   1      static        1 in scan shift
+``scan_en``        in   1      ``test_clk``  scan enable
+``scan_in``        in   32     shift         scan chain inputs
+``scan_out``       out  32     shift         scan chain outputs
+=================  ===  =====  ============  =============================================
 
 All three clocks are mutually asynchronous. Every output is driven from a
 register. Every valid/ready pair follows the same rule: a transfer happens
@@ -140,7 +140,8 @@ slot and kind they follow section order. Control records may be sent at any
 time, under the rules below.
 
 Each slot has at most two chunks and two descriptor beats requested or held
-at once. Requests are made only for a slot's current group, and every chunk
+at once. A request is made only when the answer can be stored, so the
+producer never has to wait for space. Requests are made only for a slot's current group, and every chunk
 and descriptor beat of a group is requested, including those that follow a
 group error.
 
@@ -157,6 +158,10 @@ avoid deadlock.
 3. A slot's next group start is sent only after every chunk and descriptor
    beat of its current group has been sent.
 4. After a core reset, the producer restarts at a pass record.
+5. After a ``header_error`` event, the producer abandons the pass. It answers
+   no request that is still outstanding and sends a pass record, which need
+   not keep rule 2. Software learns of the event through ``EVENTS`` and
+   tells the producer.
 
 3.5 Ordering in the input unit
 ------------------------------

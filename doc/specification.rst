@@ -176,8 +176,12 @@ of the same channel and group:
    else:                    p = 32
    local = p if p < 8 else 4 + (p >> 1)
 
-A count above ``63 x covered`` is a group error. A block that no earlier
-varblock of the group covered reads a count of zero.
+A count above ``63 x covered`` is a group error. The descriptors of each
+channel must tile a rectangle of blocks anchored at block (0, 0), in raster
+order of their top-left blocks, so the top and left neighbours of every
+varblock have been decoded before it. The channels of one position may be
+interleaved. A descriptor list that breaks this rule decodes with
+predictions from whatever counts the memory holds.
 
 Coefficient tokens. With ``prev`` starting at 1 if ``nz <= 4 x covered``
 and 0 otherwise, and set after each coefficient to 1 if its ``u`` is not
@@ -330,3 +334,72 @@ each header, writes group data into its reserved space, passes descriptor
 beats and table words to the lanes, and holds pass and table records until
 both lanes are idle. One read per cycle serves the window refills of both
 lanes, granted round-robin among requesting slots that have a word.
+
+6 Clocks, resets and modes
+==========================
+
+The block has three clocks, all mutually asynchronous. The following table
+gives their SDC names and the modes in which they exist.
+
+==========================  =====================================  ========  =====
+SDC name                    Source                                 Period    Mode
+==========================  =====================================  ========  =====
+``core_clk``                port ``clk``                           1.25 ns   func
+``apb_clk``                 port ``apb_pclk``                      10 ns     func
+``test_clk``                port ``test_clk``                      2.5 ns    shift
+``shift_clk0`` to ``3``     phase gates in ``ctd_clkrst``          10 ns     shift
+==========================  =====================================  ========  =====
+
+The shift clocks rise at 0, 2.5, 5 and 7.5 ns. The modes are ``func``
+(``test_mode`` and ``scan_en`` at 0) and ``shift`` (both at 1).
+
+Every register and SRAM clock pin lies behind one of eight group clock
+multiplexers, four for the core domain and four for the APB domain. In func
+each selects its domain's clock. In test mode group ``g`` of both domains
+selects ``shift_clk<g>``. The phase generator is a two-bit binary counter
+with a decoder that enables one of four clock gates on ``test_clk``. It is
+clocked through a multiplexer that selects ``clk`` in func and ``test_clk``
+in test mode, so no register or gate enable is unclocked in either mode.
+
+While ``scan_en`` is 0 the generator is held by a synchronous load and no
+gate is enabled. Otherwise group 0 would be clocked at 400 MHz by every
+``test_clk`` edge with its scan multiplexers selecting functional data,
+which destroys a captured response before it is unloaded (second review,
+case 3). After ``scan_en`` rises, four ``test_clk`` cycles pass with no
+gate enabled, so that the scan-enable tree has settled before group 0
+takes its first pulse. Capture is made with ``clk`` in func.
+
+Each domain's reset is asserted asynchronously and released through a
+two-stage synchronizer in its own domain, and all other registers reset
+synchronously, because ASAP7's scan flops have no asynchronous reset. In
+test mode the synchronized resets are held inactive. A third synchronizer
+brings the core reset into the APB domain for ``STATUS`` and ``EVENTS``.
+
+7 Memories
+==========
+
+The block holds 13 SRAMs, all fakeram views of the ASAP7 platform, which
+have typical timing only. Figures that depend on them are estimates. The
+following table lists them.
+
+=============================  =====  ========================  =============  ============
+Role                           Count  Platform macro            Size (um)      Wrapper
+=============================  =====  ========================  =============  ============
+input buffer                   1      ``fakeregfile_128x64``    8.36 x 33.6    ``ctd_sram_128x64_2p``
+distribution table, per lane   2      ``fakeram7_2048x39``      20.33 x 166.6  ``ctd_sram_2048x39``
+context map, per lane          2      ``fakeram_256x128``       16.72 x 84.0   ``ctd_sram_256x128``
+top row, per lane              2      ``fakeregfile_128x64``    8.36 x 33.6    ``ctd_sram_128x64_2p``
+coefficient orders, per lane   2      ``fakeram_256x64``        16.72 x 42.0   ``ctd_sram_256x64``
+assembly pool, two per lane    4      ``fakeregfile_128x64``    8.36 x 33.6    ``ctd_sram_128x64_2p``
+=============================  =====  ========================  =============  ============
+
+Every wrapper holds its SRAM's enables inactive while ``test_mode`` is 1, so
+the SRAMs are idle in shift. The platform's model of ``fakeregfile_128x64``
+has the wrong ports, and its fakeram models OR each write into the old
+word, so the project keeps its own models of all four macros in
+``rtl/models``. A read gives its data in the next cycle. On the two-port
+register file a read and a write of one address in the same cycle return
+the old data.
+
+The top-row memory holds two block rows of counts per slot and channel, 24
+words per slot, so ``GROUPS`` can be at most 5 (design review, R12).

@@ -1,0 +1,90 @@
+========================================
+Nosean-CTD design review
+========================================
+
+1 Scope
+=======
+
+The architecture plan was reviewed before design work against the
+requirements alone, by working concrete cases through it. A second review
+of the plan followed, and the project added its own findings while writing
+the specification. Every finding below was shown with a failing case, and
+the plan or the specification was changed for it. Each row names the
+testbench run, assertion or flow run that covers it.
+
+2 First review
+==============
+
+The following table keeps the findings of the first review.
+
+====  ======================================================  ========  ================================================================  ==============================
+Ref   Failing case                                            Severity  Fix                                                               Covered by
+====  ======================================================  ========  ================================================================  ==============================
+R1    A pushed stream stalls behind a slow slot's full        high      Group data and descriptors are pulled by per-slot requests,       bench ``test=bitrates``
+      buffer share, so mixed bit rates fill about 58% of                and the producer answers each with one record.
+      issue slots against 95%.
+R2    A whole 16x16 unit held until its drain ends caps the   high      16 bands of 64 coefficients, claimed on first write and freed     bench ``test=workload``
+      fill at 1,876 tokens per 1,000 cycles.                            band by band as drained, with a write queue.                      (all-16x16 stretch)
+R3    Words never written drain stale coefficients of an      high      A written flag per word, cleared on claim; clear words drain      bench ``test=sparse``, gate
+      earlier block, and all ones after gate-level start.               as zero.                                                          simulation from all ones
+R4    Lane 1's macros and the input buffer need 260 um in a   high      Input buffer at the south centre, register files upright,         floorplan run and
+      238 um core.                                                      heights re-derived from the measured core.                        ``flow/check_floorplan.tcl``
+R5    A section whose last chunk has under 31 bits of         high      The group start carries the length in bits, a slot may issue      bench ``test=endings``
+      padding never issues its last token and hangs.                    once every remaining bit is in its window, and a read past the
+                                                                        end is a group error.
+R6    A core reset in mid-record makes payload parse as       high      Headers carry a marker, kind and length that are checked; group   bench ``test=core_reset``,
+      headers.                                                          starts are refused until a pass and its tables have loaded.       ``test=bad_header``
+R7    The phase generator starts at X in shift and its        medium    Binary counter held by a synchronous load while ``scan_en`` is    shift simulation; early
+      enables are unclocked in func.                                    0, clocked through a multiplexer that selects ``clk`` in func.    sign-off in func
+R8    Strict round robin with 5 or 6 slots turns every        medium    The loop stays at four cycles and the scheduler issues from any   bench ``test=starved``, RTL
+      fifth cycle into a bubble when one slot starves.                  ready slot; extra slots are spares.                               assertion on issue spacing
+R9    A clock advance for the SRAMs shrinks at FF and hold    medium    The advance is set from its FF value and one delay cell per       clock-tree run (not yet
+      repair on 1,536 macro inputs remains.                             macro input is budgeted.                                          made)
+R10   An order record applied while tokens are still in the   medium    Table records wait until both lanes are idle, coefficient         bench ``test=order_change``
+      coefficient pipeline.                                             pipelines and drains included.
+====  ======================================================  ========  ================================================================  ==============================
+
+3 Second review
+===============
+
+The following table keeps the cases of the second review that held for
+the plan.
+
+======  ======================================================  ========  ================================================================  ==============================
+Ref     Failing case                                            Severity  Fix                                                               Covered by
+======  ======================================================  ========  ================================================================  ==============================
+S1      No record tells a lane the size, channel or context     high      A pulled descriptor record (``sec_req_desc``), four descriptors   every bench run
+        of each varblock, so decoding cannot start.                       a beat, two beats queued per slot.
+S2      After a group error or a bad header, the producer       high      After a group error the slot still requests and discards the      bench ``test=group_error``,
+        waits for requests that never come, and the decoder               rest of the group. After a header error the producer abandons     ``test=bad_header``
+        waits for data.                                                   the pass, and its next pass record aborts every slot.
+S3      In test mode with ``scan_en`` at 0, group 0 is          high      No gate is enabled while ``scan_en`` is 0, and group 0 pulses     phase-generator unit test;
+        clocked by every ``test_clk`` edge and overwrites a               four ``test_clk`` cycles after ``scan_en`` rises.                 shift simulation
+        captured response.
+S4      Six slots of dense 16x16 varblocks claim all 16 bands   high      A varblock is admitted only if the maximum band needs of all      RTL assertion on the
+        with none complete, and the lane stops for good.                  open varblocks total at most 16, counted until the last           reservation; bench
+                                                                          coefficient is written, not only until it issues.                 ``test=workload``
+S5      A pass record applied at once lets pass N's last        medium    Pass records are held until both lanes are idle, like table       bench ``test=order_change``
+        tokens decode with pass N+1 settings.                             records, and are sent only after pass N's last chunk.
+======  ======================================================  ========  ================================================================  ==============================
+
+4 Project findings
+==================
+
+The following table keeps the faults found while the specification was
+written.
+
+======  ======================================================  ========  ================================================================  ==============================
+Ref     Failing case                                            Severity  Fix                                                               Covered by
+======  ======================================================  ========  ================================================================  ==============================
+R11     An alias entry at JPEG XL's 12-bit precision needs      high      The distribution precision is 9 bits: 512 slots in 32 buckets     model self-test; every bench
+        4 x 12 = 48 bits (cutoff and symbol, both                         of 16, which fits 36 bits. Streams must be coded with 9-bit       run
+        frequencies, offset), and the distribution memory                 distributions. The limit is the fixed macro, and is reported
+        holds 39.                                                         as open against the requirements.
+R12     The top-row counts for six slots need 144 words in a    low       ``GROUPS`` is at most 5.                                          synthesis at the chosen
+        128-word memory.                                                                                                                    ``GROUPS``
+R13     Counting only varblocks with tokens still to issue      high      Admission counts varblocks until their last coefficient is        as S4
+        deadlocks when the write queue holds a finished                   written.
+        varblock's last coefficients behind one that waits
+        for a band.
+======  ======================================================  ========  ================================================================  ==============================
