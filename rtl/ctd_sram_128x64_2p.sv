@@ -1,0 +1,38 @@
+// ==============================================================
+// ctd_sram_128x64_2p.sv  Wrapper for the 128x64 two-port register file
+// ==============================================================
+
+module ctd_sram_128x64_2p (
+  input  logic        clk,
+  input  logic        test_mode,
+  input  logic        ren,
+  input  logic [6:0]  raddr,
+  output logic [63:0] rdata,
+  input  logic        wen,
+  input  logic [6:0]  waddr,
+  input  logic [63:0] wdata,
+  input  logic [63:0] wmask
+);
+
+  logic macro_ren;
+  logic macro_wen;
+
+  // idle in scan shift
+  assign macro_ren = ren & ~test_mode;
+  assign macro_wen = wen & ~test_mode;
+
+  // One clock on both ports, so a read and a write of one word in the
+  // same cycle return the old word.
+  fakeregfile_128x64 u_macro (
+    .rclk      (clk),
+    .wclk      (clk),
+    .ren_in    (macro_ren),
+    .raddr_in  (raddr),
+    .rdata_out (rdata),
+    .wen_in    (macro_wen),
+    .waddr_in  (waddr),
+    .wdata_in  (wdata),
+    .wmask_in  (wmask)
+  );
+
+endmodule

@@ -1,0 +1,31 @@
+// ==============================================================
+// ctd_sync.sv  Two-stage synchronizer
+// ==============================================================
+
+module ctd_sync #(
+  parameter int WIDTH = 1
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic [WIDTH-1:0] d,
+  output logic [WIDTH-1:0] q
+);
+
+  logic [WIDTH-1:0] stage1;
+  logic [WIDTH-1:0] stage2;
+
+  // Every bit is synchronized on its own, so a bus wider than one bit must
+  // change in one bit at a time or be held under a synchronized qualifier.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage1 <= '0;
+      stage2 <= '0;
+    end else begin
+      stage1 <= d;
+      stage2 <= stage1;
+    end
+  end
+
+  assign q = stage2;
+
+endmodule
