@@ -12,7 +12,7 @@ module ctd_apb #(
   input  logic        apb_penable,
   input  logic        apb_pwrite,
   input  logic [11:0] apb_paddr,
-  // bits 31:6 written as don't care
+  // only bits 5:0 are stored
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [31:0] apb_pwdata,
   /* verilator lint_on UNUSEDSIGNAL */
@@ -52,6 +52,13 @@ module ctd_apb #(
 
   logic        control_halt;
   logic        core_reset_event;
+  logic        core_idle;
+  logic        core_tables_ready;
+  logic [7:0]  core_pass_id;
+  logic [4:0]  core_events;
+  logic [31:0] core_tokens0;
+  logic [31:0] core_tokens1;
+  logic [31:0] core_blocks;
   logic        ready_delay;
   logic        writable;
   logic        mapped;
@@ -60,6 +67,21 @@ module ctd_apb #(
   logic        transfer_pending;
   logic        write_done;
   logic [31:0] read_value;
+
+  // --------------------------------------------------------------
+  // Core-domain copies
+  // --------------------------------------------------------------
+
+  // The core reset is asserted asynchronously, so the copies are masked
+  // here as well. Every core-domain field then reads zero from the first
+  // cycle in which STATUS.core_in_reset reads 1.
+  assign core_idle         = apb_status_idle & ~apb_core_in_reset;
+  assign core_tables_ready = apb_status_tables_ready & ~apb_core_in_reset;
+  assign core_pass_id      = apb_core_in_reset ? 8'd0 : apb_status_pass_id;
+  assign core_events       = apb_core_in_reset ? 5'd0 : apb_events;
+  assign core_tokens0      = apb_core_in_reset ? 32'd0 : apb_tokens0;
+  assign core_tokens1      = apb_core_in_reset ? 32'd0 : apb_tokens1;
+  assign core_blocks       = apb_core_in_reset ? 32'd0 : apb_blocks;
 
   // --------------------------------------------------------------
   // Address decode
@@ -78,20 +100,20 @@ module ctd_apb #(
         read_value = {31'd0, control_halt};
       end
       ADDR_STATUS: begin
-        read_value = {16'd0, apb_status_pass_id, 5'd0, apb_core_in_reset, apb_status_tables_ready, apb_status_idle};
+        read_value = {16'd0, core_pass_id, 5'd0, apb_core_in_reset, core_tables_ready, core_idle};
       end
       ADDR_EVENTS: begin
         writable   = 1'b1;
-        read_value = {26'd0, core_reset_event, apb_events};
+        read_value = {26'd0, core_reset_event, core_events};
       end
       ADDR_TOKENS0: begin
-        read_value = apb_core_in_reset ? 32'd0 : apb_tokens0;
+        read_value = core_tokens0;
       end
       ADDR_TOKENS1: begin
-        read_value = apb_core_in_reset ? 32'd0 : apb_tokens1;
+        read_value = core_tokens1;
       end
       ADDR_BLOCKS: begin
-        read_value = apb_core_in_reset ? 32'd0 : apb_blocks;
+        read_value = core_blocks;
       end
       ADDR_CONFIG: begin
         read_value = {24'd0, LANES, 4'(GROUPS)};
@@ -121,6 +143,7 @@ module ctd_apb #(
       apb_prdata  <= 32'd0;
       apb_pslverr <= 1'b0;
     end else begin
+      // ready two cycles after reset
       ready_delay <= 1'b1;
       apb_pready  <= ready_delay;
       if (transfer_pending && !apb_pwrite && !access_error)
@@ -135,6 +158,8 @@ module ctd_apb #(
   // CONTROL and EVENTS
   // --------------------------------------------------------------
 
+  // The write pulses leave in the access cycle itself, so a read that
+  // follows a clear at once already sees the cleared bits.
   assign apb_control_write = write_done && apb_paddr == ADDR_CONTROL;
   assign apb_events_clear  = write_done && apb_paddr == ADDR_EVENTS;
   assign apb_clear_mask    = apb_pwdata[4:0];

@@ -30,7 +30,7 @@ module ctd_bitrd #(
 
   input  logic               s1_valid,
   input  logic [2:0]         s1_slot,
-  output logic [30:0]        s2_peek,
+  output logic [13:0]        s2_extra,
 
   input  logic [2:0]         s3_slot,
   input  logic [4:0]         s3_symbol,
@@ -41,7 +41,8 @@ module ctd_bitrd #(
   input  logic               s4_renorm,
   output logic [15:0]        s4_bits,
   output logic [15:0]        s4_value,
-  output logic               s4_past_end
+  output logic               s4_past_end_after,
+  output logic               s4_past_end_direct
 );
 
   // ============================================================
@@ -63,18 +64,59 @@ module ctd_bitrd #(
 
   logic [4:0]   s4_consumed;
   logic [3:0]   s4_extra_count;
+  logic [24:0]  s4_left_direct;
+  logic [24:0]  s4_left_after;
+
+  // Only the token in cycle 4 consumes bits and only one slot receives a
+  // word per cycle, so one set of counter adders serves every slot.
+  // The state load (32 bits, pointer at 0) may coincide with a token of
+  // another slot and has its own path.
+  logic [6:0]   consume_pointer;
+  logic [7:0]   consume_fill;
+  logic [6:0]   pointer_after;
+  logic [7:0]   fill_after;
+  logic [7:0]   load_fill;
+  logic [23:0]  load_bits_left;
+  logic [7:0]   load_fill_after;
+  logic [23:0]  load_bits_left_after;
+  logic [23:0]  arrive_remaining;
+  logic [23:0]  remaining_after;
+
+  always_comb begin
+    consume_pointer  = read_pointer[0];
+    consume_fill     = fill[0];
+    load_fill        = fill[0];
+    load_bits_left   = bits_left[0];
+    arrive_remaining = bits_to_arrive[0];
+    for (int slot = 1; slot < GROUPS; slot++) begin
+      if (s4_slot == 3'(slot)) begin
+        consume_pointer = read_pointer[slot];
+        consume_fill    = fill[slot];
+      end
+      if (load_slot == 3'(slot)) begin
+        load_fill      = fill[slot];
+        load_bits_left = bits_left[slot];
+      end
+      if (word_slot == 3'(slot)) begin
+        arrive_remaining = bits_to_arrive[slot];
+      end
+    end
+  end
+
+  assign pointer_after        = consume_pointer + 7'(s4_consumed);
+  assign fill_after           = consume_fill - 8'(s4_consumed);
+  assign load_fill_after      = load_fill - 8'd32;
+  assign load_bits_left_after = load_bits_left - 24'd32;
+  assign remaining_after      = (arrive_remaining > 24'd64) ? arrive_remaining - 24'd64 : 24'd0;
 
   always_ff @(posedge clk) begin
     for (int slot = 0; slot < GROUPS; slot++) begin
-      logic        arrive;
-      logic        take_load;
-      logic        take_token;
-      logic [7:0]  consumed;
-
+      logic  arrive;
+      logic  take_load;
+      logic  take_token;
       arrive     = word_valid && word_slot == 3'(slot) && slot_live[slot];
       take_load  = load_valid && load_slot == 3'(slot);
       take_token = s4_valid && s4_slot == 3'(slot);
-      consumed   = take_load ? 8'd32 : (take_token ? 8'(s4_consumed) : 8'd0);
 
       if (!rst_n) begin
         read_pointer[slot]   <= '0;
@@ -89,20 +131,33 @@ module ctd_bitrd #(
         bits_left[slot]      <= start_bits;
         bits_to_arrive[slot] <= start_bits;
       end else begin
-        read_pointer[slot] <= read_pointer[slot] + 7'(consumed);
-        bits_left[slot]    <= bits_left[slot] - 24'(consumed);
-        fill[slot]         <= fill[slot] - consumed + (arrive ? REFILL_LEVEL : 8'd0);
+        if (take_load) begin
+          read_pointer[slot] <= 7'd32;
+          bits_left[slot]    <= load_bits_left_after;
+        end else if (take_token) begin
+          read_pointer[slot] <= pointer_after;
+          bits_left[slot]    <= s4_renorm ? s4_left_after[23:0] : s4_left_direct[23:0];
+        end
+        if (take_load || take_token || arrive) begin
+          fill[slot] <= (take_load ? load_fill_after : (take_token ? fill_after : fill[slot]))
+                      + (arrive ? REFILL_LEVEL : 8'd0);
+        end
         if (arrive) begin
           write_word[slot]     <= ~write_word[slot];
-          bits_to_arrive[slot] <= (bits_to_arrive[slot] > 24'd64) ? bits_to_arrive[slot] - 24'd64 : 24'd0;
+          bits_to_arrive[slot] <= remaining_after;
         end
       end
+    end
+  end
 
-      if (arrive && !write_word[slot]) begin
-        window_low[slot] <= word_data;
-      end
-      if (arrive && write_word[slot]) begin
-        window_high[slot] <= word_data;
+  always_ff @(posedge clk) begin
+    for (int slot = 0; slot < GROUPS; slot++) begin
+      if (word_valid && word_slot == 3'(slot) && slot_live[slot]) begin
+        if (write_word[slot]) begin
+          window_high[slot] <= word_data;
+        end else begin
+          window_low[slot] <= word_data;
+        end
       end
     end
   end
@@ -180,11 +235,16 @@ module ctd_bitrd #(
 
   assign s1_aligned = 31'(s1_span >> s1_pointer[4:0]);
 
+  logic [30:0]  s2_peek;
+
   always_ff @(posedge clk) begin
     if (s1_valid) begin
       s2_peek <= s1_aligned;
     end
   end
+
+  // Leading bits of both possible extra-bit fields, for the count contexts
+  assign s2_extra = {s2_peek[22:16], s2_peek[6:0]};
 
   // ============================================================
   // Cycle 3: extra-bit values for both renormalization outcomes
@@ -223,13 +283,17 @@ module ctd_bitrd #(
   assign s3_value_direct = (s3_symbol < 5'd16) ? 16'(s3_symbol)
                                                : (s3_extra_top | ({1'b0, s3_peek[14:0]} & s3_extra_mask));
 
+  logic [23:0]  s3_bits_left;
+
   always_comb begin
     s3_fill        = fill[0];
     s3_all_arrived = bits_to_arrive[0] == '0;
+    s3_bits_left   = bits_left[0];
     for (int slot = 1; slot < GROUPS; slot++) begin
       if (s3_slot == 3'(slot)) begin
         s3_fill        = fill[slot];
         s3_all_arrived = bits_to_arrive[slot] == '0;
+        s3_bits_left   = bits_left[slot];
       end
     end
   end
@@ -242,24 +306,18 @@ module ctd_bitrd #(
     s4_value_direct <= s3_value_direct;
     s4_extra_count  <= s3_extra_count;
     s4_bits         <= s3_peek[15:0];
+    s4_left_direct  <= {1'b0, s3_bits_left} - 25'(s3_extra_count);
   end
 
   // ============================================================
   // Cycle 4: consumption
   // ============================================================
-  logic [23:0]  s4_bits_left;
-
-  always_comb begin
-    s4_bits_left = bits_left[0];
-    for (int slot = 1; slot < GROUPS; slot++) begin
-      if (s4_slot == 3'(slot)) begin
-        s4_bits_left = bits_left[slot];
-      end
-    end
-  end
-
-  assign s4_consumed = {s4_renorm, s4_extra_count};
-  assign s4_value    = s4_renorm ? s4_value_after : s4_value_direct;
-  assign s4_past_end = s4_bits_left < 24'(s4_consumed);
+  // Bits left after the extra bits alone, and after the renormalization
+  // read as well. A negative count is a read past the section end.
+  assign s4_left_after      = s4_left_direct - 25'd16;
+  assign s4_consumed        = {s4_renorm, s4_extra_count};
+  assign s4_value           = s4_renorm ? s4_value_after : s4_value_direct;
+  assign s4_past_end_after  = s4_left_after[24];
+  assign s4_past_end_direct = s4_left_direct[24];
 
 endmodule

@@ -174,7 +174,11 @@ module ctd_cdc (
       core_snapshot_request <= ~core_snapshot_request;
   end
 
-  // Held data, read by the APB side only after the request toggles
+  assert property (@(posedge core_clk) !core_rst_n || core_snapshot_request == $past(core_snapshot_request) || $past(core_snapshot_request == core_snapshot_ack_sync));
+
+  // Held data, read by the APB side two APB edges after the request
+  // toggles at the earliest, so its path needs a maximum delay of one APB
+  // period.
   always_ff @(posedge core_clk) begin
     if (core_snapshot_take) begin
       core_snapshot_idle         <= core_idle_reg;
@@ -243,7 +247,8 @@ module ctd_cdc (
   end
 
   // Held data, left without reset so that an APB reset cannot change it
-  // while the core samples it
+  // while the core samples it. It leaves on the same edge as the request,
+  // so its path into the core needs a maximum delay of one core period.
   always_ff @(posedge apb_clk) begin
     if (apb_control_send)
       apb_halt_hold <= apb_halt;
@@ -274,6 +279,7 @@ module ctd_cdc (
     end
   end
 
+  // held like the CONTROL data
   always_ff @(posedge apb_clk) begin
     if (apb_clear_send)
       apb_clear_hold <= apb_clear_queued;

@@ -171,11 +171,12 @@ module ctd_clkrst (
     .rst_n_sync  (apb_rst_n)
   );
 
-  // Fed from the synchronized core reset, so the APB domain sees the core
-  // leave reset only after every core register has.
+  // Fed from the pin, like the core synchronizer. At the planned clock
+  // ratio the APB domain sees the release after the core has left reset,
+  // and the crossings also tolerate the opposite order.
   ctd_reset_sync u_core_reset_to_apb (
     .clk         (apb_clk_group[0]),
-    .rst_n_async (core_rst_n),
+    .rst_n_async (rst_n),
     .test_mode   (test_mode),
     .rst_n_sync  (core_released_apb)
   );

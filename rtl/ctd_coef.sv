@@ -13,7 +13,7 @@ module ctd_coef #(
   // verilator lint_on SYMRSVDWORD
   input  logic         open_valid,
   input  logic [2:0]   open_slot,
-  // Descriptor bits 31:17 are reserved zero and are not kept
+  // Descriptor bits 31:17 are reserved zero and are not kept.
   // verilator lint_off UNUSEDSIGNAL
   input  logic [31:0]  open_desc,
   // verilator lint_on UNUSEDSIGNAL
@@ -41,43 +41,54 @@ module ctd_coef #(
   output logic [63:0]  coef_data
 );
 
-  localparam int HANDLES     = 32;
+  // ============================================================
+  // Sizes and types
+  // ============================================================
+  // Queues of 16 stall at 9 entries used, because seven more events
+  // can still arrive, six from the lane's pipeline and one at the
+  // port. The varblock table keeps the same margin.
+  localparam int HANDLES     = 16;
+  localparam int HANDLE_BITS = 4;
   localparam int BANDS       = 16;
-  localparam int EVENT_BITS  = 35;
+  localparam int EVENT_BITS  = 30 + HANDLE_BITS;
   localparam int STALL_LEVEL = 9;
-  localparam int BEAT_DEPTH  = 4;
+  localparam int STALL_TABLE = HANDLES - 7;
+  localparam int BEAT_DEPTH  = 3;
 
-  // One queued event: a coefficient to write, or a marker that
-  // completes its varblock (close, cut or zero count)
+  typedef logic [HANDLE_BITS-1:0] handle_t;
+  typedef logic [HANDLE_BITS:0]   table_count_t;
+
+  // Event control part, all that a marker carries
   typedef struct packed {
-    logic        write;
-    logic        mark;
-    logic        done;
-    logic        cut;
-    logic [4:0]  handle;
-    logic [1:0]  size;
+    logic       write;
+    logic       mark;
+    logic       done;
+    logic       cut;
+    handle_t    handle;
+    logic [1:0] size;
+  } control_t;
+
+  // Queued event
+  typedef struct packed {
+    control_t    control;
     logic [1:0]  band_slot;
     logic [3:0]  word;
     logic [1:0]  lane;
     logic [15:0] value;
   } event_t;
 
-  function automatic logic [4:0] lowest_handle(input logic [HANDLES-1:0] bits);
-    lowest_handle = '0;
-    for (int i = HANDLES - 1; i >= 0; i--) begin
-      if (bits[i]) begin
-        lowest_handle = 5'(i);
-      end
-    end
-  endfunction
-
-  function automatic logic [3:0] lowest_band(input logic [BANDS-1:0] bits);
-    lowest_band = '0;
-    for (int i = BANDS - 1; i >= 0; i--) begin
-      if (bits[i]) begin
-        lowest_band = 4'(i);
-      end
-    end
+  // Lowest set bit, as a tree of halves
+  function automatic logic [3:0] lowest_set(input logic [15:0] bits);
+    logic [7:0] half;
+    logic [3:0] quarter;
+    logic [1:0] pair;
+    lowest_set[3] = bits[7:0] == 8'd0;
+    half          = lowest_set[3] ? bits[15:8] : bits[7:0];
+    lowest_set[2] = half[3:0] == 4'd0;
+    quarter       = lowest_set[2] ? half[7:4] : half[3:0];
+    lowest_set[1] = quarter[1:0] == 2'd0;
+    pair          = lowest_set[1] ? quarter[3:2] : quarter[1:0];
+    lowest_set[0] = pair == 2'b10;
   endfunction
 
   function automatic logic [2:0] band_need(input logic [1:0] size);
@@ -138,23 +149,21 @@ module ctd_coef #(
   // ============================================================
   // Slot tracking
   // ============================================================
-  // Each slot remembers the handle of its latest varblock while that
-  // varblock still takes tokens. Coefficients and cuts of one cycle
-  // see the state before an open of the same cycle.
+  // Latest open varblock per slot
   logic [GROUPS-1:0] latest_valid;
-  logic [4:0]        latest_handle [GROUPS];
+  handle_t           latest_handle [GROUPS];
   logic [1:0]        latest_size   [GROUPS];
   logic              open_fire;
   logic              open_zero;
   logic              coef_fire;
   logic              cut_fire;
   logic              coef_live;
-  logic [4:0]        coef_handle;
+  handle_t           coef_handle;
   logic [1:0]        coef_size;
   logic              cut_live;
-  logic [4:0]        cut_handle;
+  handle_t           cut_handle;
   logic [1:0]        cut_size;
-  logic [4:0]        alloc_handle;
+  handle_t           alloc_handle;
 
   assign open_fire = in_open_valid && !abort;
   assign open_zero = in_open_nz == 9'd0;
@@ -212,6 +221,7 @@ module ctd_coef #(
   // copied the varblock's header and band map.
   logic [HANDLES-1:0] handle_free;
   logic [HANDLES-1:0] handle_free_next;
+  logic [HANDLES-1:0] handle_pick_from;
   logic [HANDLES-1:0] handle_complete;
   logic [16:0]        table_desc  [HANDLES];
   logic [8:0]         table_nz    [HANDLES];
@@ -220,16 +230,26 @@ module ctd_coef #(
   logic [3:0]         map_valid   [HANDLES];
   logic [3:0]         map_band    [HANDLES][4];
 
-  logic               claim_fire;
-  logic [3:0]         claim_band;
-  logic               complete_fire;
-  logic               fetch_valid;
-  logic [4:0]         fetch_handle;
-  event_t             r1_event;
-  logic               w_done;
-  logic [4:0]         w_handle;
+  logic       claim_fire;
+  logic [3:0] claim_band;
+  logic       complete_fire;
+  logic       fetch_valid;
+  handle_t    fetch_handle;
+  event_t     resolve_event;
+  logic       commit_done;
+  handle_t    commit_handle;
 
+  // The next pick leaves out the handle offered this cycle and the
+  // handles that an abort returns, to keep abort off the pick path.
+  // The table stall keeps at least one other handle free.
   always_comb begin
+    handle_pick_from = handle_free;
+    if (in_open_valid) begin
+      handle_pick_from[alloc_handle] = 1'b0;
+    end
+    if (fetch_valid) begin
+      handle_pick_from[fetch_handle] = 1'b1;
+    end
     handle_free_next = handle_free;
     if (open_fire) begin
       handle_free_next[alloc_handle] = 1'b0;
@@ -248,7 +268,7 @@ module ctd_coef #(
       alloc_handle <= '0;
     end else begin
       handle_free  <= handle_free_next;
-      alloc_handle <= lowest_handle(handle_free_next);
+      alloc_handle <= lowest_set(handle_pick_from);
     end
   end
 
@@ -260,11 +280,12 @@ module ctd_coef #(
         handle_complete[alloc_handle] <= 1'b0;
       end
       if (complete_fire) begin
-        handle_complete[w_handle] <= 1'b1;
+        handle_complete[commit_handle] <= 1'b1;
       end
     end
   end
 
+  // Header fields
   always_ff @(posedge clk) begin
     if (open_fire) begin
       table_desc[alloc_handle]  <= in_open_desc;
@@ -274,28 +295,29 @@ module ctd_coef #(
     end
   end
 
+  // Band map
   always_ff @(posedge clk) begin
     for (int h = 0; h < HANDLES; h++) begin
       if (!rst_n) begin
         map_valid[h] <= '0;
-      end else if (open_fire && alloc_handle == 5'(h)) begin
+      end else if (open_fire && alloc_handle == handle_t'(h)) begin
         map_valid[h] <= '0;
-      end else if (claim_fire && r1_event.handle == 5'(h)) begin
-        map_valid[h][r1_event.band_slot] <= 1'b1;
+      end else if (claim_fire && resolve_event.control.handle == handle_t'(h)) begin
+        map_valid[h][resolve_event.band_slot] <= 1'b1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (claim_fire) begin
-      map_band[r1_event.handle][r1_event.band_slot] <= claim_band;
+      map_band[resolve_event.control.handle][resolve_event.band_slot] <= claim_band;
     end
   end
 
   // ============================================================
   // Order lookup
   // ============================================================
-  // Order tables start at words 0, 8, 24 and 40 for the four sizes
+  // Size tables at words 0, 8, 24 and 40
   logic [7:0]  order_read_addr;
   logic [63:0] order_rdata;
   logic        coef_k_inside;
@@ -327,47 +349,47 @@ module ctd_coef #(
   // ============================================================
   // Event stage
   // ============================================================
-  logic        b_coef_valid;
-  logic        b_coef_write;
-  logic        b_coef_done;
-  logic        b_coef_mark;
-  logic [4:0]  b_coef_handle;
-  logic [1:0]  b_coef_size;
-  logic [2:0]  b_coef_byte;
-  logic [15:0] b_coef_value;
-  logic        b_cut_valid;
-  logic        b_cut_done;
-  logic [4:0]  b_cut_handle;
-  logic [1:0]  b_cut_size;
-  logic        b_zero_valid;
-  logic [4:0]  b_zero_handle;
-  logic [1:0]  b_zero_size;
+  logic        event_coef_valid;
+  logic        event_coef_write;
+  logic        event_coef_done;
+  logic        event_coef_mark;
+  handle_t     event_coef_handle;
+  logic [1:0]  event_coef_size;
+  logic [2:0]  event_coef_byte;
+  logic [15:0] event_coef_value;
+  logic        event_cut_valid;
+  logic        event_cut_done;
+  handle_t     event_cut_handle;
+  logic [1:0]  event_cut_size;
+  logic        event_zero_valid;
+  handle_t     event_zero_handle;
+  logic [1:0]  event_zero_size;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      b_coef_valid <= 1'b0;
-      b_cut_valid  <= 1'b0;
-      b_zero_valid <= 1'b0;
+      event_coef_valid <= 1'b0;
+      event_cut_valid  <= 1'b0;
+      event_zero_valid <= 1'b0;
     end else begin
-      b_coef_valid <= coef_fire;
-      b_cut_valid  <= cut_fire;
-      b_zero_valid <= open_fire && open_zero;
+      event_coef_valid <= coef_fire;
+      event_cut_valid  <= cut_fire;
+      event_zero_valid <= open_fire && open_zero;
     end
   end
 
   always_ff @(posedge clk) begin
-    b_coef_write  <= coef_live && coef_k_inside;
-    b_coef_done   <= coef_live && in_coef_close;
-    b_coef_mark   <= in_coef_close;
-    b_coef_handle <= coef_handle;
-    b_coef_size   <= coef_size;
-    b_coef_byte   <= in_coef_k[2:0];
-    b_coef_value  <= in_coef_value;
-    b_cut_done    <= cut_live;
-    b_cut_handle  <= cut_handle;
-    b_cut_size    <= cut_size;
-    b_zero_handle <= alloc_handle;
-    b_zero_size   <= in_open_desc[11:10];
+    event_coef_write  <= coef_live && coef_k_inside;
+    event_coef_done   <= coef_live && in_coef_close;
+    event_coef_mark   <= in_coef_close;
+    event_coef_handle <= coef_handle;
+    event_coef_size   <= coef_size;
+    event_coef_byte   <= in_coef_k[2:0];
+    event_coef_value  <= in_coef_value;
+    event_cut_done    <= cut_live;
+    event_cut_handle  <= cut_handle;
+    event_cut_size    <= cut_size;
+    event_zero_handle <= alloc_handle;
+    event_zero_size   <= in_open_desc[11:10];
   end
 
   // ============================================================
@@ -375,59 +397,66 @@ module ctd_coef #(
   // ============================================================
   // An order entry past the varblock keeps only its low bits. The
   // write then stays inside the varblock's own band need.
-  logic [7:0]             position;
-  event_t                 coef_event;
-  event_t                 cut_event;
-  event_t                 zero_event;
-  logic [2:0]             push_valid;
-  logic [2:0][EVENT_BITS-1:0] push_data;
+  logic [7:0] order_entry;
+  logic [7:0] position;
+  event_t     coef_event;
+  control_t   cut_event;
+  control_t   zero_event;
+  event_t     push_event;
+  logic       push;
 
   always_comb begin
-    position = 8'(order_rdata >> {b_coef_byte, 3'd0});
-    case (b_coef_size)
-      2'd0:    position[7:6] = 2'd0;
-      2'd3:    position[7:6] = position[7:6];
-      default: position[7]   = 1'b0;
+    order_entry = 8'(order_rdata >> {event_coef_byte, 3'd0});
+    case (event_coef_size)
+      2'd0:    position = {2'd0, order_entry[5:0]};
+      2'd3:    position = order_entry;
+      default: position = {1'b0, order_entry[6:0]};
     endcase
   end
 
   always_comb begin
-    coef_event           = '0;
-    coef_event.write     = b_coef_write;
-    coef_event.mark      = b_coef_mark;
-    coef_event.done      = b_coef_done;
-    coef_event.handle    = b_coef_handle;
-    coef_event.size      = b_coef_size;
-    coef_event.band_slot = position[7:6];
-    coef_event.word      = position[5:2];
-    coef_event.lane      = position[1:0];
-    coef_event.value     = b_coef_value;
+    coef_event                = '0;
+    coef_event.control.write  = event_coef_write;
+    coef_event.control.mark   = event_coef_mark;
+    coef_event.control.done   = event_coef_done;
+    coef_event.control.handle = event_coef_handle;
+    coef_event.control.size   = event_coef_size;
+    coef_event.band_slot      = position[7:6];
+    coef_event.word           = position[5:2];
+    coef_event.lane           = position[1:0];
+    coef_event.value          = event_coef_value;
 
-    cut_event            = '0;
-    cut_event.mark       = 1'b1;
-    cut_event.done       = b_cut_done;
-    cut_event.cut        = 1'b1;
-    cut_event.handle     = b_cut_handle;
-    cut_event.size       = b_cut_size;
+    cut_event        = '0;
+    cut_event.mark   = 1'b1;
+    cut_event.done   = event_cut_done;
+    cut_event.cut    = 1'b1;
+    cut_event.handle = event_cut_handle;
+    cut_event.size   = event_cut_size;
 
-    zero_event           = '0;
-    zero_event.mark      = 1'b1;
-    zero_event.done      = 1'b1;
-    zero_event.handle    = b_zero_handle;
-    zero_event.size      = b_zero_size;
+    zero_event        = '0;
+    zero_event.mark   = 1'b1;
+    zero_event.done   = 1'b1;
+    zero_event.handle = event_zero_handle;
+    zero_event.size   = event_zero_size;
+
+    // Markers carry no data
+    push_event = coef_event;
+    if (event_cut_valid) begin
+      push_event.control = cut_event;
+    end else if (event_zero_valid) begin
+      push_event.control = zero_event;
+    end
   end
 
-  assign push_valid   = {b_zero_valid, b_cut_valid, b_coef_valid} & {3{!abort}};
-  assign push_data[0] = coef_event;
-  assign push_data[1] = cut_event;
-  assign push_data[2] = zero_event;
+  // An abort flushes the queue pointers, so the push needs no gating
+  assign push = event_coef_valid || event_cut_valid || event_zero_valid;
 
   // ============================================================
   // Write queue
   // ============================================================
-  logic       head_valid;
+  logic                  head_valid;
   logic [EVENT_BITS-1:0] head_bits;
-  logic       queue_pop;
+  logic                  queue_pop;
 
   ctd_coef_queue #(
     .WIDTH (EVENT_BITS)
@@ -435,8 +464,8 @@ module ctd_coef #(
     .clk        (clk),
     .rst_n      (rst_n),
     .flush      (abort),
-    .push_valid (push_valid),
-    .push_data  (push_data),
+    .push       (push),
+    .push_data  (push_event),
     .pop        (queue_pop),
     .head_valid (head_valid),
     .head_data  (head_bits)
@@ -445,131 +474,157 @@ module ctd_coef #(
   // ============================================================
   // Band resolve
   // ============================================================
-  // R0 looks up the event's band in the varblock's band map, R1
-  // claims the lowest free band when there is none. R1 holds the
-  // queue while a write finds no band and no free band.
-  logic [BANDS-1:0]  band_free;
-  logic [BANDS-1:0]  band_open;
-  logic [4:0]        band_owner [BANDS];
-  logic              band_any_free;
-  logic              r0_valid;
-  event_t            r0_event;
-  logic              r0_map_valid;
-  logic [3:0]        r0_map_band;
-  logic              r0_move;
-  logic              r1_valid;
-  logic              r1_map_valid;
-  logic [3:0]        r1_map_band;
-  logic              r1_hold;
-  logic              drain_band_release;
-  logic [3:0]        drain_band;
+  // The resolve stage claims the lowest free band for a write whose
+  // band slot has none, and holds the queue while no band is free.
+  logic [BANDS-1:0] band_free;
+  logic [BANDS-1:0] band_open;
+  handle_t          band_owner [BANDS];
+  logic             band_any_free;
+  logic             lookup_valid;
+  event_t           lookup_event;
+  logic             lookup_map_valid;
+  logic [3:0]       lookup_map_band;
+  logic             lookup_move;
+  logic             resolve_valid;
+  logic             resolve_map_valid;
+  logic [3:0]       resolve_map_band;
+  logic             resolve_hold;
+  logic             resolve_unmapped;
+  logic             lookup_same_slot;
+  logic             drain_band_release;
+  logic [3:0]       drain_band;
 
-  assign band_any_free = band_free != '0;
-  assign claim_band    = lowest_band(band_free);
-  assign r1_hold       = r1_valid && r1_event.write && !r1_map_valid && !band_any_free;
-  assign claim_fire    = r1_valid && r1_event.write && !r1_map_valid && band_any_free && !abort;
-  assign r0_move       = r0_valid && !r1_hold;
-  assign queue_pop     = head_valid && (!r0_valid || r0_move) && !abort;
+  assign resolve_unmapped = resolve_valid && resolve_event.control.write && !resolve_map_valid;
+  assign resolve_hold     = resolve_unmapped && !band_any_free;
+  assign claim_fire       = resolve_unmapped && band_any_free && !abort;
+  assign lookup_move      = lookup_valid && !resolve_hold;
+  assign queue_pop        = head_valid && (!lookup_valid || lookup_move) && !abort;
+  assign lookup_same_slot = resolve_event.control.handle == lookup_event.control.handle
+                         && resolve_event.band_slot == lookup_event.band_slot;
 
+  // Claim forwarded to the event behind
   always_comb begin
-    r0_map_valid = map_valid[r0_event.handle][r0_event.band_slot];
-    r0_map_band  = map_band[r0_event.handle][r0_event.band_slot];
-    if (claim_fire && r1_event.handle == r0_event.handle && r1_event.band_slot == r0_event.band_slot) begin
-      r0_map_valid = 1'b1;
-      r0_map_band  = claim_band;
+    lookup_map_valid = map_valid[lookup_event.control.handle][lookup_event.band_slot];
+    lookup_map_band  = map_band[lookup_event.control.handle][lookup_event.band_slot];
+    if (claim_fire && lookup_same_slot) begin
+      lookup_map_valid = 1'b1;
+      lookup_map_band  = claim_band;
     end
   end
 
+  // Lookup and resolve registers
   always_ff @(posedge clk) begin
     if (!rst_n || abort) begin
-      r0_valid <= 1'b0;
+      lookup_valid <= 1'b0;
     end else if (queue_pop) begin
-      r0_valid <= 1'b1;
-    end else if (r0_move) begin
-      r0_valid <= 1'b0;
+      lookup_valid <= 1'b1;
+    end else if (lookup_move) begin
+      lookup_valid <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
     if (queue_pop) begin
-      r0_event <= event_t'(head_bits);
+      lookup_event <= event_t'(head_bits);
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n || abort) begin
-      r1_valid <= 1'b0;
-    end else if (!r1_hold) begin
-      r1_valid <= r0_valid;
+      resolve_valid <= 1'b0;
+    end else if (!resolve_hold) begin
+      resolve_valid <= lookup_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!r1_hold) begin
-      r1_event     <= r0_event;
-      r1_map_valid <= r0_map_valid;
-      r1_map_band  <= r0_map_band;
+    if (!resolve_hold) begin
+      resolve_event     <= lookup_event;
+      resolve_map_valid <= lookup_map_valid;
+      resolve_map_band  <= lookup_map_band;
     end
   end
 
   // Band pool state. A band claimed by a varblock that is not yet
-  // complete is open, and an abort returns every open band.
-  always_ff @(posedge clk) begin
+  // complete is open, and an abort returns every open band. The band
+  // that the next claim takes is picked a cycle ahead from the next
+  // free mask, so a claim starts from registers.
+  logic [BANDS-1:0] band_free_next;
+  logic [BANDS-1:0] band_open_next;
+  logic [BANDS-1:0] band_drained;
+
+  always_comb begin
     for (int b = 0; b < BANDS; b++) begin
-      if (!rst_n) begin
-        band_free[b] <= 1'b1;
-        band_open[b] <= 1'b0;
-      end else if (abort) begin
-        band_free[b] <= band_free[b] || band_open[b] || (drain_band_release && drain_band == 4'(b));
-        band_open[b] <= 1'b0;
+      band_drained[b]   = drain_band_release && drain_band == 4'(b);
+      band_free_next[b] = band_free[b];
+      band_open_next[b] = band_open[b];
+      if (abort) begin
+        band_free_next[b] = band_free[b] || band_open[b] || band_drained[b];
+        band_open_next[b] = 1'b0;
       end else if (claim_fire && claim_band == 4'(b)) begin
-        band_free[b] <= 1'b0;
-        band_open[b] <= 1'b1;
+        band_free_next[b] = 1'b0;
+        band_open_next[b] = 1'b1;
       end else begin
-        if (drain_band_release && drain_band == 4'(b)) begin
-          band_free[b] <= 1'b1;
+        if (band_drained[b]) begin
+          band_free_next[b] = 1'b1;
         end
-        if (complete_fire && band_owner[b] == w_handle) begin
-          band_open[b] <= 1'b0;
+        if (complete_fire && band_owner[b] == commit_handle) begin
+          band_open_next[b] = 1'b0;
         end
       end
     end
   end
 
   always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      band_free     <= '1;
+      band_open     <= '0;
+      band_any_free <= 1'b1;
+      claim_band    <= '0;
+    end else begin
+      band_free     <= band_free_next;
+      band_open     <= band_open_next;
+      band_any_free <= band_free_next != '0;
+      claim_band    <= lowest_set(band_free_next);
+    end
+  end
+
+  // Band owner
+  always_ff @(posedge clk) begin
     if (claim_fire) begin
-      band_owner[claim_band] <= r1_event.handle;
+      band_owner[claim_band] <= resolve_event.control.handle;
     end
   end
 
   // ============================================================
   // Written flags
   // ============================================================
-  logic              f_valid;
-  // The band slot is resolved to a band by R1 and is not used here
+  logic        flag_valid;
+  logic        flag_claim;
+  logic [3:0]  flag_band;
+  logic        flag_written;
+  logic [15:0] written [BANDS];
+
+  // The band slot is resolved to a band by now and is not used here
   // verilator lint_off UNUSEDSIGNAL
-  event_t            f_event;
+  event_t      flag_event;
   // verilator lint_on UNUSEDSIGNAL
-  logic              f_claim;
-  logic [3:0]        f_band;
-  logic              f_written;
-  logic [15:0]       written [BANDS];
 
   always_ff @(posedge clk) begin
     if (!rst_n || abort) begin
-      f_valid <= 1'b0;
+      flag_valid <= 1'b0;
     end else begin
-      f_valid <= r1_valid && !r1_hold;
+      flag_valid <= resolve_valid && !resolve_hold;
     end
   end
 
   always_ff @(posedge clk) begin
-    f_event <= r1_event;
-    f_claim <= claim_fire;
-    f_band  <= r1_map_valid ? r1_map_band : claim_band;
+    flag_event <= resolve_event;
+    flag_claim <= claim_fire;
+    flag_band  <= resolve_map_valid ? resolve_map_band : claim_band;
   end
 
-  assign f_written = !f_claim && written[f_band][f_event.word];
+  assign flag_written = !flag_claim && written[flag_band][flag_event.word];
 
   // A claim clears the band's flags in the same write that sets the
   // flag of its first word.
@@ -577,11 +632,11 @@ module ctd_coef #(
     for (int b = 0; b < BANDS; b++) begin
       if (!rst_n) begin
         written[b] <= '0;
-      end else if (f_valid && f_event.write && f_band == 4'(b)) begin
-        if (f_claim) begin
-          written[b] <= 16'(1) << f_event.word;
+      end else if (flag_valid && flag_event.control.write && flag_band == 4'(b)) begin
+        if (flag_claim) begin
+          written[b] <= 16'(1) << flag_event.word;
         end else begin
-          written[b][f_event.word] <= 1'b1;
+          written[b][flag_event.word] <= 1'b1;
         end
       end
     end
@@ -590,16 +645,16 @@ module ctd_coef #(
   // ============================================================
   // Pool write and completion
   // ============================================================
-  logic        w_valid;
-  logic        w_write;
-  logic        w_mark;
-  logic        w_cut;
-  logic [1:0]  w_size;
-  logic [3:0]  w_word;
-  logic [1:0]  w_lane;
-  logic [15:0] w_value;
-  logic [3:0]  w_band;
-  logic        w_first;
+  logic        commit_valid;
+  logic        commit_write;
+  logic        commit_mark;
+  logic        commit_cut;
+  logic [1:0]  commit_size;
+  logic [3:0]  commit_word;
+  logic [1:0]  commit_lane;
+  logic [15:0] commit_value;
+  logic [3:0]  commit_band;
+  logic        commit_first;
   logic [63:0] pool_wdata;
   logic [63:0] pool_wmask;
   logic [63:0] pool_rdata [2];
@@ -608,37 +663,38 @@ module ctd_coef #(
 
   always_ff @(posedge clk) begin
     if (!rst_n || abort) begin
-      w_valid <= 1'b0;
+      commit_valid <= 1'b0;
     end else begin
-      w_valid <= f_valid;
+      commit_valid <= flag_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    w_write  <= f_event.write;
-    w_mark   <= f_event.mark;
-    w_done   <= f_event.done;
-    w_cut    <= f_event.cut;
-    w_handle <= f_event.handle;
-    w_size   <= f_event.size;
-    w_word   <= f_event.word;
-    w_lane   <= f_event.lane;
-    w_value  <= f_event.value;
-    w_band   <= f_band;
-    w_first  <= !f_written;
+    commit_write  <= flag_event.control.write;
+    commit_mark   <= flag_event.control.mark;
+    commit_done   <= flag_event.control.done;
+    commit_cut    <= flag_event.control.cut;
+    commit_handle <= flag_event.control.handle;
+    commit_size   <= flag_event.control.size;
+    commit_word   <= flag_event.word;
+    commit_lane   <= flag_event.lane;
+    commit_value  <= flag_event.value;
+    commit_band   <= flag_band;
+    commit_first  <= !flag_written;
   end
 
   // The first write of a word fills all four lanes, so lanes never
   // coded read as zero without a clearing pass.
   always_comb begin
-    pool_wdata = 64'(w_value) << {w_lane, 4'd0};
-    if (w_first) begin
+    pool_wdata = 64'(commit_value) << {commit_lane, 4'd0};
+    if (commit_first) begin
       pool_wmask = '1;
     end else begin
-      pool_wmask = 64'(16'hFFFF) << {w_lane, 4'd0};
+      pool_wmask = 64'(16'hFFFF) << {commit_lane, 4'd0};
     end
   end
 
+  // Pool memories, bands 0 to 7 and 8 to 15
   for (genvar m = 0; m < 2; m++) begin : g_pool
     ctd_sram_128x64_2p u_pool (
       .clk       (clk),
@@ -646,8 +702,8 @@ module ctd_coef #(
       .ren       (pool_ren[m]),
       .raddr     (pool_raddr),
       .rdata     (pool_rdata[m]),
-      .wen       (w_valid && w_write && w_band[3] == 1'(m)),
-      .waddr     ({w_band[2:0], w_word}),
+      .wen       (commit_valid && commit_write && commit_band[3] == 1'(m)),
+      .waddr     ({commit_band[2:0], commit_word}),
       .wdata     (pool_wdata),
       .wmask     (pool_wmask)
     );
@@ -655,31 +711,32 @@ module ctd_coef #(
 
   // The completion is dropped in an abort cycle, so a varblock that
   // completes there is dropped like every other open one.
-  assign complete_fire = w_valid && w_done && !abort;
+  assign complete_fire = commit_valid && commit_done && !abort;
 
+  // Band release to the lane
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       release_valid <= 1'b0;
       release_bands <= '0;
     end else begin
       release_valid <= complete_fire;
-      release_bands <= complete_fire ? band_need(w_size) : 3'd0;
+      release_bands <= complete_fire ? band_need(commit_size) : 3'd0;
     end
   end
 
   // ============================================================
   // Drain queue
   // ============================================================
-  logic [5:0] drain_entry [16];
-  logic [3:0] drain_write_pointer;
-  logic [3:0] drain_read_pointer;
-  logic [4:0] drain_count;
-  logic [4:0] drain_count_next;
-  logic       drain_pop;
+  logic [HANDLE_BITS:0] drain_entry [16];
+  logic [3:0]           drain_write_pointer;
+  logic [3:0]           drain_read_pointer;
+  logic [4:0]           drain_count;
+  logic [4:0]           drain_count_next;
+  logic                 drain_pop;
 
   always_ff @(posedge clk) begin
     if (complete_fire) begin
-      drain_entry[drain_write_pointer] <= {w_cut, w_handle};
+      drain_entry[drain_write_pointer] <= {commit_cut, commit_handle};
     end
   end
 
@@ -710,8 +767,8 @@ module ctd_coef #(
   logic [3:0]  drain_map_band [4];
   logic        drain_slot_valid;
   logic [3:0]  drain_slot_band;
-  logic [2:0]  beat_level;
-  logic        x_valid;
+  logic [1:0]  beats_held;
+  logic        read_valid;
   logic        issue;
   logic        issue_data;
   logic        issue_last;
@@ -719,9 +776,10 @@ module ctd_coef #(
   assign drain_slot_valid = drain_map_valid[drain_beat[5:4]];
   assign drain_slot_band  = drain_map_band[drain_beat[5:4]];
 
-  // Each issued beat has a buffer entry waiting for it, because the
-  // pool read data must be taken in the cycle after the read.
-  assign issue      = drain_active && (beat_level + 3'(x_valid)) < 3'(BEAT_DEPTH);
+  // Each issued beat has a place waiting in the port register or its
+  // store, because the pool read data must be taken in the cycle after
+  // the read. Beats are held from their issue until the port takes them.
+  assign issue      = drain_active && beats_held < 2'(BEAT_DEPTH);
   assign issue_data = issue && !drain_header_pending;
   assign issue_last = issue_data && drain_beat == drain_last_beat;
   assign drain_pop  = drain_count != 5'd0 && !fetch_valid && (!drain_active || issue_last);
@@ -732,8 +790,10 @@ module ctd_coef #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fetch_valid <= 1'b0;
+      beats_held  <= '0;
     end else begin
       fetch_valid <= drain_pop;
+      beats_held  <= beats_held + 2'(issue) - 2'(coef_valid && coef_ready);
     end
   end
 
@@ -743,6 +803,7 @@ module ctd_coef #(
     end
   end
 
+  // Beat sequence
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       drain_active         <= 1'b0;
@@ -763,6 +824,7 @@ module ctd_coef #(
     end
   end
 
+  // Header and band map copy
   always_ff @(posedge clk) begin
     if (fetch_valid) begin
       drain_header <= {8'd0,
@@ -788,11 +850,11 @@ module ctd_coef #(
   // ============================================================
   // Pool read
   // ============================================================
-  logic        x_header;
-  logic        x_last;
-  logic        x_use;
-  logic        x_memory;
-  logic [63:0] x_data;
+  logic        read_header;
+  logic        read_last;
+  logic        read_use;
+  logic        read_memory;
+  logic [63:0] read_data;
 
   assign pool_raddr  = {drain_slot_band[2:0], drain_beat[3:0]};
   assign pool_ren[0] = issue_data && drain_slot_valid && !drain_slot_band[3];
@@ -800,28 +862,29 @@ module ctd_coef #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      x_valid <= 1'b0;
+      read_valid <= 1'b0;
     end else begin
-      x_valid <= issue;
+      read_valid <= issue;
     end
   end
 
   always_ff @(posedge clk) begin
-    x_header <= drain_header_pending;
-    x_last   <= issue_last;
-    x_use    <= drain_slot_valid && written[drain_slot_band][drain_beat[3:0]];
-    x_memory <= drain_slot_band[3];
+    read_header <= drain_header_pending;
+    read_last   <= issue_last;
+    read_use    <= drain_slot_valid && written[drain_slot_band][drain_beat[3:0]];
+    read_memory <= drain_slot_band[3];
   end
 
+  // Beat data select
   always_comb begin
-    if (x_header) begin
-      x_data = drain_header;
-    end else if (!x_use) begin
-      x_data = '0;
-    end else if (x_memory) begin
-      x_data = pool_rdata[1];
+    if (read_header) begin
+      read_data = drain_header;
+    end else if (!read_use) begin
+      read_data = '0;
+    end else if (read_memory) begin
+      read_data = pool_rdata[1];
     end else begin
-      x_data = pool_rdata[0];
+      read_data = pool_rdata[0];
     end
   end
 
@@ -833,11 +896,10 @@ module ctd_coef #(
   ctd_coef_out u_out (
     .clk           (clk),
     .rst_n         (rst_n),
-    .push_valid    (x_valid),
-    .push_header   (x_header),
-    .push_last     (x_last),
-    .push_data     (x_data),
-    .level         (beat_level),
+    .push_valid    (read_valid),
+    .push_header   (read_header),
+    .push_last     (read_last),
+    .push_data     (read_data),
     .holding       (out_holding),
     .coef_valid    (coef_valid),
     .coef_ready    (coef_ready),
@@ -850,58 +912,86 @@ module ctd_coef #(
   // ============================================================
   // Stall and busy
   // ============================================================
-  // Queue entries are counted from the input port, so the stall
-  // covers every event already past the lane's issue point. Markers
-  // are counted against the drain queue for the same reason.
-  logic [1:0] port_events;
-  logic [1:0] port_marks;
-  logic [4:0] queue_used;
-  logic [4:0] queue_used_next;
-  logic [4:0] marks_pending;
-  logic [4:0] marks_pending_next;
-  logic [5:0] drain_used_next;
+  // Entries are counted from the input port, so that the stall covers
+  // every event already past the lane's issue point. Markers count
+  // against the drain queue and opens against the table. After an
+  // abort the table holds only the complete varblocks, which are that
+  // cycle's drain queue entries. The stall leaves out this cycle's
+  // drain pop and fetch to keep them off its path, which can only
+  // hold it one cycle longer.
+  logic         port_zero;
+  logic         port_event;
+  logic         port_mark;
+  logic [4:0]   queue_used;
+  logic [4:0]   queue_used_next;
+  logic [4:0]   marks_pending;
+  logic [4:0]   marks_pending_next;
+  logic [5:0]   drain_stall_count;
+  table_count_t table_used;
+  table_count_t table_used_next;
+  table_count_t table_stall_count;
 
   always_comb begin
-    port_events        = 2'(coef_in_valid) + 2'(cut_valid) + 2'(open_valid && open_nz == 9'd0);
-    port_marks         = 2'(coef_in_valid && coef_in_close) + 2'(cut_valid) + 2'(open_valid && open_nz == 9'd0);
-    queue_used_next    = abort ? 5'd0 : queue_used + 5'(port_events) - 5'(queue_pop);
-    marks_pending_next = abort ? 5'd0 : marks_pending + 5'(port_marks) - 5'(w_valid && w_mark);
-    drain_used_next    = 6'(marks_pending_next) + 6'(drain_count_next);
+    port_zero          = open_valid && open_nz == 9'd0;
+    port_event         = coef_in_valid || cut_valid || port_zero;
+    port_mark          = (coef_in_valid && coef_in_close) || cut_valid || port_zero;
+    queue_used_next    = queue_used + 5'(port_event) - 5'(queue_pop);
+    marks_pending_next = marks_pending + 5'(port_mark) - 5'(commit_valid && commit_mark);
+    table_used_next    = table_used + table_count_t'(open_valid) - table_count_t'(fetch_valid);
+    table_stall_count  = table_used + table_count_t'(open_valid);
+    if (abort) begin
+      queue_used_next    = '0;
+      marks_pending_next = '0;
+      table_used_next    = table_count_t'(drain_count);
+      table_stall_count  = table_count_t'(drain_count);
+    end
+    drain_stall_count = 6'(marks_pending_next) + 6'(drain_count) + 6'(complete_fire);
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       queue_used    <= '0;
       marks_pending <= '0;
+      table_used    <= '0;
       stall         <= 1'b0;
     end else begin
       queue_used    <= queue_used_next;
       marks_pending <= marks_pending_next;
-      stall         <= queue_used_next >= 5'(STALL_LEVEL) || drain_used_next >= 6'(STALL_LEVEL);
+      table_used    <= table_used_next;
+      stall         <= queue_used_next >= 5'(STALL_LEVEL)
+                    || drain_stall_count >= 6'(STALL_LEVEL)
+                    || table_stall_count >= table_count_t'(STALL_TABLE);
     end
   end
 
+  // Busy
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       busy <= 1'b0;
     end else begin
       busy <= open_valid || coef_in_valid || cut_valid
            || in_open_valid || in_coef_valid || in_cut_valid
-           || b_coef_valid || b_cut_valid || b_zero_valid
-           || head_valid || r0_valid || r1_valid || f_valid || w_valid
+           || event_coef_valid || event_cut_valid || event_zero_valid
+           || head_valid || lookup_valid || resolve_valid || flag_valid || commit_valid
            || handle_free != '1 || drain_count != 5'd0
-           || fetch_valid || drain_active || x_valid || out_holding;
+           || fetch_valid || drain_active || read_valid || out_holding;
     end
   end
 
   // ============================================================
   // Assertions
   // ============================================================
+  one_event_per_cycle : assert property (@(posedge clk) disable iff (!rst_n)
+    !(open_valid && coef_in_valid) && !(open_valid && cut_valid) && !(coef_in_valid && cut_valid));
+
   handle_available : assert property (@(posedge clk) disable iff (!rst_n)
     !open_fire || handle_free[alloc_handle]);
 
   queue_in_range : assert property (@(posedge clk) disable iff (!rst_n)
     queue_used <= 5'd16);
+
+  table_in_range : assert property (@(posedge clk) disable iff (!rst_n)
+    table_used <= table_count_t'(HANDLES));
 
   drain_queue_room : assert property (@(posedge clk) disable iff (!rst_n)
     !complete_fire || drain_count < 5'd16 || drain_pop);

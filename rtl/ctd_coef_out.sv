@@ -1,5 +1,5 @@
 // ==============================================================
-// ctd_coef_out.sv  coefficient port beat buffer and skid register
+// ctd_coef_out.sv  coefficient port register and beat store
 // ==============================================================
 module ctd_coef_out (
   input  logic        clk,
@@ -8,7 +8,6 @@ module ctd_coef_out (
   input  logic        push_header,
   input  logic        push_last,
   input  logic [63:0] push_data,
-  output logic [2:0]  level,
   output logic        holding,
   output logic        coef_valid,
   input  logic        coef_ready,
@@ -18,83 +17,64 @@ module ctd_coef_out (
   output logic        block_drained
 );
 
-  localparam int DEPTH = 4;
-
   // ============================================================
-  // Beat buffer
+  // Port register and store
   // ============================================================
-  logic [65:0] entry [DEPTH];
-  logic [1:0]  write_pointer;
-  logic [1:0]  read_pointer;
-  logic [2:0]  count;
-  logic        send;
-  logic [65:0] head;
-
-  always_ff @(posedge clk) begin
-    if (push_valid) begin
-      entry[write_pointer] <= {push_header, push_last, push_data};
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      write_pointer <= '0;
-      read_pointer  <= '0;
-      count         <= '0;
-    end else begin
-      write_pointer <= write_pointer + 2'(push_valid);
-      read_pointer  <= read_pointer + 2'(send);
-      count         <= count + 3'(push_valid) - 3'(send);
-    end
-  end
-
-  assign head  = entry[read_pointer];
-  assign level = count;
-
-  // ============================================================
-  // Skid and port registers
-  // ============================================================
-  // The buffer hands a beat over whenever the skid register is
-  // empty, without looking at coef_ready. The port register takes
-  // the skid beat first, so coef_ready only steers the two loads.
+  // The port register holds the oldest beat and the store the next
+  // two. The source pushes only against room that it counts itself,
+  // so coef_ready steers the port register load and nothing else.
+  logic [65:0] store [2];
+  logic        store_write;
+  logic        store_read;
+  logic [1:0]  store_count;
   logic        out_valid;
   logic [65:0] out_beat;
-  logic        skid_valid;
-  logic [65:0] skid_beat;
   logic        out_load;
+  logic        take_store;
+  logic        push_to_out;
+  logic        push_to_store;
 
-  assign send     = count != 3'd0 && !skid_valid;
-  assign out_load = !out_valid || coef_ready;
+  assign out_load      = !out_valid || coef_ready;
+  assign take_store    = out_load && store_count != 2'd0;
+  assign push_to_out   = push_valid && out_load && store_count == 2'd0;
+  assign push_to_store = push_valid && !push_to_out;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      out_valid  <= 1'b0;
-      skid_valid <= 1'b0;
-    end else if (out_load) begin
-      out_valid  <= skid_valid || send;
-      skid_valid <= 1'b0;
-    end else if (send) begin
-      skid_valid <= 1'b1;
+      out_valid   <= 1'b0;
+      store_write <= 1'b0;
+      store_read  <= 1'b0;
+      store_count <= '0;
+    end else begin
+      if (out_load) begin
+        out_valid <= store_count != 2'd0 || push_valid;
+      end
+      store_write <= store_write ^ push_to_store;
+      store_read  <= store_read ^ take_store;
+      store_count <= store_count + 2'(push_to_store) - 2'(take_store);
     end
   end
 
-  // Port register reset so that no port bit is unknown after reset
+  // The data bits are reset too, so that no port bit is unknown
+  // after reset.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_beat <= '0;
-    end else if (out_load && skid_valid) begin
-      out_beat <= skid_beat;
-    end else if (out_load && send) begin
-      out_beat <= head;
+    end else if (take_store) begin
+      out_beat <= store[store_read];
+    end else if (push_to_out) begin
+      out_beat <= {push_header, push_last, push_data};
     end
   end
 
+  // Store
   always_ff @(posedge clk) begin
-    if (!out_load && send) begin
-      skid_beat <= head;
+    if (push_to_store) begin
+      store[store_write] <= {push_header, push_last, push_data};
     end
   end
 
+  // Drained block pulse
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       block_drained <= 1'b0;
@@ -103,16 +83,16 @@ module ctd_coef_out (
     end
   end
 
+  assign holding    = out_valid || store_count != 2'd0;
   assign coef_valid = out_valid;
   assign coef_hdr   = out_beat[65];
   assign coef_last  = out_beat[64];
   assign coef_data  = out_beat[63:0];
-  assign holding    = count != 3'd0 || skid_valid || out_valid;
 
   // ============================================================
   // Assertions
   // ============================================================
   no_overflow : assert property (@(posedge clk) disable iff (!rst_n)
-    !push_valid || count < 3'(DEPTH) || send);
+    !push_to_store || store_count < 2'd2 || take_store);
 
 endmodule

@@ -28,7 +28,7 @@ module ctd_ctx #(
   output logic [GROUPS-1:0]      next_coefficient,
   output logic [GROUPS-1:0]      count_ready,
   output logic [GROUPS-1:0]      count_error,
-  output logic [GROUPS-1:0][2:0] count_bands,
+  output logic [3*GROUPS-1:0]    count_bands,
   output logic                   engine_idle,
 
   input  logic                   issue_valid,
@@ -41,7 +41,7 @@ module ctd_ctx #(
   input  logic                   s1_kill,
   output logic [5:0]             s1_cluster,
 
-  input  logic [30:0]            s2_peek,
+  input  logic [13:0]            s2_extra,
 
   input  logic                   s3_count,
   input  logic [4:0]             s3_symbol,
@@ -55,7 +55,8 @@ module ctd_ctx #(
   input  logic                   s4_commit,
   input  logic                   s4_renorm,
   input  logic [7:0]             s4_value,
-  output logic                   s4_count_error,
+  output logic                   s4_large_after,
+  output logic                   s4_large_direct,
   output logic                   s4_close,
   output logic [7:0]             s4_position,
   output logic [16:0]            s4_descriptor
@@ -110,11 +111,16 @@ module ctd_ctx #(
     return 9'd37 + {nonzero_context(n), 1'b0} + {3'd0, frequency_context(q), 1'b0} + 9'(previous);
   endfunction
 
-  // Context of the first coefficient token after a count of nz
+  // Context of the first coefficient token after a count of nz. Its
+  // scan position equals covered, so q is 1 and adds nothing.
   function automatic logic [8:0] first_local(input logic [7:0] nonzeros, input logic [1:0] size_log);
-    logic [7:0]  covered;
-    covered = 8'd1 << size_log;
-    return coefficient_local(nonzeros, covered, size_log, nonzeros <= {covered[5:0], 2'b00});
+    logic [9:0]  rounded;
+    logic [5:0]  n;
+    logic        previous;
+    rounded  = 10'(nonzeros) + ((10'd1 << size_log) - 10'd1);
+    n        = 6'(rounded >> size_log);
+    previous = 10'(nonzeros) <= (10'd4 << size_log);
+    return 9'd37 + {nonzero_context(n), 1'b0} + 9'(previous);
   endfunction
 
   function automatic logic count_too_large(input logic [7:0] nonzeros, input logic [1:0] size_log);
@@ -150,17 +156,26 @@ module ctd_ctx #(
   // ============================================================
   localparam int BEATS = 2;
 
-  logic [16:0]  queue_entry  [GROUPS][BEATS][4];
-  logic         queue_head   [GROUPS];
-  logic [1:0]   queue_count  [GROUPS];
-  logic [1:0]   queue_index  [GROUPS];
+  logic [16:0]  queue_entry    [GROUPS][BEATS][4];
+  logic         queue_head     [GROUPS];
+  logic [1:0]   queue_count    [GROUPS];
+  logic [1:0]   queue_index    [GROUPS];
   logic [11:0]  blocks_to_take [GROUPS];
 
   logic [GROUPS-1:0]  take;
   logic [16:0]        queue_front [GROUPS];
 
-  for (genvar slot = 0; slot < GROUPS; slot++) begin : g_front
-    assign queue_front[slot] = queue_entry[slot][queue_head[slot]][queue_index[slot]];
+  always_comb begin
+    for (int slot = 0; slot < GROUPS; slot++) begin
+      queue_front[slot] = '0;
+      for (int beat = 0; beat < BEATS; beat++) begin
+        for (int index = 0; index < 4; index++) begin
+          if (queue_head[slot] == 1'(beat) && queue_index[slot] == 2'(index)) begin
+            queue_front[slot] = queue_entry[slot][beat][index];
+          end
+        end
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -220,15 +235,15 @@ module ctd_ctx #(
     COUNT_BAD     = 2'd3
   } count_state_t;
 
-  count_state_t  count_state      [GROUPS];
-  logic [16:0]   count_descriptor [GROUPS];
-  logic [11:0]   count_context    [GROUPS];
-  logic [16:0]   block_descriptor [GROUPS];
-  logic [7:0]    remaining        [GROUPS];
-  logic [7:0]    position         [GROUPS];
+  count_state_t  count_state         [GROUPS];
+  logic [16:0]   count_descriptor    [GROUPS];
+  logic [11:0]   count_context       [GROUPS];
+  logic [16:0]   block_descriptor    [GROUPS];
+  logic [7:0]    remaining           [GROUPS];
+  logic [7:0]    position            [GROUPS];
   logic [11:0]   coefficient_context [GROUPS];
-  logic          count_in_flight  [GROUPS];
-  logic [5:0]    write_value      [GROUPS];
+  logic          count_in_flight     [GROUPS];
+  logic [7:0]    write_count         [GROUPS];
 
   logic               engine_form;
   logic               engine_reject;
@@ -236,7 +251,7 @@ module ctd_ctx #(
   logic [11:0]        engine_context;
   logic [4:0]         engine_column;
   logic [4:0]         engine_row;
-  logic               engine_wide;
+  logic [1:0]         engine_size;
   logic [1:0]         engine_channel;
   logic [2:0]         engine_set;
   logic [GROUPS-1:0]  write_start;
@@ -247,11 +262,6 @@ module ctd_ctx #(
   logic [7:0]   s4_remaining_next;
   logic         s4_next_coefficient;
   logic [1:0]   s4_size_log;
-  logic [5:0]   s4_count_value;
-  logic [8:0]   s4_count_rounded;
-
-  assign s4_count_rounded = 9'(s4_value) + 9'((9'd1 << s4_size_log) - 9'd1);
-  assign s4_count_value   = 6'(s4_count_rounded >> s4_size_log);
 
   always_ff @(posedge clk) begin
     for (int slot = 0; slot < GROUPS; slot++) begin
@@ -271,7 +281,7 @@ module ctd_ctx #(
         // Count context from the prediction engine
         if (issue_here && issue_count) begin
           count_state[slot] <= COUNT_EMPTY;
-        end else if (engine_reject && engine_slot == 3'(slot)) begin
+        end else if (take[slot] && engine_reject) begin
           count_state[slot] <= COUNT_BAD;
         end else if (take[slot]) begin
           count_state[slot] <= COUNT_FORMING;
@@ -316,7 +326,7 @@ module ctd_ctx #(
         coefficient_context[slot] <= s4_context;
       end
       if (s4_commit && s4_count && s4_slot == 3'(slot)) begin
-        write_value[slot] <= s4_count_value;
+        write_count[slot] <= s4_value;
       end
     end
   end
@@ -325,7 +335,7 @@ module ctd_ctx #(
     for (int slot = 0; slot < GROUPS; slot++) begin
       count_ready[slot] = count_state[slot] == COUNT_READY;
       count_error[slot] = count_state[slot] == COUNT_BAD;
-      count_bands[slot] = 3'd1 << size_log_of(count_descriptor[slot][11:10]);
+      count_bands[3 * slot +: 3] = 3'd1 << size_log_of(count_descriptor[slot][11:10]);
     end
   end
 
@@ -345,6 +355,8 @@ module ctd_ctx #(
 
   engine_state_t      engine_state;
   logic [3:0]         engine_steps;
+  logic [7:0]         engine_count;
+  logic [8:0]         engine_rounded;
   logic [5:0]         engine_value;
   logic [7:0]         engine_top;
   logic [2:0]         engine_pointer;
@@ -395,19 +407,19 @@ module ctd_ctx #(
 
   logic [16:0]  job_descriptor;
   logic [16:0]  job_write_descriptor;
-  logic [5:0]   job_write_value;
+  logic [7:0]   job_write_count;
 
   assign job_write = (job_pick & write_pending) != '0;
 
   always_comb begin
     job_descriptor       = queue_front[0];
     job_write_descriptor = block_descriptor[0];
-    job_write_value      = write_value[0];
+    job_write_count      = write_count[0];
     for (int slot = 1; slot < GROUPS; slot++) begin
       if (job_slot == 3'(slot)) begin
         job_descriptor       = queue_front[slot];
         job_write_descriptor = block_descriptor[slot];
-        job_write_value      = write_value[slot];
+        job_write_count      = write_count[slot];
       end
     end
   end
@@ -427,7 +439,7 @@ module ctd_ctx #(
   logic [4:0]   write_column;
   logic [7:0]   step_bytes;
 
-  logic [7:0]  clear_any;
+  logic [7:0]   clear_any;
 
   assign clear_any     = 8'(slot_clear);
   assign engine_cancel = clear_any[engine_slot] | (start_valid & (start_slot == engine_slot));
@@ -448,7 +460,7 @@ module ctd_ctx #(
   // Bytes of the covered columns inside the word being written
   always_comb begin
     step_bytes = 8'd1 << write_column[2:0];
-    if (engine_wide && !step[0] && (engine_column[2:0] != 3'd7)) begin
+    if (engine_size[0] && !step[0] && (engine_column[2:0] != 3'd7)) begin
       step_bytes = step_bytes | (8'd2 << engine_column[2:0]);
     end
   end
@@ -496,10 +508,9 @@ module ctd_ctx #(
 
   always_ff @(posedge clk) begin
     if (job_any) begin
-      {engine_set, engine_channel, engine_wide, engine_row, engine_column}
-        <= job_write ? {job_write_descriptor[16:12], job_write_descriptor[10:0]}
-                     : {job_descriptor[16:12], job_descriptor[10:0]};
-      engine_value <= job_write_value;
+      {engine_set, engine_channel, engine_size, engine_row, engine_column}
+        <= job_write ? job_write_descriptor : job_descriptor;
+      engine_count <= job_write_count;
     end
   end
 
@@ -513,6 +524,9 @@ module ctd_ctx #(
 
   assign left_column = engine_column - 5'd1;
 
+  // Every block that the varblock covers gets (nz + covered - 1) >> log_covered
+  assign engine_rounded    = 9'(engine_count) + 9'((9'd1 << size_log_of(engine_size)) - 9'd1);
+  assign engine_value      = 6'(engine_rounded >> size_log_of(engine_size));
   assign top_write         = (engine_state == ENGINE_WRITE) && !engine_cancel;
   assign top_write_address = count_word(engine_slot, engine_channel, step_row_odd, write_column[4:3]);
   assign top_write_data    = {8{2'b00, engine_value}};
@@ -561,7 +575,7 @@ module ctd_ctx #(
     end
   end
 
-  assign engine_left   = top_read_data[8 * left_column[2:0] +: 8];
+  assign engine_left    = top_read_data[8 * left_column[2:0] +: 8];
   assign neighbour_sum  = 9'(engine_top) + 9'(engine_left) + 9'd1;
   assign neighbour_mean = 8'(neighbour_sum >> 1);
 
@@ -643,30 +657,29 @@ module ctd_ctx #(
   // Cycle 2: next-context candidates
   // ============================================================
   // A coefficient token has two successors (zero or not). A count token
-  // with extra bits has one per renormalization outcome and extra-bit
-  // count 4 to 7; larger counts are errors.
+  // with extra bits has one for each renormalization outcome and each
+  // extra-bit count from 4 to 7, and larger counts are errors.
   logic [1:0]   s2_size_log;
   logic [7:0]   s2_next_position;
   logic [8:0]   s2_zero_local;
   logic [8:0]   s2_nonzero_local;
-  logic [8:0]   s2_count_local [2][4];
-  logic         s2_count_large [2][4];
+  logic [1:0][3:0][8:0]  s2_count_local;
+  logic [1:0][3:0]       s2_count_large;
 
   assign s2_size_log      = size_log_of(s2_descriptor[11:10]);
   assign s2_next_position = s2_position + 8'd1;
   assign s2_zero_local    = coefficient_local(s2_remaining, s2_next_position, s2_size_log, 1'b0);
   assign s2_nonzero_local = coefficient_local(s2_remaining - 8'd1, s2_next_position, s2_size_log, 1'b1);
 
-  always_comb begin
-    for (int after = 0; after < 2; after++) begin
-      for (int extra = 0; extra < 4; extra++) begin
-        logic [6:0]  field;
-        logic [7:0]  nonzeros;
-        field    = s2_peek[16 * after +: 7] & 7'((8'd16 << extra) - 8'd1);
-        nonzeros = (8'd16 << extra) | 8'(field);
-        s2_count_local[after][extra] = first_local(nonzeros, s2_size_log);
-        s2_count_large[after][extra] = count_too_large(nonzeros, s2_size_log);
-      end
+  for (genvar after = 0; after < 2; after++) begin : g_after
+    for (genvar extra = 0; extra < 4; extra++) begin : g_extra
+      logic [6:0]  field;
+      logic [7:0]  nonzeros;
+
+      assign field                        = s2_extra[7 * after +: 7] & 7'((8'd16 << extra) - 8'd1);
+      assign nonzeros                     = (8'd16 << extra) | 8'(field);
+      assign s2_count_local[after][extra] = first_local(nonzeros, s2_size_log);
+      assign s2_count_large[after][extra] = count_too_large(nonzeros, s2_size_log);
     end
   end
 
@@ -677,8 +690,8 @@ module ctd_ctx #(
   logic         s3_last_position;
   logic [8:0]   s3_zero_local;
   logic [8:0]   s3_nonzero_local;
-  logic [8:0]   s3_count_local [2][4];
-  logic         s3_count_large [2][4];
+  logic [1:0][3:0][8:0]  s3_count_local;
+  logic [1:0][3:0]       s3_count_large;
 
   always_ff @(posedge clk) begin
     s3_remaining     <= s2_remaining;
@@ -734,8 +747,6 @@ module ctd_ctx #(
 
   logic [11:0]  s4_context_after;
   logic [11:0]  s4_context_direct;
-  logic         s4_large_after;
-  logic         s4_large_direct;
   logic [16:0]  s4_descriptor_q;
 
   always_ff @(posedge clk) begin
@@ -754,8 +765,7 @@ module ctd_ctx #(
   // ============================================================
   // Cycle 4: renormalization select
   // ============================================================
-  assign s4_context     = s4_renorm ? s4_context_after : s4_context_direct;
-  assign s4_count_error = s4_renorm ? s4_large_after : s4_large_direct;
-  assign s4_descriptor  = s4_descriptor_q;
+  assign s4_context    = s4_renorm ? s4_context_after : s4_context_direct;
+  assign s4_descriptor = s4_descriptor_q;
 
 endmodule

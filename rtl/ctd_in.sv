@@ -147,8 +147,8 @@ module ctd_in #(
     end
   end
 
-  // The synchronized reset asserts between clock edges, so it also
-  // gates the port strobes directly.
+  // The synchronized reset asserts between clock edges. It also gates
+  // the port strobes directly, to hold them low from that moment.
   assign sec_ready = sec_ready_q & rst_n;
 
   // ============================================================
@@ -286,7 +286,7 @@ module ctd_in #(
       unique case (state_q)
         PARSE_HEADER: begin
           if (header_new_q) begin
-            if (header_flags_q[1] || header_flags_q[2] || header_flags_q[3] || header_flags_q[4]) begin
+            if (header_flags_q[4:1] != '0) begin
               state_q <= PARSE_HOLD;
             end else if (header_flags_q[6]) begin
               state_q         <= PARSE_DATA;
@@ -806,22 +806,8 @@ module ctd_in #(
   // ============================================================
   // Assertions
   // ============================================================
-  property ready_every_other_cycle;
-    @(posedge clk) disable iff (!rst_n)
-      sec_ready_q |=> !sec_ready_q;
-  endproperty
-  assert property (ready_every_other_cycle);
-
-  property one_read_grant;
-    @(posedge clk) disable iff (!rst_n)
-      (read_grant & (read_grant - SLOTS'(1))) == '0;
-  endproperty
-  assert property (one_read_grant);
-
-  property one_request_grant;
-    @(posedge clk) disable iff (!rst_n)
-      (request_grant & (request_grant - REQUESTS'(1))) == '0;
-  endproperty
-  assert property (one_request_grant);
+  assert property (@(posedge clk) disable iff (!rst_n) !(sec_ready_q && sec_ready_next));
+  assert property (@(posedge clk) disable iff (!rst_n) (read_grant & (read_grant - SLOTS'(1))) == '0);
+  assert property (@(posedge clk) disable iff (!rst_n) (request_grant & (request_grant - REQUESTS'(1))) == '0);
 
 endmodule

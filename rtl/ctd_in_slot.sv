@@ -6,7 +6,7 @@ module ctd_in_slot (
   input  logic         rst_n,
   input  logic         abort,
 
-  // group starts
+  // Group starts
   input  logic         start_load,
   input  logic [23:0]  start_bits,
   input  logic [11:0]  start_blocks,
@@ -19,17 +19,17 @@ module ctd_in_slot (
   output logic         current,
   output logic         ended,
 
-  // lane events
+  // Lane events
   input  logic         group_end,
   input  logic         desc_taken,
 
-  // requests
+  // Requests
   output logic         chunk_wanted,
   output logic         desc_wanted,
   input  logic         chunk_granted,
   input  logic         desc_granted,
 
-  // answers
+  // Answers
   output logic         chunk_expected,
   output logic         desc_expected,
   output logic         fill_entry,
@@ -37,7 +37,7 @@ module ctd_in_slot (
   input  logic         desc_done,
   input  logic         word_written,
 
-  // buffer reads
+  // Buffer reads
   output logic         word_ready,
   output logic         read_entry,
   output logic [1:0]   read_word,
@@ -224,22 +224,9 @@ module ctd_in_slot (
   // ============================================================
   // Assertions
   // ============================================================
-  property bounded_counts;
-    @(posedge clk) disable iff (!rst_n)
-      spaces <= 2'd2 && credits <= 2'd2 && chunks_pending <= spaces && words <= 4'd8;
-  endproperty
-  assert property (bounded_counts);
-
-  property start_into_free_register;
-    @(posedge clk) disable iff (!rst_n)
-      start_load |-> !next_valid;
-  endproperty
-  assert property (start_into_free_register);
-
-  property promote_when_free;
-    @(posedge clk) disable iff (!rst_n)
-      promote |-> next_valid && !current;
-  endproperty
-  assert property (promote_when_free);
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   spaces <= 2'd2 && credits <= 2'd2 && chunks_pending <= spaces && words <= 4'd8);
+  assert property (@(posedge clk) disable iff (!rst_n) !start_load || !next_valid);
+  assert property (@(posedge clk) disable iff (!rst_n) !promote || (next_valid && !current));
 
 endmodule

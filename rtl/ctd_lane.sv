@@ -203,8 +203,12 @@ module ctd_lane #(
   logic               s3_last;
   logic               s4_renorm;
   logic               s4_final_ok;
-  logic               s4_past_end;
-  logic               s4_count_error;
+  logic               s4_past_end_after;
+  logic               s4_past_end_direct;
+  logic               s4_large_after;
+  logic               s4_large_direct;
+  logic               s4_error_after;
+  logic               s4_error_direct;
   logic [15:0]        s4_value;
 
   logic [7:0]  live_any;
@@ -262,8 +266,11 @@ module ctd_lane #(
     s4_early_error      <= s3_error;
   end
 
-  assign s4_error  = s4_early_error | s4_past_end | (s4_count & s4_count_error);
-  assign s4_commit = s4_valid & ~s4_error & ~abort_q;
+  // Both error outcomes are formed before the renormalization test settles
+  assign s4_error_after  = s4_early_error | s4_past_end_after | (s4_count & s4_large_after);
+  assign s4_error_direct = s4_early_error | s4_past_end_direct | (s4_count & s4_large_direct);
+  assign s4_error        = s4_renorm ? s4_error_after : s4_error_direct;
+  assign s4_commit       = s4_valid & ~s4_error & ~abort_q;
 
   // Group ends from the loop, the state load and the descriptor checks
   logic [GROUPS-1:0]  in_loop;
@@ -271,7 +278,7 @@ module ctd_lane #(
   logic [GROUPS-1:0]  next_coefficient;
   logic [GROUPS-1:0]  count_ready;
   logic [GROUPS-1:0]  count_error;
-  logic [GROUPS-1:0][2:0] count_bands;
+  logic [3*GROUPS-1:0] count_bands;
 
   always_comb begin
     for (int slot = 0; slot < GROUPS; slot++) begin
@@ -298,11 +305,15 @@ module ctd_lane #(
 
   always_ff @(posedge clk) begin
     for (int slot = 0; slot < GROUPS; slot++) begin
-      if (start_valid && start_slot == 3'(slot)) begin
+      if (!rst_n) begin
+        blocks_left[slot] <= '0;
+      end else if (start_valid && start_slot == 3'(slot)) begin
         blocks_left[slot] <= start_blocks;
-        group_id[slot]    <= start_group;
       end else if (issue_valid && issue_grant[slot] && issue_count) begin
         blocks_left[slot] <= blocks_left[slot] - 12'd1;
+      end
+      if (start_valid && start_slot == 3'(slot)) begin
+        group_id[slot] <= start_group;
       end
     end
   end
@@ -311,27 +322,50 @@ module ctd_lane #(
   // Band reservation
   // ============================================================
   // Reserved from a count token's issue until the coefficient unit
-  // releases the varblock, or until the count token is dropped.
+  // releases the varblock, or until the count token is dropped. Drops
+  // are returned one cycle late, which only delays admission. The sum
+  // is formed for every need that the issue can add, so the scheduler
+  // only selects it.
   logic [4:0]  band_used;
-  logic [5:0]  band_next;
   logic        release_valid;
   logic [2:0]  release_bands;
+  logic [3:0]  drop_bands;
+  logic [5:0]  band_base;
+  logic [5:0]  band_next [4];
+  logic [1:0]  band_add;
   logic        fit_one;
   logic        fit_two;
   logic        fit_four;
 
-  assign band_next = 6'(band_used)
-                   + ((issue_valid && issue_count) ? 6'(issue_bands) : 6'd0)
+  always_ff @(posedge clk) begin
+    if (!rst_n || abort_q) begin
+      drop_bands <= '0;
+    end else begin
+      drop_bands <= ((s1_kill && s1_count) ? 4'(s1_bands) : 4'd0)
+                  + ((s4_valid && s4_count && s4_error) ? 4'(s4_bands) : 4'd0);
+    end
+  end
+
+  assign band_base = 6'(band_used)
                    - (release_valid ? 6'(release_bands) : 6'd0)
-                   - ((s1_kill && s1_count) ? 6'(s1_bands) : 6'd0)
-                   - ((s4_valid && s4_count && s4_error) ? 6'(s4_bands) : 6'd0);
+                   - 6'(drop_bands);
+
+  always_comb begin
+    for (int need = 0; need < 3; need++) begin
+      band_next[need] = band_base + (6'd1 << need);
+    end
+    band_next[3] = band_base;
+  end
+
+  // The need is one-hot (1, 2 or 4), so its upper bits index the sum
+  assign band_add = (issue_valid && issue_count) ? issue_bands[2:1] : 2'd3;
 
   // Releases of varblocks dropped by an abort may follow the reset of the count
   always_ff @(posedge clk) begin
     if (!rst_n || abort_q) begin
       band_used <= '0;
     end else begin
-      band_used <= band_next[5] ? 5'd0 : band_next[4:0];
+      band_used <= band_next[band_add][5] ? 5'd0 : band_next[band_add][4:0];
     end
   end
 
@@ -354,9 +388,9 @@ module ctd_lane #(
   always_comb begin
     for (int slot = 0; slot < GROUPS; slot++) begin
       count_ok[slot] = count_ready[slot]
-                     & ((count_bands[slot][0] & fit_one)
-                      | (count_bands[slot][1] & fit_two)
-                      | (count_bands[slot][2] & fit_four));
+                     & ((count_bands[3 * slot] & fit_one)
+                      | (count_bands[3 * slot + 1] & fit_two)
+                      | (count_bands[3 * slot + 2] & fit_four));
       if (in_loop[slot]) begin
         is_count[slot] = ~s4_next_coefficient;
         ready[slot]    = s4_continue & (s4_next_coefficient | count_ok[slot]);
@@ -381,7 +415,7 @@ module ctd_lane #(
       if (issue_grant[slot]) begin
         issue_slot  = 3'(slot);
         issue_count = is_count[slot];
-        issue_bands = count_bands[slot];
+        issue_bands = count_bands[3 * slot +: 3];
       end
     end
   end
@@ -399,7 +433,7 @@ module ctd_lane #(
   // ============================================================
   logic [GROUPS-1:0]  word_in_flight;
   logic [5:0]         s1_cluster;
-  logic [30:0]        s2_peek;
+  logic [13:0]        s2_extra;
   logic [15:0]        s4_bits;
   logic               engine_idle;
 
@@ -426,7 +460,7 @@ module ctd_lane #(
     .load_short     (load_short),
     .s1_valid       (s1_valid),
     .s1_slot        (s1_slot),
-    .s2_peek        (s2_peek),
+    .s2_extra       (s2_extra),
     .s3_slot        (s3_slot),
     .s3_symbol      (s3_symbol),
     .s3_window_ok   (s3_window_ok),
@@ -434,8 +468,9 @@ module ctd_lane #(
     .s4_slot        (s4_slot),
     .s4_renorm      (s4_renorm),
     .s4_bits        (s4_bits),
-    .s4_value       (s4_value),
-    .s4_past_end    (s4_past_end)
+    .s4_value           (s4_value),
+    .s4_past_end_after  (s4_past_end_after),
+    .s4_past_end_direct (s4_past_end_direct)
   );
 
   ctd_rans #(
@@ -496,7 +531,7 @@ module ctd_lane #(
     .s1_slot             (s1_slot),
     .s1_kill             (s1_kill),
     .s1_cluster          (s1_cluster),
-    .s2_peek             (s2_peek),
+    .s2_extra            (s2_extra),
     .s3_count            (s3_count),
     .s3_symbol           (s3_symbol),
     .s3_block_done       (s3_block_done),
@@ -508,7 +543,8 @@ module ctd_lane #(
     .s4_commit           (s4_commit),
     .s4_renorm           (s4_renorm),
     .s4_value            (s4_value[7:0]),
-    .s4_count_error      (s4_count_error),
+    .s4_large_after      (s4_large_after),
+    .s4_large_direct     (s4_large_direct),
     .s4_close            (s4_close),
     .s4_position         (s4_position),
     .s4_descriptor       (s4_descriptor)
@@ -541,7 +577,7 @@ module ctd_lane #(
     end
   end
 
-  // Coefficient values leave zigzag coded: (u >> 1) ^ -(u & 1)
+  // Signed value (u >> 1) ^ -(u & 1)
   logic [15:0]  s4_group;
 
   always_comb begin

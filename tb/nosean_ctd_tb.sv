@@ -61,25 +61,10 @@ module nosean_ctd_tb;
   localparam int STALL_CYCLES_LANE1   = 700;
   localparam int HALT_SETTLE_CYCLES   = 800;
   localparam int PROGRESS_LIMIT       = 20000;
-  localparam int CYCLE_LIMIT          = 600000;
+  localparam int CYCLE_LIMIT          = 240000;
   localparam int WINDOW_MIN_CYCLES    = 16000;
   localparam int APB_WAIT_LIMIT       = 64;
-  localparam int APB_POLL_LIMIT       = 4000;
-
-  typedef enum int {
-    RUN_SMOKE,
-    RUN_WORKLOAD,
-    RUN_BITRATES,
-    RUN_SPARSE,
-    RUN_ENDINGS,
-    RUN_CORE_RESET,
-    RUN_BAD_HEADER,
-    RUN_GROUP_ERROR,
-    RUN_STARVED,
-    RUN_ORDER_CHANGE,
-    RUN_APB,
-    RUN_BACKPRESSURE
-  } run_t;
+  localparam int APB_POLL_LIMIT       = 1000;
 
   typedef enum int {
     SOURCE_NONE,
@@ -198,36 +183,21 @@ module nosean_ctd_tb;
   );
 
   // ============================================================
-  // Run selection
+  // Run options
   // ============================================================
 
-  string test_name = "";
-  string case_name = "";
-  run_t  run       = RUN_SMOKE;
-
-  function automatic bit select_run(input string name);
-    select_run = 1'b1;
-    case (name)
-      "smoke":        begin run = RUN_SMOKE;        case_name = "smoke";        end
-      "workload":     begin run = RUN_WORKLOAD;     case_name = "workload";     end
-      "bitrates":     begin run = RUN_BITRATES;     case_name = "bitrates";     end
-      "sparse":       begin run = RUN_SPARSE;       case_name = "sparse";       end
-      "endings":      begin run = RUN_ENDINGS;      case_name = "endings";      end
-      "core_reset":   begin run = RUN_CORE_RESET;   case_name = "smoke";        end
-      "bad_header":   begin run = RUN_BAD_HEADER;   case_name = "bad_header";   end
-      "group_error":  begin run = RUN_GROUP_ERROR;  case_name = "group_error";  end
-      "starved":      begin run = RUN_STARVED;      case_name = "starved";      end
-      "order_change": begin run = RUN_ORDER_CHANGE; case_name = "order_change"; end
-      "apb":          begin run = RUN_APB;          case_name = "smoke";        end
-      "backpressure": begin run = RUN_BACKPRESSURE; case_name = "smoke";        end
-      default:        select_run = 1'b0;
-    endcase
-  endfunction
-
-  // Runs whose case raises group errors on purpose
-  function automatic bit errors_intended();
-    return run == RUN_ENDINGS || run == RUN_GROUP_ERROR;
-  endfunction
+  // Each run's block sets these before the core leaves reset
+  string test_name         = "";
+  string case_name         = "";
+  bit    full_rate         = 1'b0;
+  bit    long_stalls       = 1'b0;
+  bit    starve_one_slot   = 1'b0;
+  bit    stall_on_new_pass = 1'b0;
+  bit    reset_in_table    = 1'b0;
+  bit    refused_group     = 1'b0;
+  bit    halt_from_reset   = 1'b0;
+  bit    errors_expected   = 1'b0;
+  bit    measure_window    = 1'b0;
 
   // ============================================================
   // Case files
@@ -251,10 +221,9 @@ module nosean_ctd_tb;
   logic [31:0] skip_pass       = '1;
   int          window_first    = 0;
   int          window_last     = 0;
-  bit          window_wanted   = 1'b0;
   bit          cut_lane [2];
 
-  // Count data lines and check the generator's title line
+  // Data lines of a case file, after its title line
   function automatic int count_lines(input string path, input int limit);
     int    fd;
     int    lines;
@@ -338,14 +307,13 @@ module nosean_ctd_tb;
     skip_pass      = index_mem[100];
     window_first   = int'(index_mem[101]);
     window_last    = int'(index_mem[102]);
-    window_wanted  = run == RUN_WORKLOAD;
 
     if (control_count < 1 || control_count > control_lines)
       fail($sformatf("case %s: index gives %0d control lines, the file has %0d",
                      case_name, control_count, control_lines));
     if (slots_used > 8)
       fail($sformatf("case %s: index gives %0d slots", case_name, slots_used));
-    if (window_wanted && !(window_first < window_last && window_last < control_count))
+    if (measure_window && !(window_first < window_last && window_last < control_count))
       fail($sformatf("case %s: measured window %0d to %0d is not inside the program",
                      case_name, window_first, window_last));
 
@@ -365,13 +333,13 @@ module nosean_ctd_tb;
   // Core-domain state
   // ============================================================
 
-  int unsigned cycle          = 0;
-  int unsigned last_activity  = 0;
+  int unsigned cycle           = 0;
+  int unsigned last_activity   = 0;
   int          core_reset_left = INITIAL_RESET_CYCLES;
-  int          reset_age      = 0;
-  int          release_age    = 0;
-  bit          core_checked   = 1'b0;
-  bit          mid_reset_done = 1'b0;
+  int          reset_age       = 0;
+  int          release_age     = 0;
+  bit          core_checked    = 1'b0;
+  bit          mid_reset_done  = 1'b0;
 
   // Control program
   int          program_line     = 0;
@@ -401,17 +369,17 @@ module nosean_ctd_tb;
   int           pass_headers    = 0;
   logic [7:0]   last_pass_id    = '0;
   bit           pass_seen       = 1'b0;
-  int           dist_trigger    = -1;
+  int           reset_beat      = -1;
   int           chunks_answered = 0;
 
-  // Slot streams and outstanding requests, [stream][kind], kind 1 for descriptors
-  int          chunk_pointer [STREAMS];
-  int          desc_pointer  [STREAMS];
-  int          pending_count [STREAMS][2];
-  int          pending_head  [STREAMS][2];
-  int unsigned pending_cycle [STREAMS][2][4];
-  bit          req_waiting   = 1'b0;
-  logic [4:0]  req_held      = '0;
+  // Slot streams and outstanding requests (kind 1 for descriptors)
+  int          chunk_pointer   [STREAMS];
+  int          desc_pointer    [STREAMS];
+  int          pending_count   [STREAMS][2];
+  int          pending_head    [STREAMS][2];
+  int unsigned pending_cycle   [STREAMS][2][4];
+  bit          request_waiting = 1'b0;
+  logic [4:0]  request_held    = '0;
 
   // Coefficient checkers, per lane
   int          expect_pointer [STREAMS];
@@ -423,6 +391,7 @@ module nosean_ctd_tb;
   bit          coef_waiting   [2];
   logic [65:0] coef_held      [2];
   int unsigned blocks_since_reset = 0;
+  int unsigned blocks_skipped     = 0;
   int unsigned order_stall_until  = 0;
   int          starved_stream [2];
   int          other_progress [2];
@@ -472,10 +441,10 @@ module nosean_ctd_tb;
     prefer_program  = 1'b1;
     sec_fire        = 1'b0;
     sec_valid       = 1'b0;
-    req_waiting     = 1'b0;
+    request_waiting = 1'b0;
     pass_headers    = 0;
     pass_seen       = 1'b0;
-    dist_trigger    = -1;
+    reset_beat      = -1;
     for (int i = 0; i < STREAMS; i++) begin
       chunk_pointer[i] = 0;
       desc_pointer[i]  = 0;
@@ -483,7 +452,7 @@ module nosean_ctd_tb;
     clear_requests();
   endfunction
 
-  // Walk barrier, abandon and end lines; 1 when a record line is next
+  // Barrier, abandon and end lines, up to the next record
   function automatic bit scan_program();
     logic [131:0] line;
     int           stream;
@@ -493,10 +462,10 @@ module nosean_ctd_tb;
         program_done = 1'b1;
         break;
       end
-      if (window_wanted && !window_start_hit && program_line >= window_first) begin
+      if (measure_window && !window_start_hit && program_line >= window_first) begin
         window_start_hit = 1'b1;
       end
-      if (window_wanted && !window_end_hit && program_line >= window_last) begin
+      if (measure_window && !window_end_hit && program_line >= window_last) begin
         window_end_hit = 1'b1;
       end
       line   = control_mem[program_line];
@@ -541,11 +510,10 @@ module nosean_ctd_tb;
   endfunction
 
   // Oldest outstanding request whose answer may go now
-  function automatic bit pick_answer(output int stream, output bit desc);
+  task automatic pick_answer(output bit found, output int stream, output bit desc);
     int unsigned best_cycle;
     int unsigned accepted;
     int unsigned latency;
-    bit          found;
 
     found      = 1'b0;
     best_cycle = '1;
@@ -555,7 +523,7 @@ module nosean_ctd_tb;
       for (int k = 0; k < 2; k++) begin
         if (pending_count[i][k] != 0) begin
           accepted = pending_cycle[i][k][pending_head[i][k]];
-          latency  = (run == RUN_STARVED && (i == starved_stream[0] || i == starved_stream[1])) ?
+          latency  = (starve_one_slot && (i == starved_stream[0] || i == starved_stream[1])) ?
                      STARVE_CYCLES : ANSWER_LATENCY;
           if (cycle >= accepted + latency && (!found || accepted < best_cycle)) begin
             found      = 1'b1;
@@ -566,8 +534,7 @@ module nosean_ctd_tb;
         end
       end
     end
-    return found;
-  endfunction
+  endtask
 
   function automatic void start_program_record();
     logic [131:0] line;
@@ -586,14 +553,14 @@ module nosean_ctd_tb;
     program_line += record_length;
 
     // Core reset in the middle of the first distribution payload
-    if (run == RUN_CORE_RESET && !mid_reset_done && dist_trigger < 0 &&
+    if (reset_in_table && !mid_reset_done && reset_beat < 0 &&
         line[127:112] == MARKER && line[111:108] == KIND_DIST)
-      dist_trigger = record_length > 2 ? (record_length - 1) / 2 : 0;
+      reset_beat = record_length > 2 ? (record_length - 1) / 2 : 0;
 
     // Deep coefficient back-pressure while a later pass waits for idle
     if (is_pass_header(record_header)) begin
       pass_headers++;
-      if (run == RUN_ORDER_CHANGE && pass_headers >= 2)
+      if (stall_on_new_pass && pass_headers >= 2)
         order_stall_until = cycle + ORDER_STALL_CYCLES;
     end
   endfunction
@@ -640,18 +607,18 @@ module nosean_ctd_tb;
       last_pass_id = record_header[7:0];
       pass_seen    = 1'b1;
     end
-    if (record_source == SOURCE_PROGRAM && dist_trigger == record_beat) begin
+    if (record_source == SOURCE_PROGRAM && reset_beat == record_beat) begin
       mid_reset_done  = 1'b1;
       core_reset_left = MID_RESET_CYCLES;
     end
     record_beat++;
     if (record_beat == record_length) begin
       record_source = SOURCE_NONE;
-      dist_trigger  = -1;
+      reset_beat  = -1;
     end
   endfunction
 
-  function automatic void producer_step();
+  task automatic producer_step();
     int found_stream;
     bit found_desc;
     bit program_ready;
@@ -666,7 +633,7 @@ module nosean_ctd_tb;
     if (!sec_valid && rst_n && core_reset_left == 0) begin
       if (record_source == SOURCE_NONE) begin
         program_ready = scan_program();
-        answer_ready  = pick_answer(found_stream, found_desc);
+        pick_answer(answer_ready, found_stream, found_desc);
         if (inject_pending) begin
           inject_pending = 1'b0;
           record_source  = SOURCE_INJECT;
@@ -684,13 +651,13 @@ module nosean_ctd_tb;
       if (record_source != SOURCE_NONE) begin
         sec_valid = 1'b1;
         sec_data  = record_data();
-      end else if (run != RUN_WORKLOAD) begin
+      end else if (!full_rate) begin
         sec_data = {$urandom, $urandom, $urandom, $urandom};
       end
     end
 
     sec_fire = sec_valid && sec_ready === 1'b1;
-  endfunction
+  endtask
 
   // ============================================================
   // Chunk and descriptor requests
@@ -702,7 +669,9 @@ module nosean_ctd_tb;
     int   in_flight;
     logic ready;
 
-    ready = run == RUN_WORKLOAD || abandon_drop || ($urandom % 4 != 0);
+    // Requests taken between the abandon lines and the next pass record belong to the
+    // abandoned pass. They are taken at once and dropped, so none waits across the abort.
+    ready = full_rate || abandon_drop || ($urandom % 4 != 0);
 
     if ($isunknown(sec_req_valid)) begin
       if (core_checked)
@@ -710,16 +679,16 @@ module nosean_ctd_tb;
     end else if (sec_req_valid) begin
       if ($isunknown({sec_req_slot, sec_req_desc}))
         fail("sec_req_slot or sec_req_desc is unknown during a request");
-      if (req_waiting && rst_n && {sec_req_desc, sec_req_slot} != req_held)
+      if (request_waiting && rst_n && {sec_req_desc, sec_req_slot} != request_held)
         fail("a waiting request changed its slot or kind");
       if (held_in_reset())
         fail("sec_req_valid high during core reset");
-    end else if (req_waiting && rst_n) begin
+    end else if (request_waiting && rst_n) begin
       fail("a waiting request was withdrawn");
     end
 
-    req_waiting = sec_req_valid === 1'b1 && !ready && rst_n;
-    req_held    = {sec_req_desc, sec_req_slot};
+    request_waiting = sec_req_valid === 1'b1 && !ready && rst_n;
+    request_held    = {sec_req_desc, sec_req_slot};
 
     if (sec_req_valid === 1'b1 && ready && rst_n) begin
       last_activity = cycle;
@@ -754,10 +723,11 @@ module nosean_ctd_tb;
       coef_waiting[lane] = 1'b0;
     end
     blocks_since_reset = 0;
+    blocks_skipped     = 0;
   endfunction
 
   function automatic bit coef_ready_pattern(input int lane);
-    if (run == RUN_WORKLOAD)
+    if (full_rate)
       return 1'b1;
     if (cycle < order_stall_until)
       return 1'b0;
@@ -791,7 +761,7 @@ module nosean_ctd_tb;
 
     last_activity = cycle;
     beats_taken[lane]++;
-    if (run == RUN_BACKPRESSURE && beats_taken[lane] % STALL_EVERY_BEATS == 0)
+    if (long_stalls && beats_taken[lane] % STALL_EVERY_BEATS == 0)
       stall_left[lane] = lane == 0 ? STALL_CYCLES_LANE0 : STALL_CYCLES_LANE1;
 
     if (!in_block[lane]) begin
@@ -805,7 +775,9 @@ module nosean_ctd_tb;
       in_block[lane]     = 1'b1;
       block_stream[lane] = stream;
       skipping[lane]     = skip_pass != '1 && beat[55:48] == skip_pass[7:0];
-      if (run == RUN_STARVED && stream != starved_stream[lane] && starved_waiting(lane))
+      if (skipping[lane])
+        blocks_skipped++;
+      if (starve_one_slot && stream != starved_stream[lane] && starved_waiting(lane))
         other_progress[lane]++;
     end else if (beat[65] && !skipping[lane]) begin
       fail($sformatf("lane %0d slot %0d: header beat inside a block (%s)",
@@ -1046,7 +1018,7 @@ module nosean_ctd_tb;
   endtask
 
   // ============================================================
-  // Reset tasks
+  // Resets
   // ============================================================
 
   // APB reset alone, then an ID read that starts in the cycle the reset ends
@@ -1098,6 +1070,7 @@ module nosean_ctd_tb;
 
   logic [31:0] window_tokens [2][2];
   int unsigned window_cycle  [2];
+  realtime     window_time   [2];
   bit          window_read   [2];
 
   task automatic read_window_edge(input int edge_number);
@@ -1105,6 +1078,7 @@ module nosean_ctd_tb;
     logic [31:0] tokens1;
     apb_read(ADDR_TOKENS0, tokens0);
     window_cycle[edge_number] = cycle;
+    window_time[edge_number]  = $realtime;
     apb_read(ADDR_TOKENS1, tokens1);
     window_tokens[edge_number][0] = tokens0;
     window_tokens[edge_number][1] = tokens1;
@@ -1125,6 +1099,10 @@ module nosean_ctd_tb;
       fail($sformatf("measured window is %0d core cycles, under %0d", cycles, WINDOW_MIN_CYCLES));
     $display("window %0d tokens in %0d core cycles", tokens, cycles);
     $display("FIGURE tokens_per_kcycle %0d", tokens * 1000 / cycles);
+
+    // Window edges for the power activity of this run
+    $display("FIGURE window_start_ns %0d", longint'(window_time[0]));
+    $display("FIGURE window_end_ns %0d", longint'(window_time[1]));
   endtask
 
   // Answers abandon lines and measures the workload window while traffic runs
@@ -1133,7 +1111,7 @@ module nosean_ctd_tb;
     int          polls;
 
     polls = 0;
-    while (!run_complete()) begin
+    while (!run_complete() || (window_end_hit && !window_read[1])) begin
       @(negedge apb_pclk);
       if (abandon_waiting) begin
         apb_read(ADDR_EVENTS, events);
@@ -1206,7 +1184,7 @@ module nosean_ctd_tb;
     apb_wait(32);
     apb_expect(ADDR_EVENTS, 32'hFFFF_FFFF, 32'h0, "EVENTS after their clear");
 
-    // Halted from the core reset on, so data arrives but no token issues
+    // Halted since the core reset, so chunks arrive but no token is decoded
     polls = 0;
     while (chunks_answered < 2) begin
       apb_wait(1);
@@ -1237,8 +1215,10 @@ module nosean_ctd_tb;
     apb_read(ADDR_TOKENS1, tokens1);
     apb_wait(64);
     expect_tokens(tokens0, tokens1, "while halted");
+    $display("halted in mid-traffic after %0d of %0d tokens", tokens0 + tokens1,
+             lane_tokens[0] + lane_tokens[1]);
 
-    // APB reset alone while halted: CONTROL reads zero but the core stays halted
+    // APB reset alone while halted, which clears CONTROL but leaves the core halted
     apb_reset_pulse();
     apb_expect(ADDR_CONTROL, 32'hFFFF_FFFF, 32'h0, "CONTROL after the APB reset");
     apb_wait(64);
@@ -1282,9 +1262,9 @@ module nosean_ctd_tb;
       if (pending_count[i][0] != 0 || pending_count[i][1] != 0)
         fail($sformatf("slot stream %0d: requests still unanswered at the end", i));
     end
-    if (run == RUN_CORE_RESET && !mid_reset_done)
+    if (reset_in_table && !mid_reset_done)
       fail("the case has no distribution record to interrupt with a core reset");
-    if (window_wanted && !window_read[1])
+    if (measure_window && !window_read[1])
       fail("the measured window was never completed");
     if (!pass_seen)
       fail("no pass record was sent");
@@ -1292,14 +1272,14 @@ module nosean_ctd_tb;
     apb_wait(40);
     apb_expect(ADDR_STATUS, 32'h0000_FF07, {16'h0, last_pass_id, 8'h03}, "STATUS at the end");
     apb_expect(ADDR_BLOCKS, 32'hFFFF_FFFF, blocks_since_reset, "BLOCKS at the end");
-    if (!errors_intended() && skip_pass == '1) begin
+    if (!errors_expected && skip_pass == '1) begin
       apb_expect(ADDR_TOKENS0, 32'hFFFF_FFFF, lane_tokens[0], "TOKENS0 at the end");
       apb_expect(ADDR_TOKENS1, 32'hFFFF_FFFF, lane_tokens[1], "TOKENS1 at the end");
     end
 
     apb_read(ADDR_EVENTS, events);
     errors = events & EVENT_ERRORS;
-    if (errors_intended()) begin
+    if (errors_expected) begin
       if ((errors & (EVENT_HEADER_ERROR | EVENT_REFUSED | EVENT_ORPHAN)) != 0)
         fail($sformatf("EVENTS 0x%08h holds an error other than group_error", events));
       if ((errors & (EVENT_GROUP_ERROR0 | EVENT_GROUP_ERROR1)) == 0)
@@ -1312,7 +1292,7 @@ module nosean_ctd_tb;
       fail($sformatf("EVENTS 0x%08h holds an error bit", events));
     end
 
-    if (run == RUN_STARVED) begin
+    if (starve_one_slot) begin
       for (int lane = 0; lane < 2; lane++) begin
         if (other_progress[lane] == 0 && other_blocks(lane))
           fail($sformatf("lane %0d: no other slot drained a block while slot %0d was starved",
@@ -1329,36 +1309,20 @@ module nosean_ctd_tb;
   endfunction
 
   // ============================================================
-  // Main sequence
+  // Run start
   // ============================================================
 
-  initial begin
+  task automatic start_run(input string name);
     logic [31:0] rdata;
     logic        error;
     logic [31:0] config_value;
 
-    for (int lane = 0; lane < 2; lane++) begin
-      beats_taken[lane]    = 0;
-      stall_left[lane]     = 0;
-      other_progress[lane] = 0;
-      window_read[lane]    = 1'b0;
-    end
-    for (int i = 0; i < STREAMS; i++) begin
-      expect_first[i] = 0;
-      expect_count[i] = 0;
-      data_count[i]   = 0;
-      desc_count[i]   = 0;
-    end
-
-    if (!$value$plusargs("test=%s", test_name))
-      fail("no +test=NAME given");
-    if (!select_run(test_name))
-      fail($sformatf("unknown test %s", test_name));
+    case_name = name;
     load_case();
     checker_clear();
     producer_clear();
 
-    // Starved slot of each lane: its lowest slot with data
+    // Lowest slot with data in each lane is starved
     for (int lane = 0; lane < 2; lane++) begin
       starved_stream[lane] = lane * 8;
       for (int i = lane * 8 + 7; i >= lane * 8; i--)
@@ -1366,8 +1330,8 @@ module nosean_ctd_tb;
           starved_stream[lane] = i;
     end
 
-    // Group start for slot 0 before any pass, refused with an event
-    if (run == RUN_APB) begin
+    // Group start for slot 0 ahead of any pass, refused with an event
+    if (refused_group) begin
       inject_beat          = '0;
       inject_beat[127:112] = MARKER;
       inject_beat[111:108] = 4'd5;
@@ -1388,7 +1352,7 @@ module nosean_ctd_tb;
 
     // Core leaves reset with an APB access in its first cycle
     wait (rst_n === 1'b1);
-    if (run == RUN_APB) begin
+    if (halt_from_reset) begin
       apb_transfer(1'b1, ADDR_CONTROL, 32'h1, 1'b0, 1'b0, rdata, error);
       if (error)
         fail("CONTROL write just after the core reset completed with apb_pslverr");
@@ -1403,25 +1367,121 @@ module nosean_ctd_tb;
       fail($sformatf("CONFIG read 0x%08h, expected 0x%08h", config_value, CONFIG_VALUE));
     if (slots_used > int'(config_value[3:0]))
       fail($sformatf("case %s uses %0d slots, the design has %0d", case_name, slots_used, config_value[3:0]));
+  endtask
 
-    case (run)
-      RUN_CORE_RESET: core_reset_sequence();
-      RUN_APB:        apb_sequence();
-      default:        clear_core_reset_event();
-    endcase
-
+  task automatic finish_run();
     service_until_complete();
     final_checks();
+    $display("blocks drained %0d, skipped %0d, requests dropped after abandon %0d",
+             blocks_since_reset, blocks_skipped, requests_dropped);
     if (!failed) begin
       $display("BENCH PASS");
       $finish;
     end
+  endtask
+
+  // ============================================================
+  // Runs
+  // ============================================================
+
+  initial begin
+    for (int lane = 0; lane < 2; lane++) begin
+      beats_taken[lane]    = 0;
+      stall_left[lane]     = 0;
+      other_progress[lane] = 0;
+      window_read[lane]    = 1'b0;
+    end
+    for (int i = 0; i < STREAMS; i++) begin
+      expect_first[i] = 0;
+      expect_count[i] = 0;
+      data_count[i]   = 0;
+      desc_count[i]   = 0;
+    end
+    if (!$value$plusargs("test=%s", test_name))
+      fail("no +test=NAME given");
+
+    case (test_name)
+      "smoke": begin
+        start_run("smoke");
+        clear_core_reset_event();
+      end
+
+      "workload": begin
+        full_rate      = 1'b1;
+        measure_window = 1'b1;
+        start_run("workload");
+        clear_core_reset_event();
+      end
+
+      "bitrates": begin
+        start_run("bitrates");
+        clear_core_reset_event();
+      end
+
+      "sparse": begin
+        start_run("sparse");
+        clear_core_reset_event();
+      end
+
+      "endings": begin
+        errors_expected = 1'b1;
+        start_run("endings");
+        clear_core_reset_event();
+      end
+
+      "core_reset": begin
+        reset_in_table = 1'b1;
+        start_run("smoke");
+        core_reset_sequence();
+      end
+
+      // Abandon lines wait for header_error, which the service loop reads and clears
+      "bad_header": begin
+        start_run("bad_header");
+        clear_core_reset_event();
+      end
+
+      "group_error": begin
+        errors_expected = 1'b1;
+        start_run("group_error");
+        clear_core_reset_event();
+      end
+
+      "starved": begin
+        starve_one_slot = 1'b1;
+        start_run("starved");
+        clear_core_reset_event();
+      end
+
+      "order_change": begin
+        stall_on_new_pass = 1'b1;
+        start_run("order_change");
+        clear_core_reset_event();
+      end
+
+      "apb": begin
+        refused_group   = 1'b1;
+        halt_from_reset = 1'b1;
+        start_run("smoke");
+        apb_sequence();
+      end
+
+      "backpressure": begin
+        long_stalls = 1'b1;
+        start_run("smoke");
+        clear_core_reset_event();
+      end
+
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    finish_run();
   end
 
   // Time limit in case a clock stops
   initial begin
-    #(2ms);
-    fail("time limit of 2 ms reached");
+    #(400us);
+    fail("time limit of 400 us reached");
   end
 
 endmodule
