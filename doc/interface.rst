@@ -55,8 +55,8 @@ Port               Dir  Width  Clock         Function
 ``test_clk``       in   1      --            test clock, 400 MHz, shift only
 ``test_mode``      in   1      static        1 in scan shift
 ``scan_en``        in   1      ``test_clk``  scan enable
-``scan_in``        in   32     shift         scan chain inputs
-``scan_out``       out  32     shift         scan chain outputs
+``scan_in``        in   72     shift         scan chain inputs
+``scan_out``       out  72     shift         scan chain outputs
 =================  ===  =====  ============  =============================================
 
 All three clocks are mutually asynchronous. Every output is driven from a
@@ -265,7 +265,9 @@ Offset   Register     Type  Reset         Fields
 ``STATUS``, the core-domain bits of ``EVENTS`` and the counters are copies
 taken in the core domain and sent to the APB domain at least every 16 APB
 cycles. ``core_in_reset`` reads 1 while the core domain is in reset, and the
-counters then read zero. ``tables_ready`` is 1 once a pass record and all
+counters then read zero. ``TOKENS0`` and ``TOKENS1`` count every token
+issued, including a token that meets a group error. A descriptor in error
+issues no token. ``tables_ready`` is 1 once a pass record and all
 its table records have been loaded since the last core reset or abort.
 
 Writing ``CONTROL`` sends its value to the core domain by a handshake. The
@@ -296,11 +298,12 @@ decoding goes on.
 7 Scan
 ======
 
-In shift mode (``test_mode`` and ``scan_en`` at 1) the flops form 32 chains
-between ``scan_in`` and ``scan_out``, split into four shift groups. Group
-``g`` is clocked by the rising edge of ``test_clk`` that follows the
-rising edge of ``scan_en`` by ``4 + g`` cycles, and every fourth
-``test_clk`` edge after it, so each group shifts at a quarter of the test
-clock, 2.5 ns after the group before. No group is clocked while
-``scan_en`` is 0 in test mode. Capture uses ``clk`` with ``test_mode`` at
-0. The chain description gives each chain's group, length and inversion.
+In shift mode (``test_mode`` and ``scan_en`` at 1) the flops form 72 chains
+between ``scan_in`` and ``scan_out``. Chains 0 to 17 form shift group 0,
+18 to 35 group 1, 36 to 53 group 2 and 54 to 71 group 3. Counting the
+rising ``test_clk`` edges at which ``scan_en`` is 1, group ``g`` is clocked
+by edge ``5 + g`` and by every fourth edge after it, so each group shifts
+at a quarter of the test clock, 2.5 ns after the group before. No group is
+clocked while ``scan_en`` is 0 in test mode. Capture uses ``clk`` with
+``test_mode`` at 0. The chain description gives each chain's group,
+length and inversion.

@@ -403,3 +403,188 @@ the old data.
 
 The top-row memory holds two block rows of counts per slot and channel, 24
 words per slot, so ``GROUPS`` can be at most 5 (design review, R12).
+
+8 Floorplan
+===========
+
+8.1 Outline
+-----------
+
+The outline is a 1.6:1 rectangle sized for 52% utilization, counting
+standard cells, taps and macros over the core. The floorplan script
+derives it from the synthesized netlist, with the flops counted at the
+size of their scan twins and 6% added for taps, port buffers and repair.
+The following table gives the figures of the first synthesis at
+``GROUPS`` = 4 (run ``place-1`` in ``runs/``).
+
+=====================================  ==================
+Item                                   Value
+=====================================  ==================
+standard cells after the scan swap     9,491 um2
+macros (13)                            12,954 um2
+core                                   266.11 x 166.32 um
+die                                    269.57 x 168.48 um
+utilization after placement            52.1%
+=====================================  ==================
+
+The core is 166.3 um high, shorter than the 166.6 um distribution table, so
+both tables lie on their side and the lanes are stacked.
+
+8.2 Rows
+--------
+
+The lanes are stacked in bands across the full width, each with its loop
+between its distribution table and the row of its other memories, as the
+following table gives from north to south.
+
+=====  =====================================================================
+Row    Contents
+=====  =====================================================================
+1      lane 0 distribution table on its side, pins facing south, centred
+2      lane 0 loop logic
+3      lane 0 orders and context map on their side, pins facing north,
+       top-row and assembly register files upright at the ends
+4      lane 1 distribution table on its side, pins facing south, centred
+5      lane 1 loop logic
+6      lane 1 memories as row 3
+--     south channel: input buffer upright at the centre, input unit, pins
+=====  =====================================================================
+
+The symbol select and the multiply-add sit under the table's read-data
+pins and the context formation under its address pins, so most of one
+loop cycle covers the 90 um between them. The distribution tables leave a
+strip at each end. The lane 0 coefficient unit drains down the west strip
+to ``coef0_*``, and lane 0's section data climbs the east strip. The APB
+and test logic sit at the west edge. Macros are placed by instance query
+on the site and row grid, with 2 um halos, and every macro's M4 power pins
+are crossed by M5 and M6 straps.
+
+8.3 Pins and layers
+-------------------
+
+The section stream, the chunk request and both coefficient ports leave on
+the south edge in the dequantizer's port order, which
+``constraints/pin_order.cfg`` gives once for the floorplan script. The
+APB and test ports leave on the west edge. Signals route on M1 to M7, and
+M8 and M9 carry only the power grid, which is fed from bumps on a 50 um
+pitch.
+
+9 Scan
+======
+
+Scan is full, apart from the reset synchronizers and the phase generator,
+which clock or reset the chains themselves. The first synthesis at
+``GROUPS`` = 4 has 12,834 flops to scan, more than 32 chains of 200 can
+hold, so the block has 72 chains: 18 in each of the four shift groups,
+about 178 flops a chain. Each chain lies inside one group, so no chain
+crosses between phase groups and none needs a lockup latch.
+
+The scan step swaps each flop for its scan twin after the floorplan, puts
+flops into groups of equal count and stitches each chain by location after
+global placement. ASAP7's scan flop has only an inverting output, so
+chains invert, and the chain description records each chain's length and
+inversion. In shift the functional paths are cut by ``scan_en``, the SRAMs
+are idle and every chain toggles.
+
+10 Timing and power budgets
+===========================
+
+10.1 Clocks and corners
+-----------------------
+
+Setup is signed off at SS (0.63 V, 100 C) and hold at SS and FF, with 5%
+derates early and late on cells and nets. The fakeram views have typical
+timing only and carry a 10% derate, which turns a 218 ps read into about
+240 ps. Uncertainty is 38 ps for setup on ``core_clk``, 300 ps on
+``apb_clk``, ``test_clk`` and the shift clocks, and 10 ps for hold.
+
+The token loop gives each of its four cycles one job (Section 5.1). At
+1.25 ns less 38 ps of uncertainty, 5% derate and about 40 ps of flop
+overhead, a cycle holds about 1.1 ns of logic and wire, or an SRAM read
+and about 850 ps. The 9 x 23-bit multiply-add of cycle 3 is the longest
+piece of logic in the loop and stands alone in its cycle.
+
+10.2 Ports
+----------
+
+Every port budget counts from the mean clock arrival at the registers, as
+the following table gives. Every port is registered at a flop near its
+pin, and the coefficient ports drive from an output register with a
+two-entry store, so no ready signal crosses the die.
+
+==================================================  ===========  ============
+Ports                                               Input delay  Output delay
+==================================================  ===========  ============
+``sec_valid``, ``sec_data``, ``sec_req_ready``      500 ps       --
+``sec_ready``, ``sec_req_*``                        --           500 ps
+``coefN_ready``                                     560 ps       --
+``coefN_valid``, ``coefN_hdr``, ``coefN_last``,     --           560 ps
+``coefN_data``
+``apb_*``                                           5.5 ns       5.5 ns
+``scan_in``, ``scan_out``                           5 ns         5 ns
+==================================================  ===========  ============
+
+The scan ports are timed against their own group's shift clock, at half
+of its 10 ns period.
+
+10.3 Crossings
+--------------
+
+Only the configuration handshake and the status snapshot cross between
+``core_clk`` and ``apb_clk``. Each multi-bit value is held stable and
+qualified by a synchronized toggle or level, and the data paths are
+bounded by a maximum delay of one period of the receiving clock, with
+hold checks removed. The raw resets reach only their synchronizers.
+
+10.4 Power and IR drop
+----------------------
+
+The static IR limit is 3% of the supply per rail at 1.25 times the power
+of the sustained workload. Static drop is linear in current, so the
+sign-off command, which analyses at 1.0 times the workload power, is held
+to 3% / 1.25 = 2.4%. In shift the project's own analysis applies 1.25 times
+the power of a pattern that toggles half the scan flops each shift cycle,
+with each macro at 0.1 mW, and holds the drop to 3%.
+
+The fakeram Liberty views carry a read energy on the clock pin and a
+leakage figure. The sign-off configuration charges each macro, on top of
+those, the specification's estimate for a read every cycle: 3.0 mW for
+each distribution table and 1.0 mW for each other macro. The macros are
+therefore charged at least the estimate.
+
+11 Verification
+===============
+
+The reference model (``model/ctd_model.py``) decodes the section stream as
+Sections 4 and 5 and the interface specification give, and its encoder
+builds the test cases. Its self-test encodes random groups of every size
+and channel and decodes them back. ``tests/gen_cases.py`` writes the cases
+in ``tests/cases`` with the expected output of the decoder model.
+
+The self-checking testbench (``tb/nosean_ctd_tb.sv``) plays the producer,
+answers requests, drives APB and back-pressure, and compares every beat of
+both coefficient ports with the expected output by slot. Its runs are
+given in the following table.
+
+================  =============================================================
+Run               Purpose
+================  =============================================================
+``smoke``         short pass over both lanes with mixed varblock sizes
+``workload``      sustained full-rate decode, all coefficients coded, an
+                  all-16x16 stretch, ``FIGURE tokens_per_kcycle``
+``bitrates``      slots at about 1 and about 14 bits per token (R1)
+``sparse``        zero-count and count-2 blocks after dense ones (R3)
+``endings``       sections ending on a chunk boundary, with 1 to 30 bits of
+                  padding, and truncated (R5)
+``core_reset``    core reset in mid-table-record, then a full pass (R6)
+``bad_header``    corrupted header, abandon and a new pass (R6, S2)
+``group_error``   each group-error cause, then the slot's next group (S2)
+``starved``       one slot per lane starved of data, the others go on (R8)
+``order_change``  pass change with new orders under back-pressure (R10, S5)
+``apb``           register map, halt, events, APB reset alone, first-cycle
+                  accesses after each reset
+``backpressure``  long stretches of ``coefN_ready`` low on each port
+================  =============================================================
+
+The design is flat, so it has no hierarchy of hardened levels and needs
+no separate flat-timing step.

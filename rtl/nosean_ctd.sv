@@ -37,9 +37,9 @@ module nosean_ctd #(
   input  logic          test_mode,
   input  logic          scan_en,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [31:0]   scan_in,
+  input  logic [71:0]   scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic [31:0]   scan_out
+  output logic [71:0]   scan_out
 );
 
   // ============================================================

@@ -142,8 +142,8 @@ module nosean_ctd_tb;
   logic         test_clk      = 1'b0;
   logic         test_mode     = 1'b0;
   logic         scan_en       = 1'b0;
-  logic [31:0]  scan_in       = '0;
-  wire  [31:0]  scan_out;
+  logic [71:0]  scan_in       = '0;
+  wire  [71:0]  scan_out;
 
   nosean_ctd dut (
     .clk           (clk),

@@ -1,0 +1,217 @@
+# ==============================================================
+# setup.tcl  Paths, corners, libraries and RC for ASAP7
+# ==============================================================
+
+# --------------------------------------------------------------
+# Paths
+# --------------------------------------------------------------
+
+set design       nosean_ctd
+set flow_dir     [file normalize [file dirname [info script]]]
+set root_dir     [file dirname $flow_dir]
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir      $platform_dir/lib/NLDM
+set lef_dir      $platform_dir/lef
+
+set build_dir  $root_dir/build/$design
+set report_dir $build_dir/reports
+if {[info exists ::env(BUILD_DIR)]} {
+    set build_dir  [file normalize $::env(BUILD_DIR)]
+    set report_dir $build_dir/reports
+}
+file mkdir $report_dir
+
+set threads 8
+if {[info exists ::env(THREADS)]} {
+    set threads $::env(THREADS)
+}
+
+# --------------------------------------------------------------
+# Cells
+# --------------------------------------------------------------
+
+# Vt flavours by file tag and cell suffix
+set vt_tags     {L R SL}
+set flop_vt     L
+set flop_cell   DFFHQNx1_ASAP7_75t_$flop_vt
+set scan_cell   SDFHx1_ASAP7_75t_$flop_vt
+set tiehi_cell  TIEHIx1_ASAP7_75t_$flop_vt
+set tielo_cell  TIELOx1_ASAP7_75t_$flop_vt
+set buffer_cell BUFx2_ASAP7_75t_$flop_vt
+set tap_cell    TAPCELL_ASAP7_75t_R
+
+# Fractional-drive cells are barred as in the platform. Scan flops,
+# clock gates and latches come only from their own steps, and every
+# other flop is DFFHQNx1.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFHQNx2* DFFHQNx3* DHL* DLL*}
+
+set macro_masters {fakeregfile_128x64 fakeram7_2048x39 fakeram_256x128 fakeram_256x64}
+
+# --------------------------------------------------------------
+# Corners and Liberty
+# --------------------------------------------------------------
+
+# SS 0.63 V 100 C for setup, FF 0.77 V 25 C for hold. The SRAM
+# views exist only at typical, so both corners read the same file.
+set corners {ss ff}
+set corner_tag(ss) SS
+set corner_tag(ff) FF
+
+foreach corner $corners {
+    set tag $corner_tag($corner)
+    set cell_libs($corner) {}
+    foreach vt $vt_tags {
+        lappend cell_libs($corner) \
+            $lib_dir/asap7sc7p5t_AO_${vt}VT_${tag}_nldm_211120.lib.gz \
+            $lib_dir/asap7sc7p5t_INVBUF_${vt}VT_${tag}_nldm_220122.lib.gz \
+            $lib_dir/asap7sc7p5t_OA_${vt}VT_${tag}_nldm_211120.lib.gz \
+            $lib_dir/asap7sc7p5t_SIMPLE_${vt}VT_${tag}_nldm_211120.lib.gz \
+            $lib_dir/asap7sc7p5t_SEQ_${vt}VT_${tag}_nldm_220123.lib
+    }
+}
+
+set macro_libs {}
+foreach master $macro_masters {
+    lappend macro_libs $lib_dir/$master.lib
+}
+
+# --------------------------------------------------------------
+# LEF
+# --------------------------------------------------------------
+
+set tech_lef  $lef_dir/asap7_tech_1x_201209.lef
+set cell_lefs {}
+foreach vt $vt_tags {
+    lappend cell_lefs $lef_dir/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+set macro_lefs {}
+foreach master $macro_masters {
+    lappend macro_lefs $lef_dir/$master.lef
+}
+
+# --------------------------------------------------------------
+# Routing layers
+# --------------------------------------------------------------
+
+set signal_layer_min M2
+set signal_layer_max M7
+set clock_layer_min  M4
+set power_layers     {M8 M9}
+
+# --------------------------------------------------------------
+# Constraints
+# --------------------------------------------------------------
+
+set sdc_func      $root_dir/constraints/func.sdc
+set sdc_shift     $root_dir/constraints/shift.sdc
+set pin_order_cfg $root_dir/constraints/pin_order.cfg
+
+# --------------------------------------------------------------
+# OpenROAD session
+# --------------------------------------------------------------
+
+# Only OpenROAD has ord; yosys stops here with the lists above.
+proc load_design {{database ""}} {
+    global tech_lef cell_lefs macro_lefs corners cell_libs macro_libs
+    global threads
+
+    set_thread_count $threads
+
+    # The kit's Liberty has timing groups on output pins, and its FF
+    # XOR and half-adder cells carry arcs that the SS ones lack.
+    suppress_message STA 1212
+    suppress_message STA 1111
+
+    define_corners {*}$corners
+    foreach corner $corners {
+        foreach lib [concat $cell_libs($corner) $macro_libs] {
+            read_liberty -corner $corner $lib
+        }
+    }
+
+    if {$database ne ""} {
+        read_db $database
+    } else {
+        read_lef $tech_lef
+        foreach lef [concat $cell_lefs $macro_lefs] {
+            read_lef $lef
+        }
+    }
+}
+
+# Constraints, wire RC and the cells that the resizer must not use,
+# once the design is linked.
+proc timing_setup {sdc} {
+    global dont_use_cells platform_dir
+    read_sdc $sdc
+    source $platform_dir/setRC.tcl
+    set_dont_use [get_lib_cells $dont_use_cells]
+}
+
+# --------------------------------------------------------------
+# SRAM roles
+# --------------------------------------------------------------
+
+# Each SRAM by its unit and master, as a dict from {unit role} to
+# instances. The top-row register file belongs to the context unit,
+# the other two of a lane to block assembly.
+proc sram_roles {block} {
+    set macros {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set name [$inst getName]
+        set unit other
+        regexp {^(u_lane0|u_lane1|u_in)\.} $name -> unit
+        switch [[$inst getMaster] getName] {
+            fakeram7_2048x39 { set role distribution }
+            fakeram_256x128  { set role context_map }
+            fakeram_256x64   { set role orders }
+            fakeregfile_128x64 {
+                if {$unit eq "u_in"} {
+                    set role input_buffer
+                } elseif {[string match *ctx* $name]} {
+                    set role top_row
+                } else {
+                    set role assembly
+                }
+            }
+            default { set role unknown }
+        }
+        dict lappend macros [list $unit $role] $inst
+    }
+
+    set expected {
+        {u_lane0 distribution} 1 {u_lane0 context_map} 1 {u_lane0 orders} 1
+        {u_lane0 top_row}      1 {u_lane0 assembly}    2
+        {u_lane1 distribution} 1 {u_lane1 context_map} 1 {u_lane1 orders} 1
+        {u_lane1 top_row}      1 {u_lane1 assembly}    2
+        {u_in input_buffer}    1
+    }
+    foreach {key count} $expected {
+        if {![dict exists $macros $key] || [llength [dict get $macros $key]] != $count} {
+            error "expected $count SRAM(s) for $key"
+        }
+    }
+    if {[dict size $macros] != [dict size $expected]} {
+        error "found SRAMs outside the thirteen planned: [dict keys $macros]"
+    }
+    return $macros
+}
+
+# --------------------------------------------------------------
+# Scan
+# --------------------------------------------------------------
+
+# Flops that take a scan twin. ctd_clkrst holds only the reset
+# synchronizers and the phase generator, which clock and reset the
+# chains themselves, so none of its flops is scanned.
+proc scan_flops {block} {
+    global flop_cell
+    set flops {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $flop_cell} continue
+        if {[string match u_clkrst.* [$inst getName]]} continue
+        lappend flops $inst
+    }
+    return $flops
+}

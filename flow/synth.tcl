@@ -1,0 +1,107 @@
+# ==============================================================
+# synth.tcl  Yosys synthesis to the ASAP7 SS Liberty
+# ==============================================================
+
+yosys -import
+source [file join [file dirname [info script]] setup.tcl]
+
+# The RTL list is the one that design.json gives the sign-off run.
+package require json
+set design_file [open $root_dir/design.json]
+set rtl_files {}
+foreach file [dict get [json::json2dict [read $design_file]] files] {
+    lappend rtl_files $root_dir/$file
+}
+close $design_file
+
+# --------------------------------------------------------------
+# Read
+# --------------------------------------------------------------
+
+# Kit cells and macros are black boxes, so the wrappers' own clock
+# gates and SRAM instances pass through untouched.
+foreach lib [concat $cell_libs(ss) $macro_libs] {
+    read_liberty -lib $lib
+}
+
+read_slang -j $threads -D SYNTHESIS --ignore-assertions --top $design {*}$rtl_files
+setattr -unset init
+hierarchy -check -top $design
+
+# Kit cells placed by hand in the RTL (clock gates, clock cells)
+select -set kit_cells {t:*_ASAP7_75t_*}
+setattr -set keep 1 @kit_cells
+select -clear
+
+# --------------------------------------------------------------
+# Generic synthesis
+# --------------------------------------------------------------
+
+# Multipliers are Booth encoded and adders get a Kogge-Stone carry
+# tree, because ripple carries missed the period in the token loop's
+# multiply-add.
+set adder_map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+synth -top $design -noabc -booth -extra-map $adder_map -run :check
+
+# Flops are named after their registers before flattening, so each
+# keeps its unit's path. The scan swap and the equivalence proof rely
+# on these names.
+splitnets
+yosys rename -wire {t:$_*DFF*}
+flatten
+opt -purge
+
+# --------------------------------------------------------------
+# Flops
+# --------------------------------------------------------------
+
+# Every plain flop becomes DFFHQNx1, whose scan twin is SDFHx1. Only
+# asynchronous resets (the reset synchronizers) take DFFASRHQNx1.
+set flop_lib [lindex [lsearch -all -inline $cell_libs(ss) *SEQ_${flop_vt}VT_*] 0]
+set flop_dont_use {}
+foreach cell {DFFHQNx2* DFFHQNx3* DFFHQx4* DFFLQ* DHL* DLL* SDF* ICG*} {
+    lappend flop_dont_use -dont_use $cell
+}
+dfflibmap -liberty $flop_lib {*}$flop_dont_use
+opt
+
+# --------------------------------------------------------------
+# Logic
+# --------------------------------------------------------------
+
+setundef -zero
+
+# ABC sees the flavours of a cell as equal in area and keeps the first
+# it reads, so it is given LVT alone. RVT and SLVT stay available to
+# the resizer, and the report holds SLVT to 35% of the cells.
+set abc_libs {}
+foreach lib $cell_libs(ss) {
+    if {[string match *SEQ* $lib] || ![string match *_${flop_vt}VT_* $lib]} continue
+    lappend abc_libs -liberty $lib
+}
+set abc_dont_use {}
+foreach cell $dont_use_cells {
+    lappend abc_dont_use -dont_use $cell
+}
+# The delay target leaves the flop overhead and uncertainty out of
+# the 1250 ps period.
+abc -D 1000 {*}$abc_libs {*}$abc_dont_use
+
+splitnets
+opt_clean -purge
+hilomap -singleton -hicell $tiehi_cell H -locell $tielo_cell L
+insbuf -buf $buffer_cell A Y
+opt_clean -purge
+
+# --------------------------------------------------------------
+# Reports and netlist
+# --------------------------------------------------------------
+
+tee -o $report_dir/synth_check.txt check -assert -mapped
+set stat_libs {}
+foreach lib [concat $cell_libs(ss) $macro_libs] {
+    lappend stat_libs -liberty $lib
+}
+tee -o $report_dir/synth_stat.txt stat {*}$stat_libs
+
+write_verilog -noattr -noexpr -nohex -nodec $build_dir/1_synth.v
