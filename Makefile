@@ -24,7 +24,7 @@ FLOORPLAN_INPUTS := $(BUILD)/1_synth.v flow/setup.tcl flow/floorplan.tcl flow/sc
 GLOBAL_INPUTS    := $(BUILD)/2_floorplan.odb flow/setup.tcl flow/global_place.tcl constraints/func.sdc
 PLACE_INPUTS     := $(BUILD)/3_1_global.odb flow/setup.tcl flow/place.tcl constraints/func.sdc
 
-.PHONY: all synth floorplan global place report check-floorplan ci-flow clean FORCE
+.PHONY: all synth floorplan global place report check-floorplan ci-flow ci clean FORCE
 
 all: report
 
@@ -92,3 +92,11 @@ ci-flow: $(BUILD)/3_1_global.odb
 
 clean:
 	rm -rf $(BUILD)
+
+# --------------------------------------------------------------
+# Landing checks
+# --------------------------------------------------------------
+
+# The test command that CI runs, through .ci/run.
+ci:
+	bash tests/ci.sh

@@ -1,0 +1,35 @@
+========================================
+Nosean-CTD run log
+========================================
+
+1 Runs
+======
+
+Each flow run that decided something is listed in the following table,
+with its record beside it. Slack is setup at SS with the 5% derates and
+38 ps of uncertainty. Placement runs use ideal clocks and placement
+parasitics. Cell area includes taps, and utilization counts cells, taps
+and macros over the core.
+
+============  ============  =========  =========  ========  ========  =====  ==========  =====
+Run           Stage         WNS (ps)   TNS (ps)   Hold      Overflow  DRC    Cell area   Util
+============  ============  =========  =========  ========  ========  =====  ==========  =====
+``synth-1``   synthesis     --         --         --        --        --     --          --
+``place-1``   placement     -211.7     -3,363     --        --        --     --          53.3%
+``place-2``   placement     +5.9       0          --        --        --     --          53.2%
+``place-3``   placement     -10.7      -107       --        --        --     10,079 um2  52.0%
+``place-4``   placement     +11.5      0          --        --        --     --          52.1%
+``place-5``   placement     -0.5       -0.5       --        --        --     10,108 um2  52.1%
+``cts-0``     clock tree    +2.4       0          +10 ps    --        --     --          54.0%
+============  ============  =========  =========  ========  ========  =====  ==========  =====
+
+Verification runs that decided something are listed in the following
+table.
+
+==============  ======================================  =====================================
+Run             Check                                   Result
+==============  ======================================  =====================================
+``bench-1``     sign-off bench, 12 runs                 all pass, 1,981 tokens per kcycle
+``mutants-1``   sign-off coverage and mutants           coverage 98%, mutants 21 of 30 and
+                                                        18 of 20
+==============  ======================================  =====================================

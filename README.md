@@ -1,0 +1,83 @@
+# Nosean-CTD
+
+Nosean-CTD is the JPEG XL AC coefficient-token decoder of a 4K60 image
+decoder chip. An input unit takes the 128-bit section stream, loads the
+entropy tables and hands AC group sections to two decode lanes. Each lane
+interleaves the rANS streams of four groups through a four-cycle token
+loop and issues up to one token per cycle, and drains decoded varblocks on
+its own 64-bit coefficient port. An APB slave on its own clock holds
+configuration and status. The block is implemented flat in ASAP7 at
+800 MHz, with 13 SRAMs and full scan in four staggered shift groups.
+
+![Placed layout](runs/place.png)
+
+The picture is the placed design of run `place-5`: lane 0 in the north
+half and lane 1 in the south half, each distribution table lying on its
+side above its loop, the lane's other memories below, and the input
+buffer in the south channel.
+
+## Status
+
+The block is **not signed off**. The RTL, the testbench and the flow
+through placement are complete at full size. Scan stitching, clock trees,
+routing, GDS and the whole sign-off run are the next work.
+
+The following table gives the targets against the measured results. The
+figures come from commit `6976e86` and the runs named, which are described
+in `runs/`.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Core clock, setup at SS with OCV | 800 MHz, WNS >= 0 | -0.5 ps placed, ideal clocks | place-5 |
+| Sustained throughput | >= 1,900 tokens per 1,000 cycles | 1,981 | bench-1 |
+| Bench runs | 12 pass | 12 pass | bench-1 |
+| Line and branch coverage | >= 90% | 98.4%, 98.2% | mutants-1 |
+| Mutants caught | 26 of 30, 14 of 20 | 21 of 30, 18 of 20 (open) | mutants-1 |
+| Cells | about 47,000 planned | 60,476 synthesized at GROUPS = 4 | synth-1 |
+| Outline | 1.6:1 at 52% utilization | 266.112 x 166.320 um core, 52.1% | place-5 |
+| SLVT share | <= 35% of cells | 0.0% | place-5 |
+| Hold buffers | < 10% of cell area | 1.2% in a trial tree | cts-0 |
+| Hold at SS and FF | >= 0 | not yet measured on a routed design | -- |
+| Scan | chains of <= 200 in 4 equal groups | 72 chains sized, not yet stitched | synth-1 |
+| Static IR, both modes | <= 3% at 1.25 x power | not yet measured | -- |
+| Sign-off | SIGNOFF PASS | lock, design, bench pass; rest not run | -- |
+
+Open items stand in `signoff/pending`.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `doc/` | specification, interface specification, integration notes, design review |
+| `rtl/` | SystemVerilog RTL, one module per file; `rtl/models/` the SRAM models |
+| `model/` | bit-exact reference model and encoder |
+| `tests/` | case generator, generated cases, CI script |
+| `tb/` | self-checking top-level testbench |
+| `constraints/` | `func.sdc`, `shift.sdc` and the pin order |
+| `flow/` | Tcl flow library, stage by stage |
+| `signoff/` | sign-off configuration, locked limits, pending list |
+| `runs/` | run table, run records and the layout picture |
+
+## Tools
+
+The project needs the installed sign-off command `signoff`, which judges
+the design (only its SIGNOFF PASS is a sign-off), and Yosys with
+`read_slang`, OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout and the
+ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`. Python 3 runs the
+model and the case generator, with the standard library only.
+
+## Use
+
+The test command, which CI runs through `.ci/run`, is:
+
+    make ci
+
+It runs the sign-off function checks (lock, design, bench, coverage,
+mutants), the model self-test and the case check, the flow through global
+placement with its constraint and supply checks, the early sign-off run on
+the placed database, and the floorplan check.
+
+Other targets: `make synth`, `make floorplan`, `make place`, `make report`
+and `make check-floorplan`. Each stage saves a database under
+`build/nosean_ctd/` and is rebuilt only when the content of its inputs
+changes. The test cases are regenerated with `python3 tests/gen_cases.py`.
