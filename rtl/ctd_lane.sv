@@ -645,7 +645,8 @@ module ctd_lane #(
       idle         <= (active == '0) & ~s1_valid & ~s2_valid & ~s3_valid & ~s4_valid
                     & ~event_open & ~event_coefficient & ~event_cut & ~coef_busy
                     & (word_in_flight == '0) & engine_idle & ~abort_q & ~abort_late;
-      token_issued <= issue_valid;
+      // A token issued after its group ended in cycle 4 is dropped in cycle 1 and not counted
+      token_issued <= s1_valid & ~s1_kill;
     end
   end
 

@@ -18,10 +18,11 @@ module nosean_ctd_tb;
   localparam int STREAMS       = 16;
 
   localparam logic [15:0] MARKER    = 16'hC7D5;
-  localparam logic [3:0]  KIND_PASS = 4'd1;
-  localparam logic [3:0]  KIND_DIST = 4'd2;
-  localparam logic [3:0]  KIND_DATA = 4'd6;
-  localparam logic [3:0]  KIND_DESC = 4'd7;
+  localparam logic [3:0]  KIND_PASS  = 4'd1;
+  localparam logic [3:0]  KIND_DIST  = 4'd2;
+  localparam logic [3:0]  KIND_START = 4'd5;
+  localparam logic [3:0]  KIND_DATA  = 4'd6;
+  localparam logic [3:0]  KIND_DESC  = 4'd7;
 
   localparam logic [3:0] LINE_END     = 4'd0;
   localparam logic [3:0] LINE_BEAT    = 4'd1;
@@ -65,6 +66,17 @@ module nosean_ctd_tb;
   localparam int WINDOW_MIN_CYCLES    = 16000;
   localparam int APB_WAIT_LIMIT       = 64;
   localparam int APB_POLL_LIMIT       = 1000;
+  localparam int TOKENS_PER_KCYCLE    = 1900;
+
+  // EVENTS clears, in APB cycles
+  localparam int CLEAR_TRIALS         = 8;
+  localparam int CLEAR_SPACING        = 40;
+  localparam int CLEAR_APPLY_CYCLES   = 8;
+  localparam int SNAPSHOT_WAIT        = 40;
+
+  // Test mode with scan_en low, in test_clk cycles
+  localparam real TEST_CLOCK_NS       = 2.5;
+  localparam int  TEST_MODE_CYCLES    = 64;
 
   typedef enum int {
     SOURCE_NONE,
@@ -91,21 +103,31 @@ module nosean_ctd_tb;
   // Clocks
   // ============================================================
 
-  real  period_ns = 1.25;
-  logic clk       = 1'b0;
-  logic apb_pclk  = 1'b0;
+  real  period_ns      = 1.25;
+  logic clk            = 1'b0;
+  logic apb_pclk       = 1'b0;
+  bit   clocks_stopped = 1'b0;
 
+  // A stopped clock finishes its high phase and then stays low
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
     if (period_ns <= 0.0)
       fail("period_ns must be positive");
-    forever #(period_ns / 2.0) clk = ~clk;
+    forever begin
+      #(period_ns / 2.0);
+      if (clk || !clocks_stopped)
+        clk = ~clk;
+    end
   end
 
   // APB starts off the core grid so that the two domains never share an edge
   initial begin
     #0.3;
-    forever #5.0 apb_pclk = ~apb_pclk;
+    forever begin
+      #5.0;
+      if (apb_pclk || !clocks_stopped)
+        apb_pclk = ~apb_pclk;
+    end
   end
 
   // ============================================================
@@ -198,6 +220,7 @@ module nosean_ctd_tb;
   bit    halt_from_reset   = 1'b0;
   bit    errors_expected   = 1'b0;
   bit    measure_window    = 1'b0;
+  bit    idle_checks       = 1'b0;
 
   // ============================================================
   // Case files
@@ -366,11 +389,18 @@ module nosean_ctd_tb;
   bit           sec_ready_prev  = 1'b0;
   bit           inject_pending  = 1'b0;
   logic [127:0] inject_beat     = '0;
+  int           inject_length   = 1;
   int           pass_headers    = 0;
   logic [7:0]   last_pass_id    = '0;
   bit           pass_seen       = 1'b0;
   int           reset_beat      = -1;
   int           chunks_answered = 0;
+
+  // Token counts read between an abort and the next pass's first group start
+  bit           abandon_seen    = 1'b0;
+  bit           start_waiting   = 1'b0;
+  bit           abort_read      = 1'b0;
+  logic [31:0]  abort_tokens [2];
 
   // Slot streams and outstanding requests (kind 1 for descriptors)
   int          chunk_pointer   [STREAMS];
@@ -445,6 +475,11 @@ module nosean_ctd_tb;
     pass_headers    = 0;
     pass_seen       = 1'b0;
     reset_beat      = -1;
+    abandon_seen    = 1'b0;
+    start_waiting   = 1'b0;
+    abort_read      = 1'b0;
+    abort_tokens[0] = '0;
+    abort_tokens[1] = '0;
     for (int i = 0; i < STREAMS; i++) begin
       chunk_pointer[i] = 0;
       desc_pointer[i]  = 0;
@@ -474,7 +509,10 @@ module nosean_ctd_tb;
         in_abandon = 1'b0;
       case (line[131:128])
         LINE_BEAT: begin
-          return 1'b1;
+          // The first group start after an abort waits until the counters are read
+          start_waiting = abandon_seen && !abort_read && line[127:112] == MARKER &&
+                          line[111:108] == KIND_START;
+          return !start_waiting;
         end
         LINE_BARRIER: begin
           if (chunk_pointer[stream] < int'(line[31:16]) || desc_pointer[stream] < int'(line[47:32]))
@@ -491,6 +529,7 @@ module nosean_ctd_tb;
             abandon_waiting = 1'b0;
             in_abandon      = 1'b1;
             abandon_drop    = 1'b1;
+            abandon_seen    = 1'b1;
             clear_requests();
           end
           chunk_pointer[stream] = int'(line[31:16]);
@@ -639,7 +678,7 @@ module nosean_ctd_tb;
           record_source  = SOURCE_INJECT;
           record_header  = inject_beat;
           record_beat    = 0;
-          record_length  = 1;
+          record_length  = inject_length;
         end else if (program_ready && (prefer_program || !answer_ready)) begin
           start_program_record();
           prefer_program = 1'b0;
@@ -1099,10 +1138,34 @@ module nosean_ctd_tb;
       fail($sformatf("measured window is %0d core cycles, under %0d", cycles, WINDOW_MIN_CYCLES));
     $display("window %0d tokens in %0d core cycles", tokens, cycles);
     $display("FIGURE tokens_per_kcycle %0d", tokens * 1000 / cycles);
+    if (tokens * 1000 < longint'(TOKENS_PER_KCYCLE) * cycles)
+      fail($sformatf("sustained rate of %0d tokens per 1,000 core cycles, under %0d",
+                     tokens * 1000 / cycles, TOKENS_PER_KCYCLE));
 
     // Window edges for the power activity of this run
     $display("FIGURE window_start_ns %0d", longint'(window_time[0]));
     $display("FIGURE window_end_ns %0d", longint'(window_time[1]));
+  endtask
+
+  // The abort has taken effect once the new pass's tables are loaded, and
+  // no group of that pass has started while its first group start is held.
+  task automatic read_abort_tokens();
+    logic [31:0] status;
+    int          polls;
+
+    polls = 0;
+    do begin
+      apb_read(ADDR_STATUS, status);
+      polls++;
+      if (polls > APB_POLL_LIMIT)
+        fail("the pass after the abort never reached tables_ready");
+    end while (status[1] !== 1'b1 || status[15:8] !== last_pass_id);
+    apb_wait(SNAPSHOT_WAIT);
+    apb_read(ADDR_TOKENS0, abort_tokens[0]);
+    apb_read(ADDR_TOKENS1, abort_tokens[1]);
+    $display("tokens issued before the abort: lane 0 %0d, lane 1 %0d",
+             abort_tokens[0], abort_tokens[1]);
+    abort_read = 1'b1;
   endtask
 
   // Answers abandon lines and measures the workload window while traffic runs
@@ -1113,6 +1176,8 @@ module nosean_ctd_tb;
     polls = 0;
     while (!run_complete() || (window_end_hit && !window_read[1])) begin
       @(negedge apb_pclk);
+      if (start_waiting && !abort_read)
+        read_abort_tokens();
       if (abandon_waiting) begin
         apb_read(ADDR_EVENTS, events);
         polls++;
@@ -1246,6 +1311,119 @@ module nosean_ctd_tb;
   endtask
 
   // ============================================================
+  // Checks on an idle block
+  // ============================================================
+
+  // Descriptor record for a slot that never has a group in the case
+  task automatic inject_orphan(input int stream);
+    inject_beat          = '0;
+    inject_beat[127:112] = MARKER;
+    inject_beat[111:108] = KIND_DESC;
+    inject_beat[107:96]  = 12'd1;
+    inject_beat[3:0]     = 4'(stream);
+    inject_length        = 2;
+    inject_pending       = 1'b1;
+  endtask
+
+  function automatic int unused_stream();
+    for (int i = 0; i < STREAMS; i++)
+      if (i % 8 < int'(CONFIG_VALUE[3:0]) && data_count[i] == 0 && desc_count[i] == 0 &&
+          expect_count[i] == 0)
+        return i;
+    fail($sformatf("case %s leaves no slot free for an orphan record", case_name));
+    return 0;
+  endfunction
+
+  // Only CONTROL writes have a stated bound, so a clear is held to the same
+  // 8 APB cycles once the clear before it has completed. An orphan record sent
+  // after that must set the bit again. Each trial moves the write by two APB
+  // cycles against the status copies.
+  task automatic events_sequence();
+    int          stream;
+    logic [31:0] events;
+
+    stream = unused_stream();
+    inject_orphan(stream);
+    apb_wait(SNAPSHOT_WAIT);
+    apb_expect(ADDR_EVENTS, 32'hFFFF_FFFF, EVENT_ORPHAN, "EVENTS after an orphan record");
+
+    for (int trial = 0; trial < CLEAR_TRIALS; trial++) begin
+      apb_wait(CLEAR_SPACING + 2 * trial);
+      apb_write(ADDR_EVENTS, EVENT_ORPHAN);
+      fork
+        apb_expect(ADDR_EVENTS, 32'hFFFF_FFFF, 32'h0, "EVENTS read at once after its clear");
+        apb_wait(CLEAR_APPLY_CYCLES);
+      join
+      inject_orphan(stream);
+      apb_wait(SNAPSHOT_WAIT);
+      apb_read(ADDR_EVENTS, events);
+      if (events !== EVENT_ORPHAN)
+        fail($sformatf("EVENTS 0x%08h after an orphan record sent %0d APB cycles after the clear",
+                       events, CLEAR_APPLY_CYCLES));
+    end
+
+    apb_wait(CLEAR_SPACING);
+    apb_write(ADDR_EVENTS, EVENT_ORPHAN);
+    apb_wait(SNAPSHOT_WAIT);
+    apb_expect(ADDR_EVENTS, 32'hFFFF_FFFF, 32'h0, "EVENTS after the last clear");
+  endtask
+
+  // In test mode with scan_en low no shift group is clocked, so an APB write
+  // presented while test_clk runs must leave every register as it was.
+  task automatic test_mode_sequence();
+    logic [31:0] control_before;
+    logic [31:0] tokens0;
+    logic [31:0] tokens1;
+    logic [31:0] blocks;
+    logic [34:0] held_outputs;
+
+    apb_read(ADDR_CONTROL, control_before);
+    apb_read(ADDR_TOKENS0,  tokens0);
+    apb_read(ADDR_TOKENS1,  tokens1);
+    apb_read(ADDR_BLOCKS,   blocks);
+
+    // Both functional clocks stop low, so the clock multiplexers switch without an edge
+    @(negedge apb_pclk);
+    clocks_stopped = 1'b1;
+    wait (clk === 1'b0 && apb_pclk === 1'b0);
+    #(TEST_CLOCK_NS);
+    test_mode    = 1'b1;
+    held_outputs = {apb_pready, apb_pslverr, apb_prdata, sec_ready};
+
+    // CONTROL write while test_clk runs
+    apb_psel    = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite  = 1'b1;
+    apb_paddr   = ADDR_CONTROL;
+    apb_pwdata  = ~control_before;
+    for (int i = 0; i < TEST_MODE_CYCLES; i++) begin
+      #(TEST_CLOCK_NS / 2.0) test_clk = 1'b1;
+      #(TEST_CLOCK_NS / 2.0) test_clk = 1'b0;
+      if (i == 2)
+        apb_penable = 1'b1;
+      if ({apb_pready, apb_pslverr, apb_prdata, sec_ready} !== held_outputs)
+        fail("an output changed in test mode with scan_en low");
+      if (coef0_valid !== 1'b0 || coef1_valid !== 1'b0 || sec_req_valid !== 1'b0)
+        fail("a valid output rose in test mode with scan_en low");
+    end
+    apb_psel    = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite  = 1'b0;
+
+    // Back to func
+    #(TEST_CLOCK_NS);
+    test_mode = 1'b0;
+    #(TEST_CLOCK_NS);
+    clocks_stopped = 1'b0;
+
+    apb_wait(SNAPSHOT_WAIT);
+    apb_expect(ADDR_CONTROL, 32'hFFFF_FFFF, control_before, "CONTROL after a write in test mode");
+    apb_expect(ADDR_TOKENS0, 32'hFFFF_FFFF, tokens0, "TOKENS0 after test mode");
+    apb_expect(ADDR_TOKENS1, 32'hFFFF_FFFF, tokens1, "TOKENS1 after test mode");
+    apb_expect(ADDR_BLOCKS,  32'hFFFF_FFFF, blocks,  "BLOCKS after test mode");
+  endtask
+
+  // ============================================================
   // End of run
   // ============================================================
 
@@ -1272,10 +1450,13 @@ module nosean_ctd_tb;
     apb_wait(40);
     apb_expect(ADDR_STATUS, 32'h0000_FF07, {16'h0, last_pass_id, 8'h03}, "STATUS at the end");
     apb_expect(ADDR_BLOCKS, 32'hFFFF_FFFF, blocks_since_reset, "BLOCKS at the end");
-    if (!errors_expected && skip_pass == '1) begin
-      apb_expect(ADDR_TOKENS0, 32'hFFFF_FFFF, lane_tokens[0], "TOKENS0 at the end");
-      apb_expect(ADDR_TOKENS1, 32'hFFFF_FFFF, lane_tokens[1], "TOKENS1 at the end");
-    end
+
+    // Every token counts, errors included. The case gives the tokens of the
+    // passes that it checks, and an aborted pass adds what it issued.
+    if (skip_pass != '1 && !abort_read)
+      fail("the tokens issued before the abort were never read");
+    apb_expect(ADDR_TOKENS0, 32'hFFFF_FFFF, lane_tokens[0] + abort_tokens[0], "TOKENS0 at the end");
+    apb_expect(ADDR_TOKENS1, 32'hFFFF_FFFF, lane_tokens[1] + abort_tokens[1], "TOKENS1 at the end");
 
     apb_read(ADDR_EVENTS, events);
     errors = events & EVENT_ERRORS;
@@ -1371,6 +1552,11 @@ module nosean_ctd_tb;
 
   task automatic finish_run();
     service_until_complete();
+    if (idle_checks) begin
+      repeat (256) @(negedge clk);
+      events_sequence();
+      test_mode_sequence();
+    end
     final_checks();
     $display("blocks drained %0d, skipped %0d, requests dropped after abandon %0d",
              blocks_since_reset, blocks_skipped, requests_dropped);
@@ -1462,6 +1648,7 @@ module nosean_ctd_tb;
       "apb": begin
         refused_group   = 1'b1;
         halt_from_reset = 1'b1;
+        idle_checks     = 1'b1;
         start_run("smoke");
         apb_sequence();
       end

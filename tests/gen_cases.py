@@ -27,6 +27,9 @@ LINE_ABANDON = model.LINE_ABANDON
 # Core cycles per token of one slot, the length of the token loop
 SLOT_CYCLES = 4
 
+# Window bits that let a slot issue before its whole section has arrived
+WINDOW_ISSUE_BITS = 31
+
 
 # --------------------------------------------------------------
 # Coefficient content
@@ -144,10 +147,11 @@ class Case:
             self.beat(value)
         return first
 
-    def barrier(self, stream):
-        value = (stream | len(self.chunks[stream]) << 16
-                 | len(self.beats[stream]) << 32)
-        self.program.append((LINE_BARRIER, value))
+    # Waits for the whole slot stream so far, or for the given counts
+    def barrier(self, stream, chunks=None, beats=None):
+        chunks = len(self.chunks[stream]) if chunks is None else chunks
+        beats = len(self.beats[stream]) if beats is None else beats
+        self.program.append((LINE_BARRIER, stream | chunks << 16 | beats << 32))
 
     def abandon(self, stream):
         value = (stream | len(self.chunks[stream]) << 16
@@ -464,7 +468,34 @@ def fit_padding(case, encoder, make_plan, padding, attempts=4000):
     raise SystemExit("endings: no group with %d bits of padding" % padding)
 
 
-# Section ends and a truncated section
+# Window bits at issue of every count token that follows a zero-count
+# varblock. Such a token waits for its prediction, so it issues on its own
+# and not straight after the token before it. Once the last word of the
+# section is in, the window holds the section up to the next 64-bit word.
+def short_window_tokens(encoded):
+    plan = encoded.plan
+    words_end = 64 * ((encoded.length + 63) // 64)
+    found = []
+    for index in range(1, len(plan.tokens)):
+        token = plan.tokens[index]
+        before = plan.tokens[index - 1]
+        if not (token.count and before.count and before.symbol == 0):
+            continue
+        window = words_end - encoded.token_spans[index][0]
+        if window < WINDOW_ISSUE_BITS:
+            found.append(window)
+    return found
+
+
+def fit_short_window(case, encoder, make_plan, attempts=4000):
+    for _ in range(attempts):
+        encoded = encoder.encode(make_plan(), case.rng)
+        if short_window_tokens(encoded):
+            return encoded
+    raise SystemExit("endings: no group whose last tokens issue with a short window")
+
+
+# Section ends, short windows and a truncated section
 def case_endings():
     case = Case("endings", 505)
     rng = case.rng
@@ -479,14 +510,31 @@ def case_endings():
         return GroupPlan(stream, 0, [make_varblock(rng, tables, 0, 0, 0, 0, 2, 0,
                                                    geometric(2.0))])
 
+    # Coded 8x8 varblocks, then zero-count ones up to the section end
+    def tail(stream):
+        def make():
+            coded = rng.randrange(1, 3)
+            layout = [(0, c, 0, rng.randrange(2, 12)) for c in range(coded)]
+            layout += [(0, c, 0, 0) for c in range(coded, coded + rng.randrange(3, 6))]
+            return pattern_group(rng, tables, stream, 0, layout, 0, 2, geometric(6.0))
+        return make
+
     # Tables from a sample of the same content, smoothed so every group encodes
     for stream in (1, 8, 10):
         encoder.add(small(stream, 3)())
+    encoder.add(tail(0)())
     encoder.build(smoothing=True)
     encoder.plans = []
 
-    layout = {1: [(0, 2), (1, 3), (30, 4), "minimal"], 8: [(16, 2), "truncated", (9, 3)],
-              10: [(23, 2), (0, 6), "minimal", (2, 3)]}
+    # Every slot stream of both lanes gets a tail group
+    layout = {0: ["tail", (5, 2)],
+              1: [(0, 2), (1, 3), (30, 4), "minimal", "tail"],
+              2: ["tail"],
+              3: [(12, 2), "tail", "minimal"],
+              8: [(16, 2), "truncated", (9, 3), "tail"],
+              9: ["tail", (27, 3)],
+              10: [(23, 2), (0, 6), "minimal", (2, 3), "tail"],
+              11: ["minimal", "tail"]}
     encoded_groups = []
     for stream, entries in layout.items():
         for entry in entries:
@@ -494,6 +542,8 @@ def case_endings():
                 encoded = encoder.encode(minimal(stream), rng)
                 if encoded.used != 32:
                     raise SystemExit("endings: minimal section holds %d bits" % encoded.used)
+            elif entry == "tail":
+                encoded = fit_short_window(case, encoder, tail(stream))
             elif entry == "truncated":
                 plan = small(stream, 4)()
                 encoded = encoder.encode(plan, rng)
@@ -510,24 +560,39 @@ def case_endings():
             encoded_groups.append(encoded)
     case.start_pass(encoder)
     case.schedule(encoder, encoded_groups)
+    case.short_windows = {}
+    for encoded in encoded_groups:
+        windows = short_window_tokens(encoded)
+        if windows and getattr(encoded.plan, "cause", None) is None:
+            case.short_windows.setdefault(encoded.plan.stream, []).extend(windows)
+    missing = [s for s in layout if s not in case.short_windows]
+    if missing:
+        raise SystemExit("endings: slot streams %s have no short-window token" % missing)
     case.end()
     return case
 
 
-# Corrupted header, abandon, new pass
+# Corrupted header in mid-decode, abandon, new pass
 def case_bad_header():
-    case = Case("bad_header", 707)
+    case = Case("bad_header", 726)
     rng = case.rng
 
-    # Pass A
+    # Pass A, with half of every section sent before the corrupted header so
+    # that each slot stops inside a varblock and holds its bands
     tables_a = TableSet(rng, [1], 2, 3)
     pass_a = PassEncoder(0x21, [tables_a, tables_a])
-    for stream in (0, 1, 8):
-        pass_a.add(mixed_group(rng, tables_a, stream, case.next_group_id(), 2, 3,
+    streams_a = (0, 1, 2, 3, 8)
+    for stream in streams_a:
+        pass_a.add(mixed_group(rng, tables_a, stream, case.next_group_id(), 2, 6,
                                (3, 1, 1, 1), typical, geometric(3.0), (1, 1, 1)))
     encoded = encode_all(case, pass_a)
     case.start_pass(pass_a)
     case.schedule(pass_a, encoded)
+    for group in encoded:
+        stream = group.plan.stream
+        case.barrier(stream, len(case.chunks[stream]) - len(group.chunks) // 2,
+                     len(case.beats[stream]) - len(group.descriptor_beats)
+                     + min(2, len(group.descriptor_beats)))
 
     # Context map record with a wrong marker. Its length field still counts
     # the payload that follows, so the record boundary stays clear.
@@ -535,24 +600,33 @@ def case_bad_header():
     record = model.context_map_record(32, words, 3)
     record[0] ^= 1 << 112
     case.send(record)
-    for stream in (0, 1, 8):
+    for stream in streams_a:
         case.abandon(stream)
 
-    # Pass B
+    # Pass B. Dense 16x16 varblocks in all four slots of lane 0 at once need
+    # every band of the pool, so a band that the abort failed to return stops
+    # the lane.
     tables_b = TableSet(rng, [4], 2, 3, order_style="random")
     pass_b = PassEncoder(0x22, [tables_b, tables_b])
-    for stream, shapes in ((0, [(1, 3)]), (8, [(1, 3)]), (2, [(1, 2), (1, 2)]), (9, [(1, 2)])):
-        for rows, columns in shapes:
-            pass_b.add(mixed_group(rng, tables_b, stream, case.next_group_id(), rows, columns,
-                                   (2, 1, 1, 1), light, geometric(2.5), (4, 4, 4)))
-    encoded = encode_all(case, pass_b)
+    first = []
+    for stream in (0, 1, 2, 3):
+        first.append(pass_b.add(mixed_group(rng, tables_b, stream, case.next_group_id(), 2, 2,
+                                            (0, 0, 0, 1), full, geometric(2.5), (4, 4, 4))))
+    for stream, columns in ((8, 3), (9, 2)):
+        first.append(pass_b.add(mixed_group(rng, tables_b, stream, case.next_group_id(), 1,
+                                            columns, (2, 1, 1, 1), light, geometric(2.5),
+                                            (4, 4, 4))))
+    second = [pass_b.add(mixed_group(rng, tables_b, stream, case.next_group_id(), 1, 2,
+                                     (2, 1, 1, 1), light, geometric(2.5), (4, 4, 4)))
+              for stream in (2, 8)]
+    encoded = {group.plan: group for group in encode_all(case, pass_b)}
     case.start_pass(pass_b, barriers=False)
 
-    # Slots 0 and 8 were abandoned, so their only group goes without a barrier
-    first, second = encoded[:4] + encoded[5:], encoded[4:5]
-    for group in first + second:
-        fresh = group.plan.stream in (2, 9)
-        case.start_group(pass_b, group, barrier=fresh)
+    # The abandoned slots take their first group without a barrier
+    for plan in first:
+        case.start_group(pass_b, encoded[plan], barrier=False)
+    for plan in second:
+        case.start_group(pass_b, encoded[plan])
     case.end()
     return case
 
@@ -572,9 +646,14 @@ def case_group_error():
         return mixed_group(rng, tables, stream, case.next_group_id(), 1, 2, (3, 1, 1, 1),
                            light, geometric(2.5), (7, 0, 7))
 
+    # A descriptor error in every slot of both lanes, alternately outside
+    # the grid and on channel 3
     causes = ((0, model.ERROR_STATE), (1, model.ERROR_SYMBOL), (8, model.ERROR_COUNT),
-              (10, model.ERROR_DESCRIPTOR), (11, model.ERROR_DESCRIPTOR))
-    for stream, cause in causes:
+              (10, model.ERROR_DESCRIPTOR), (11, model.ERROR_DESCRIPTOR),
+              (2, model.ERROR_DESCRIPTOR), (3, model.ERROR_DESCRIPTOR),
+              (9, model.ERROR_DESCRIPTOR), (0, model.ERROR_DESCRIPTOR),
+              (1, model.ERROR_DESCRIPTOR), (8, model.ERROR_DESCRIPTOR))
+    for number, (stream, cause) in enumerate(causes):
         plan = long_group(stream)
         if cause == model.ERROR_STATE:
             plan.final_state = FINAL_STATE ^ 0x0100_0001
@@ -589,7 +668,7 @@ def case_group_error():
             elif cause == model.ERROR_COUNT:
                 covered = COVERED[plan.varblocks[target].size]
                 plan.faults = [("count", target, 63 * covered + 1 + rng.randrange(40))]
-            elif stream == 10:
+            elif number % 2 == 1:
                 plan.faults = [("descriptor", target,
                                 model.pack_descriptor(31, 0, 1, 0, 0))]
             else:
@@ -683,6 +762,9 @@ def generate(out_dir, names):
         if case.window_cycles:
             print("  window lines %d to %d, about %d core cycles"
                   % (case.window[0], case.window[1], case.window_cycles))
+        if hasattr(case, "short_windows"):
+            for stream, windows in sorted(case.short_windows.items()):
+                print("  slot stream %2d short windows %s" % (stream, windows))
         if hasattr(case, "rates"):
             for rate, (bits, tokens) in sorted(case.rates.items()):
                 print("  %s rate %.2f bits per token" % (rate, bits / tokens))
