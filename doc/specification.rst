@@ -267,6 +267,12 @@ of the following hold:
 
 A slot never issues twice within four cycles, for any ``GROUPS``.
 
+The prediction reads of a varblock never meet a count write of the same
+top-row word in one cycle: a slot's count token waits until the count
+writes of its previous varblock have landed, and each slot writes only its
+own words. Where a read and a write of one address do meet, the read
+returns the old word.
+
 5.3 Lane interfaces
 -------------------
 
@@ -320,8 +326,11 @@ with tokens still to issue is not enough, because the write queue may hold
 a finished varblock's last coefficients behind a coefficient that waits for
 a band (design review, R2 and the second review's case 4).
 
-Complete varblocks drain in order of completion, from a queue of 16
-entries. The unit stalls the scheduler while fewer than eight entries of
+Coefficients of every slot pass through the one in-order write queue, so
+two slots never meet on a pool memory's write port in one cycle, and the
+drain owns each read port. Complete varblocks drain in order of
+completion, from a queue of 16 entries, except that a varblock waits
+behind the earlier varblocks of its own slot. The unit stalls the scheduler while fewer than eight entries of
 the write queue or the drain queue are free, which covers every token in
 flight.
 

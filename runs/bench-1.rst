@@ -1,6 +1,6 @@
-========================================
+==============================
 bench-1: first full bench pass
-========================================
+==============================
 
 All twelve runs of the testbench passed on the RTL under the sign-off
 command's Verilator build, and the workload run measured the sustained

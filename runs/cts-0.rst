@@ -1,6 +1,6 @@
-========================================
+=======================
 cts-0: trial clock tree
-========================================
+=======================
 
 A trial clock tree on the ``place-5`` database, with propagated clocks and
 hold repair at both corners, gave +2.4 ps of setup slack and +10 ps of hold

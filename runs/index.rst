@@ -1,6 +1,6 @@
-========================================
+==================
 Nosean-CTD run log
-========================================
+==================
 
 1 Runs
 ======
@@ -32,4 +32,6 @@ Run             Check                                   Result
 ``bench-1``     sign-off bench, 12 runs                 all pass, 1,981 tokens per kcycle
 ``mutants-1``   sign-off coverage and mutants           coverage 98%, mutants 21 of 30 and
                                                         18 of 20
+``mutants-2``   sign-off coverage and mutants           coverage 98%, mutants 25 of 30 and
+                                                        19 of 20
 ==============  ======================================  =====================================

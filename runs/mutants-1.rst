@@ -1,6 +1,6 @@
-========================================
+============================
 mutants-1: first mutant draw
-========================================
+============================
 
 With every bench run passing, the sign-off coverage and mutant checks were
 run on the RTL. Coverage passed (98.4% of lines, 98.2% of branches). The

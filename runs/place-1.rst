@@ -1,6 +1,6 @@
-========================================
+=====================================
 place-1: first placement at full size
-========================================
+=====================================
 
 The first synthesis of the full RTL at ``GROUPS`` = 4 gave 61,340 cells,
 and its placement missed the period by 212 ps. The worst path was the

@@ -1,6 +1,6 @@
-========================================
+======================================
 place-2: outline growth and tie fanout
-========================================
+======================================
 
 With the multiply-add mapped to a Booth tree, setup passed (+5.9 ps), but
 the placed utilization was 53.2%, above the 52% target, because taps, port

@@ -1,6 +1,6 @@
-========================================
+===============================
 place-3: register-file channels
-========================================
+===============================
 
 The floorplan check failed on the lane memory rows. Two assembly register
 files stood face to face one halo apart, so their pin edges had no room

@@ -1,6 +1,6 @@
-========================================
+====================================
 synth-1: group slots and scan chains
-========================================
+====================================
 
 The full RTL was synthesized at ``GROUPS`` = 4 and at 5, with the same
 script (Booth multipliers, LVT mapping, flops on ``DFFHQNx1``). The

@@ -31,8 +31,8 @@ in `runs/`.
 | Core clock, setup at SS with OCV | 800 MHz, WNS >= 0 | -0.5 ps placed, ideal clocks | place-5 |
 | Sustained throughput | >= 1,900 tokens per 1,000 cycles | 1,981 | bench-1 |
 | Bench runs | 12 pass | 12 pass | bench-1 |
-| Line and branch coverage | >= 90% | 98.4%, 98.2% | mutants-1 |
-| Mutants caught | 26 of 30, 14 of 20 | 21 of 30, 18 of 20 (open) | mutants-1 |
+| Line and branch coverage | >= 90% | 99.5%, 99.3% | mutants-2 |
+| Mutants caught | 26 of 30, 14 of 20 | 25 of 30, 19 of 20 (open) | mutants-2 |
 | Cells | about 47,000 planned | 60,476 synthesized at GROUPS = 4 | synth-1 |
 | Outline | 1.6:1 at 52% utilization | 266.112 x 166.320 um core, 52.1% | place-5 |
 | SLVT share | <= 35% of cells | 0.0% | place-5 |
