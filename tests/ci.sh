@@ -38,9 +38,8 @@ step flow make ci-flow
 step early signoff run signoff/nosean_ctd.toml --early build/nosean_ctd/3_1_global.odb \
     --out build/signoff/ci_early
 
-# Floorplan and scan targets of the placed database and the flow settings
-step floorplan env CHECK_DB=build/nosean_ctd/3_1_global.odb THREADS=8 \
-    openroad -exit -no_init -log build/nosean_ctd/ci_floorplan.log flow/check_floorplan.tcl
+# Floorplan and scan targets of the legalized placement and the flow settings
+step floorplan make check-floorplan
 
 echo "failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
