@@ -32,6 +32,8 @@ Run             Check                                   Result
 ``bench-1``     sign-off bench, 12 runs                 all pass, 1,981 tokens per kcycle
 ``mutants-1``   sign-off coverage and mutants           coverage 98%, mutants 21 of 30 and
                                                         18 of 20
-``mutants-2``   sign-off coverage and mutants           coverage 98%, mutants 25 of 30 and
+``mutants-2``   sign-off coverage and mutants           coverage 99%, mutants 25 of 30 and
                                                         19 of 20
+``gatesim-1``   sign-off gate simulation, synthesized   12 runs pass from four starts each;
+                netlist                                 final netlist not yet built
 ==============  ======================================  =====================================
