@@ -597,3 +597,23 @@ Run               Purpose
 
 The design is flat, so it has no hierarchy of hardened levels and needs
 no separate flat-timing step.
+
+The project's own scripts check what the sign-off command does not
+measure, as the following table gives. ``make own-checks`` runs them and
+``make own-checks-negative`` shows each failing on a bad input.
+
+======================================  ==================================================
+Script                                  Check
+======================================  ==================================================
+``tests/scan_shift/run_scan_shift.py``  shift through every chain of the final netlist,
+                                        from X with ``scan_en`` low first: no group
+                                        clocked, then group 0 first and one group a cycle
+``tests/xcheck/run_xcheck.py``          four-state simulation (Icarus): no control output
+                                        unknown after reset, on RTL and netlist
+``tests/metrics/metrics.tcl``           SLVT share, hold-cell area, utilization, clock
+                                        skew, scan groups and chains in the database
+``tests/ir_shift/run_ir_shift.py``      static IR in shift at 1.25 times the power of
+                                        half the scan flops toggling, against 3%
+``flow/check_floorplan.tcl``            outline, utilization, macro legality, halos and
+                                        orientation, pin sides, routing layers
+======================================  ==================================================
