@@ -19,12 +19,16 @@ buffer in the south channel.
 ## Status
 
 The block is **not signed off**. The RTL, the testbench and the flow
-through placement are complete at full size. Scan stitching, clock trees,
+through placement are complete at full size and pass CI. Scan stitching
+into 72 chains, the clock trees and global routing are scripted; detailed
 routing, GDS and the whole sign-off run are the next work.
 
-The following table gives the targets against the measured results. The
-figures come from commit `6976e86` and the runs named, which are described
-in `runs/`.
+The following table gives the targets against the measured results, with
+the run that made each figure (described in `runs/`). The placement
+figures come from commit `6976e86` (run `place-5`). The bench, coverage,
+mutant and gate-simulation figures, and those of the own scripts on the
+clock-tree database, come from the RTL of commit `3ddcc2f`, which differs
+from `6976e86` only in the token counter.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -35,11 +39,12 @@ in `runs/`.
 | Mutants caught | 26 of 30, 14 of 20 | 25 of 30, 19 of 20 (open) | mutants-2 |
 | Cells | about 47,000 planned | 60,476 synthesized at GROUPS = 4 | synth-1 |
 | Outline | 1.6:1 at 52% utilization | 266.112 x 166.320 um core, 52.1% | place-5 |
-| SLVT share | <= 35% of cells | 0.0% | place-5 |
-| Hold buffers | < 10% of cell area | 1.2% in a trial tree | cts-0 |
+| SLVT share | <= 35% of cells | 0.0% placed, 0.2% after the clock tree | place-5 |
+| Hold buffers | < 10% of cell area | 3.7% after the clock tree, before routing | own scripts |
 | Hold at SS and FF | >= 0 | not yet measured on a routed design | -- |
-| Scan | chains of <= 200 in 4 equal groups | 72 chains sized, not yet stitched | synth-1 |
-| Static IR, both modes | <= 3% at 1.25 x power | not yet measured | -- |
+| Scan | chains of <= 200 in 4 equal groups | 72 chains of 178 to 179, groups 3,209/3,209/3,208/3,208, shift simulation passes before routing | own scripts |
+| Static IR in shift | <= 3% per rail at 1.25 x power | 3.41% VDD, 3.60% VSS before routing (open) | own_ir_shift |
+| Static IR in func | <= 2.4% at 1.0 x power (sign-off) | not yet measured | -- |
 | Sign-off | SIGNOFF PASS | lock, design, bench pass; rest not run | -- |
 
 Open items stand in `signoff/pending`.
@@ -77,7 +82,9 @@ mutants), the model self-test and the case check, the flow through global
 placement with its constraint and supply checks, the early sign-off run on
 the placed database, and the floorplan check.
 
-Other targets: `make synth`, `make floorplan`, `make place`, `make report`
-and `make check-floorplan`. Each stage saves a database under
+Other targets: `make synth`, `make floorplan`, `make place`, `make report`,
+`make check-floorplan`, and the project's own checks `make own-checks` and
+`make own-checks-negative` (scan shift simulation, four-state reset check,
+metrics and IR drop in shift). Each stage saves a database under
 `build/nosean_ctd/` and is rebuilt only when the content of its inputs
 changes. The test cases are regenerated with `python3 tests/gen_cases.py`.
