@@ -22,16 +22,32 @@ SYNTH_INPUTS     := design.json $(RTL) flow/setup.tcl flow/synth.tcl
 FLOORPLAN_INPUTS := $(BUILD)/1_synth.v flow/setup.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl \
                     constraints/func.sdc constraints/pin_order.cfg
 GLOBAL_INPUTS    := $(BUILD)/2_floorplan.odb flow/setup.tcl flow/global_place.tcl constraints/func.sdc
-PLACE_INPUTS     := $(BUILD)/3_1_global.odb flow/setup.tcl flow/place.tcl constraints/func.sdc
+SCAN_INPUTS      := $(BUILD)/3_1_global.odb flow/setup.tcl flow/scan_stitch.tcl
+PLACE_INPUTS     := $(BUILD)/3_2_scan.odb flow/setup.tcl flow/place.tcl constraints/func.sdc
+CTS_INPUTS       := $(BUILD)/3_place.odb flow/setup.tcl flow/cts.tcl constraints/func.sdc
+SHIFT_INPUTS     := $(BUILD)/4_1_cts.odb flow/setup.tcl flow/shift_hold.tcl constraints/shift.sdc
+GRT_INPUTS       := $(BUILD)/4_cts.odb flow/setup.tcl flow/global_route.tcl constraints/func.sdc
+ROUTE_INPUTS     := $(BUILD)/5_1_grt.odb flow/setup.tcl flow/route.tcl constraints/func.sdc
+FINAL_INPUTS     := $(BUILD)/5_route.odb flow/setup.tcl flow/final.tcl constraints/func.sdc
+GDS_INPUTS       := $(BUILD)/6_final.odb flow/stream_gds.py
+VIEWS_INPUTS     := $(BUILD)/6_final.odb flow/setup.tcl flow/views.tcl constraints/func.sdc constraints/shift.sdc
 
-.PHONY: all synth floorplan global place report check-floorplan ci-flow ci clean FORCE
+.PHONY: all synth floorplan global scan place cts grt route final gds views scan-chains bumps picture \
+        report clock-report signoff check-floorplan ci-flow ci clean FORCE
 
 all: report
 
 synth:     $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
 global:    $(BUILD)/3_1_global.odb
+scan:      $(BUILD)/3_2_scan.odb
 place:     $(BUILD)/3_place.odb
+cts:       $(BUILD)/4_cts.odb
+grt:       $(BUILD)/5_1_grt.odb
+route:     $(BUILD)/5_route.odb
+final:     $(BUILD)/6_final.odb
+gds:       $(BUILD)/6_final.gds
+views:     $(BUILD)/handoff/$(DESIGN).lef
 
 # --------------------------------------------------------------
 # Content checksums
@@ -55,8 +71,32 @@ $(BUILD)/floorplan.sha256: $(FLOORPLAN_INPUTS) FORCE
 $(BUILD)/global.sha256: $(GLOBAL_INPUTS) FORCE
 	$(call checksum,$(GLOBAL_INPUTS))
 
+$(BUILD)/scan.sha256: $(SCAN_INPUTS) FORCE
+	$(call checksum,$(SCAN_INPUTS))
+
 $(BUILD)/place.sha256: $(PLACE_INPUTS) FORCE
 	$(call checksum,$(PLACE_INPUTS))
+
+$(BUILD)/cts.sha256: $(CTS_INPUTS) FORCE
+	$(call checksum,$(CTS_INPUTS))
+
+$(BUILD)/shift.sha256: $(SHIFT_INPUTS) FORCE
+	$(call checksum,$(SHIFT_INPUTS))
+
+$(BUILD)/grt.sha256: $(GRT_INPUTS) FORCE
+	$(call checksum,$(GRT_INPUTS))
+
+$(BUILD)/route.sha256: $(ROUTE_INPUTS) FORCE
+	$(call checksum,$(ROUTE_INPUTS))
+
+$(BUILD)/final.sha256: $(FINAL_INPUTS) FORCE
+	$(call checksum,$(FINAL_INPUTS))
+
+$(BUILD)/gds.sha256: $(GDS_INPUTS) FORCE
+	$(call checksum,$(GDS_INPUTS))
+
+$(BUILD)/views.sha256: $(VIEWS_INPUTS) FORCE
+	$(call checksum,$(VIEWS_INPUTS))
 
 # --------------------------------------------------------------
 # Stages
@@ -71,8 +111,56 @@ $(BUILD)/2_floorplan.odb: $(BUILD)/floorplan.sha256
 $(BUILD)/3_1_global.odb: $(BUILD)/global.sha256
 	$(OPENROAD) -log $(BUILD)/3_1_global.log flow/global_place.tcl > /dev/null
 
+$(BUILD)/3_2_scan.odb: $(BUILD)/scan.sha256
+	$(OPENROAD) -log $(BUILD)/3_2_scan.log flow/scan_stitch.tcl > /dev/null
+
 $(BUILD)/3_place.odb: $(BUILD)/place.sha256
 	$(OPENROAD) -log $(BUILD)/3_place.log flow/place.tcl > /dev/null
+
+# Functional trees and repair, then the APB tree delay and hold
+# repair in shift.
+$(BUILD)/4_1_cts.odb: $(BUILD)/cts.sha256
+	$(OPENROAD) -log $(BUILD)/4_1_cts.log flow/cts.tcl > /dev/null
+
+$(BUILD)/4_cts.odb: $(BUILD)/shift.sha256
+	$(OPENROAD) -log $(BUILD)/4_2_shift_hold.log flow/shift_hold.tcl > /dev/null
+	STAGE=cts DB=$(BUILD)/4_cts.odb $(OPENROAD) -log $(BUILD)/clock_cts.log flow/clock_report.tcl > /dev/null
+
+$(BUILD)/5_1_grt.odb: $(BUILD)/grt.sha256
+	$(OPENROAD) -log $(BUILD)/5_1_grt.log flow/global_route.tcl > /dev/null
+
+$(BUILD)/5_route.odb: $(BUILD)/route.sha256
+	$(OPENROAD) -log $(BUILD)/5_2_route.log flow/route.tcl > /dev/null
+
+# The final step also writes the DEF, netlist and SPEF.
+$(BUILD)/6_final.odb: $(BUILD)/final.sha256
+	$(OPENROAD) -log $(BUILD)/6_final.log flow/final.tcl > /dev/null
+
+$(BUILD)/6_final.gds: $(BUILD)/gds.sha256
+	klayout -zz -r flow/stream_gds.py -rd design=$(DESIGN) -rd platform=$(FLOW_HOME)/platforms/asap7 \
+	    -rd macro_lef_dir=$(BUILD)/lef -rd def_file=$(BUILD)/6_final.def -rd gds_file=$@ > $(BUILD)/6_gds.log
+
+# Each Liberty corner and each mode's SDC in a session of its own.
+$(BUILD)/handoff/$(DESIGN).lef: $(BUILD)/views.sha256
+	VIEW=lib CORNER=ss $(OPENROAD) -log $(BUILD)/views_lib_ss.log   flow/views.tcl > /dev/null
+	VIEW=lib CORNER=ff $(OPENROAD) -log $(BUILD)/views_lib_ff.log   flow/views.tcl > /dev/null
+	VIEW=sdc MODE=func  $(OPENROAD) -log $(BUILD)/views_sdc_func.log  flow/views.tcl > /dev/null
+	VIEW=sdc MODE=shift $(OPENROAD) -log $(BUILD)/views_sdc_shift.log flow/views.tcl > /dev/null
+	VIEW=abstract       $(OPENROAD) -log $(BUILD)/views_abstract.log  flow/views.tcl > /dev/null
+
+# --------------------------------------------------------------
+# Generated hand-off files
+# --------------------------------------------------------------
+
+scan-chains: $(BUILD)/6_final.odb
+	$(OPENROAD) -log $(BUILD)/scan_chains.log flow/scan_chains.tcl
+
+bumps: $(BUILD)/6_final.odb
+	$(OPENROAD) -log $(BUILD)/bumps.log flow/bumps.tcl
+
+picture: $(BUILD)/6_final.gds
+	klayout -zz -r flow/layout_png.py -rd platform=$(FLOW_HOME)/platforms/asap7 \
+	    -rd gds_file=$(BUILD)/6_final.gds -rd png_file=$(BUILD)/layout.png
 
 # --------------------------------------------------------------
 # Reports and checks
@@ -80,6 +168,10 @@ $(BUILD)/3_place.odb: $(BUILD)/place.sha256
 
 report: $(BUILD)/3_place.odb
 	STAGE=place $(OPENROAD) -log $(BUILD)/report.log flow/report.tcl
+
+clock-report: $(BUILD)/6_final.odb
+	STAGE=final DB=$(BUILD)/6_final.odb SPEF_SS=$(BUILD)/6_final.spef SPEF_FF=$(BUILD)/6_final.spef \
+	    $(OPENROAD) -log $(BUILD)/clock_final.log flow/clock_report.tcl
 
 check-floorplan: $(BUILD)/3_place.odb
 	$(OPENROAD) -log $(BUILD)/check_floorplan.log flow/check_floorplan.tcl
@@ -92,6 +184,27 @@ ci-flow: $(BUILD)/3_1_global.odb
 
 clean:
 	rm -rf $(BUILD)
+
+# --------------------------------------------------------------
+# Sign-off
+# --------------------------------------------------------------
+
+# The project's own checks, each a make target that fails on a miss,
+# run after the sign-off command. The scan shift simulation and the
+# remaining target checks join this list as they land.
+include tests/own_checks.mk
+
+CHECKS := check-floorplan own-scan-shift own-xcheck own-metrics own-ir-shift
+
+# From a clean build to GDS and the hand-off files, then the sign-off
+# command and every project check, all run even when one fails.
+signoff:
+	$(MAKE) clean
+	$(MAKE) gds views scan-chains bumps picture
+	status=0; \
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) || status=1; \
+	for check in $(CHECKS); do $(MAKE) $$check || status=1; done; \
+	exit $$status
 
 # --------------------------------------------------------------
 # Landing checks

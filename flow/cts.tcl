@@ -1,5 +1,5 @@
 # ==============================================================
-# cts.tcl  Clock tree, propagated constraints and timing repair
+# cts.tcl  Group clock trees, SRAM clock taps and timing repair
 # ==============================================================
 
 source [file join [file dirname [info script]] setup.tcl]
@@ -9,41 +9,375 @@ timing_setup $sdc_func
 
 set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_layer_min-$signal_layer_max
 
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
 # --------------------------------------------------------------
-# Tree
+# Group clock roots
 # --------------------------------------------------------------
 
-# The platform's clock wire estimate is 51 ohm/um, against 19 on M5,
-# where the trunks are routed.
-set_wire_rc -clock -layer M5
+# The four core multiplexers are the roots of the four group trees.
+# Their sinks spread evenly over the block, so the roots stand
+# together at the sinks' centroid, outside every macro and its halo,
+# and the four trees start alike. The tree builder moves the phase
+# gates and the APB multiplexers to their own sinks by itself.
+set sum_x 0.0
+set sum_y 0.0
+set sinks 0
+for {set group 0} {$group < 4} {incr group} {
+    set net [[[$block findInst u_clkrst.u_core_mux$group.u_mux] findITerm Y] getNet]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || [[$iterm getInst] isBlock]} continue
+        lassign [$iterm getAvgXY] found x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        incr sinks
+    }
+}
+set root_x [expr {round($sum_x / $sinks)}]
+set root_y [expr {round($sum_y / $sinks)}]
 
+proc in_keepout {x y} {
+    global block dbu
+    set margin [expr {round(4.0 * $dbu)}]
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        if {$x > [$box xMin] - $margin && $x < [$box xMax] + $margin
+            && $y > [$box yMin] - $margin && $y < [$box yMax] + $margin} {
+            return 1
+        }
+    }
+    return 0
+}
+
+set step [expr {round(1.0 * $dbu)}]
+for {set radius 0} {[in_keepout $root_x $root_y] && $radius < 100} {incr radius} {
+    foreach {dx dy} [list 0 $radius 0 -$radius $radius 0 -$radius 0] {
+        if {![in_keepout [expr {$root_x + $dx * $step}] [expr {$root_y + $dy * $step}]]} {
+            set root_x [expr {$root_x + $dx * $step}]
+            set root_y [expr {$root_y + $dy * $step}]
+            break
+        }
+    }
+}
+puts [format "clock roots: core multiplexers at (%.2f, %.2f) um" [expr {$root_x / double($dbu)}] [expr {$root_y / double($dbu)}]]
+
+for {set group 0} {$group < 4} {incr group} {
+    foreach cell {u_mux u_select_inv} {
+        set inst [$block findInst u_clkrst.u_core_mux$group.$cell]
+        $inst setLocation [expr {$root_x + $group * round(1.2 * $dbu)}] $root_y
+        $inst setPlacementStatus PLACED
+    }
+}
+detailed_placement
+
+# --------------------------------------------------------------
+# SRAM clock pins off the trees
+# --------------------------------------------------------------
+
+# The tree builder would give the SRAMs a macro tree of their own,
+# clocked well before the registers. Their pins wait off the nets and
+# are tapped into their group's register tree once it is built.
+set sram_pins {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![string match *clk_group* [$net getName]]} continue
+        dict lappend sram_pins $inst [list $iterm $net]
+        $iterm disconnect
+    }
+}
+puts "clock roots: [dict size $sram_pins] SRAMs held off the group trees"
+
+# --------------------------------------------------------------
+# Trees
+# --------------------------------------------------------------
+
+# Each group holds a quarter of the flops spread over the whole block,
+# so its sinks are a quarter as dense as usual. Leaf clusters are held
+# to 16 sinks within 25 um, which cut the spread of register latency
+# at SS from 70 to 54 ps against the builder's own choice of 30 sinks
+# within 50 um.
 clock_tree_synthesis \
-    -root_buf    BUFx12f_ASAP7_75t_$flop_vt \
-    -buf_list    [list BUFx4_ASAP7_75t_$flop_vt BUFx8_ASAP7_75t_$flop_vt BUFx12f_ASAP7_75t_$flop_vt] \
+    -root_buf BUFx12f_ASAP7_75t_$flop_vt \
+    -buf_list [list BUFx4_ASAP7_75t_$flop_vt BUFx8_ASAP7_75t_$flop_vt BUFx12f_ASAP7_75t_$flop_vt] \
     -sink_clustering_enable \
+    -sink_clustering_size 16 \
+    -sink_clustering_max_diameter 25 \
+    -repair_clock_nets \
     -apply_ndr none
 
-# --------------------------------------------------------------
-# Constraints on the built tree
-# --------------------------------------------------------------
+# The builder clones a phase gate whose two multiplexers lie far apart.
+# A clone carries no shift clock, because the shift constraints name
+# each gate's own output, so its loads return to the gate and the
+# clone goes, with the tie cell that only it used.
+foreach inst [$block getInsts] {
+    if {![regexp {^clone_\d+_(u_clkrst\.u_phase_gate\d\.u_icg)$} [$inst getName] -> original]} continue
+    set gate_net  [[[$block findInst $original] findITerm GCLK] getNet]
+    set clone_net [[$inst findITerm GCLK] getNet]
+    set inputs    {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend inputs [$iterm getNet]
+        }
+    }
+    foreach iterm [$clone_net getITerms] {
+        if {[$iterm isInputSignal]} {
+            $iterm disconnect
+            $iterm connect $gate_net
+        }
+    }
+    puts "clock roots: [$inst getName] merged into $original"
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $clone_net
+    foreach net $inputs {
+        set driver [$net getFirstOutput]
+        if {[llength [$net getITerms]] == 1 && $driver ne "NULL"
+            && [string match TIE* [[[$driver getInst] getMaster] getName]]} {
+            odb::dbInst_destroy [$driver getInst]
+            odb::dbNet_destroy $net
+        }
+    }
+}
 
-# Port budgets count from the mean register arrival once the tree
-# exists, so the SDC is read again with the tree marked as built.
+# The builder also balances the shift path, from the phase multiplexer
+# through the phase gates, against the core trees, although that path
+# carries no clock in func, and so strings some thirty delay buffers
+# ahead of each APB multiplexer. Those are removed, and the shift step
+# sets the APB trees against the core trees in shift itself.
+set shift_delays {}
+foreach inst [$block getInsts] {
+    if {![string match delaybuf_* [$inst getName]]} continue
+    set driver $inst
+    while {$driver ne "NULL" && [string match BUF* [[$driver getMaster] getName]]} {
+        set output [[[$driver findITerm A] getNet] getFirstOutput]
+        set driver [expr {$output eq "NULL" ? "NULL" : [$output getInst]}]
+    }
+    if {$driver ne "NULL" && [regexp {^u_clkrst\.u_phase_(mux|gate\d)\.} [$driver getName]]} {
+        lappend shift_delays [$inst getName]
+    }
+}
+puts "clock roots: [llength $shift_delays] delay buffers on the shift path removed"
+if {[llength $shift_delays]} {
+    remove_buffers {*}$shift_delays
+}
+
+detailed_placement
+write_db $build_dir/4_0_tree.odb
+
 set ::clock_tree_built 1
 read_sdc $sdc_func
 estimate_parasitics -placement
 
-report_clock_skew
-report_clock_latency
+# --------------------------------------------------------------
+# SRAM clock taps
+# --------------------------------------------------------------
+
+# Each SRAM is clocked ahead of its registers so that the roughly
+# 1,500 macro inputs need less hold repair. The advance is set at FF,
+# where hold binds: 29 ps there is about 50 ps at SS, because clock
+# buffers are about 1.7 times faster at FF. Each SRAM gets its own tap
+# buffer beside its pins, fed from the tree net whose arrival gives
+# the advance, and the choice is refined from the measured arrival.
+# An SRAM clock pin loads 25 fF, as much as fifty flops, so the tap is
+# a root-sized buffer.
+set sram_advance    29.0
+set tap_cell        BUFx12f_ASAP7_75t_$flop_vt
+set tap_delay       20.0
+set wire_delay      0.10
+set near_distance   30.0
+
+proc arrival_ps {pin corner} {
+    sta::worst_slack_cmd max
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $times core_clk $corner]} {
+        return ""
+    }
+    return [expr {[dict get $times core_clk $corner] * 1e12}]
+}
+
+# Output pins of the root and every tree buffer below it.
+proc tree_drivers {root} {
+    set drivers [list $root]
+    set queue   [list $root]
+    while {[llength $queue]} {
+        set pin   [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach load [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
+            set inst [$load instance]
+            if {![string match BUF* [[$inst cell] name]]} continue
+            set output [get_pins -of_objects $inst -filter "direction == output"]
+            # Dummy loads that balance a leaf drive nothing.
+            if {[[sta::sta_to_db_pin $output] getNet] eq "NULL"} continue
+            lappend drivers $output
+            lappend queue $output
+        }
+    }
+    return $drivers
+}
+
+set register_sum 0.0
+set registers    0
+dict for {pin corners} [dict get [::clock_arrival::latencies $macro_masters] core_clk] {
+    set register_sum [expr {$register_sum + [dict get $corners ff] * 1e12}]
+    incr registers
+}
+set target [expr {$register_sum / $registers - $sram_advance}]
+puts [format "SRAM taps: register mean %.1f ps at FF, SRAM target %.1f ps" [expr {$register_sum / $registers}] $target]
+
+# Candidate tap nets of each group tree, with the FF arrival at their
+# driver and the places of their pins.
+proc group_of {net} {
+    if {![regexp {core_clk_group\\?\[(\d)\\?\]} [$net getName] -> group]} {
+        error "SRAM taps: [$net getName] is no core group clock net"
+    }
+    return $group
+}
+
+set candidates [dict create]
+dict for {inst pins} $sram_pins {
+    set group [group_of [lindex $pins 0 1]]
+    if {[dict exists $candidates $group]} continue
+    set nets {}
+    foreach driver [tree_drivers [get_pins u_clkrst.u_core_mux$group.u_mux/Y]] {
+        set net  [[sta::sta_to_db_pin $driver] getNet]
+        set time [arrival_ps $driver ff]
+        if {$time eq ""} continue
+        set points {}
+        foreach iterm [$net getITerms] {
+            lassign [$iterm getAvgXY] found x y
+            lappend points [list $x $y]
+        }
+        lappend nets [list $net $time $points]
+    }
+    dict set candidates $group $nets
+}
+
+proc distance_um {points x y} {
+    global dbu
+    set best 1e9
+    foreach point $points {
+        lassign $point px py
+        set best [expr {min($best, (abs($px - $x) + abs($py - $y)) / double($dbu))}]
+    }
+    return $best
+}
+
+# The tap net whose predicted SRAM arrival lies nearest the target.
+# Nets farther than 30 um are penalized, so the tap wire stays short
+# and the delay from tap net to SRAM pin, calibrated per SRAM once it
+# has been measured, holds when the tap moves.
+proc choose_tap {group x y delay} {
+    global candidates target wire_delay near_distance
+    set best ""
+    set best_score 1e9
+    foreach candidate [dict get $candidates $group] {
+        lassign $candidate net time points
+        set distance  [distance_um $points $x $y]
+        set predicted [expr {$time + $delay + $wire_delay * $distance}]
+        set score     [expr {abs($predicted - $target) + 0.5 * max(0.0, $distance - $near_distance)}]
+        if {$score < $best_score} {
+            set best_score $score
+            set best [list $net $time]
+        }
+    }
+    return $best
+}
+
+set tap_master [[ord::get_db] findMaster $tap_cell]
+set index 0
+foreach inst [lsort [dict keys $sram_pins]] {
+    set pins  [dict get $sram_pins $inst]
+    set group [group_of [lindex $pins 0 1]]
+    lassign [[lindex $pins 0 0] getAvgXY] found x y
+
+    set tap [odb::dbInst_create $block $tap_master sram_clock_tap_$index]
+    set out [odb::dbNet_create $block sram_clock_tap_net_$index]
+    [$tap findITerm Y] connect $out
+    foreach pin $pins {
+        [lindex $pin 0] connect $out
+    }
+    $tap setLocation $x $y
+    $tap setPlacementStatus PLACED
+
+    lassign [choose_tap $group $x $y $tap_delay] net time
+    [$tap findITerm A] connect $net
+    dict set taps $inst [list $tap $group $x $y $time $tap_delay]
+    incr index
+}
+detailed_placement
+estimate_parasitics -placement
+
+# Refinement from the measured arrivals: all taps are measured at
+# once, and those off the target by more than 5 ps move to a better net
+# with their own measured delay. A move also loads its new net, so a
+# tap can overshoot, and each SRAM keeps the best net that it has had.
+set rounds 4
+set best [dict create]
+for {set round 0} {$round <= $rounds} {incr round} {
+    set errors [dict create]
+    set worst  0.0
+    dict for {inst tap_info} $taps {
+        set tap     [lindex $tap_info 0]
+        set loads   [get_pins -of_objects [get_nets -of_objects [get_pins [$tap getName]/Y]] -filter "direction == input"]
+        set arrival [arrival_ps [lindex $loads 0] ff]
+        set error   [expr {$arrival - $target}]
+        dict set errors $inst [list $arrival $error]
+        set worst [expr {max($worst, abs($error))}]
+        if {![dict exists $best $inst] || abs($error) < abs([lindex [dict get $best $inst] 1])} {
+            dict set best $inst [list [[$tap findITerm A] getNet] $error]
+        }
+    }
+    puts [format "SRAM taps: round %d, worst error %.1f ps at FF" $round $worst]
+    if {$round == $rounds || $worst <= 5.0} break
+
+    dict for {inst tap_info} $taps {
+        lassign $tap_info tap group x y time delay
+        lassign [dict get $errors $inst] arrival error
+        if {abs($error) <= 5.0} continue
+        set delay [expr {$arrival - $time}]
+        lassign [choose_tap $group $x $y $delay] net new_time
+        set input [$tap findITerm A]
+        if {$net ne [$input getNet]} {
+            $input disconnect
+            $input connect $net
+        }
+        dict set taps $inst [list $tap $group $x $y $new_time $delay]
+    }
+    estimate_parasitics -placement
+}
+
+set worst 0.0
+dict for {inst tap_info} $taps {
+    lassign [dict get $best $inst] net error
+    set input [[lindex $tap_info 0] findITerm A]
+    if {$net ne [$input getNet]} {
+        $input disconnect
+        $input connect $net
+    }
+    set worst [expr {max($worst, abs($error))}]
+}
+puts [format "SRAM taps: best nets kept, worst error %.1f ps at FF" $worst]
+
+detailed_placement
+global_connect
 
 # --------------------------------------------------------------
 # Timing repair
 # --------------------------------------------------------------
 
-repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 10 -max_buffer_percent 10
+# Setup at SS, hold at both corners, with the tree propagated and the
+# port budgets counting from its mean register arrival. Gate cloning
+# is barred, because a cloned phase gate carries no shift clock: the
+# shift constraints name each gate's own output.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 20 -repair_tns 100 -skip_gate_cloning
+repair_timing -hold -hold_margin 15 -max_buffer_percent 10
 
 detailed_placement
-check_placement -verbose
+global_connect
+write_db $build_dir/4_1_cts.odb
 
-write_db $build_dir/4_cts.odb
+check_placement -verbose -report_file_name $report_dir/cts_placement.rpt

@@ -49,10 +49,12 @@ add_pdn_connect -grid macro_upright -layers {M4 M5}
 add_pdn_connect -grid macro_upright -layers {M5 M6}
 
 # On a macro lying on its side the M4 stripes run north-south, so M6
-# straps cross them through stacked vias.
+# straps cross them through stacked vias. The first strap pair stands
+# 1 um in from the macro's south edge, so that no stacked via lands
+# beside the signal pins of a macro whose pins face south or north.
 define_pdn_grid -name macro_side -voltage_domains CORE -macro \
     -orient {R90 R270 MXR90 MYR90} -halo {2.0 2.0 2.0 2.0} -grid_over_pg_pins -default
-add_pdn_stripe -grid macro_side -layer M6 -width 0.288 -spacing 0.096 -pitch 2.70 -offset 0.513
+add_pdn_stripe -grid macro_side -layer M6 -width 0.288 -spacing 0.096 -pitch 2.70 -offset 1.000
 add_pdn_connect -grid macro_side -layers {M4 M6}
 add_pdn_connect -grid macro_side -layers {M6 M7} -cut_pitch 0.078
 

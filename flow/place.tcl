@@ -4,7 +4,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 
-load_design $build_dir/3_1_global.odb
+load_design $build_dir/3_2_scan.odb
 timing_setup $sdc_func
 
 set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_layer_min-$signal_layer_max

@@ -84,9 +84,49 @@ set cell_lefs {}
 foreach vt $vt_tags {
     lappend cell_lefs $lef_dir/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
+# The platform's SRAM views put every signal pin on M4, whose tracks
+# run east-west. On a macro that lies on its side the pins stand in a
+# row along its north or south edge, where the router finds no access
+# on M4 to some of them. The flow reads a copy of each such LEF with
+# its signal pins on M5, written to the build folder, and sign-off must
+# name the same copies. The register files stand upright and keep the
+# platform's views.
+set side_masters {fakeram7_2048x39 fakeram_256x128 fakeram_256x64}
 set macro_lefs {}
 foreach master $macro_masters {
-    lappend macro_lefs $lef_dir/$master.lef
+    if {$master in $side_masters} {
+        lappend macro_lefs $build_dir/lef/$master.lef
+    } else {
+        lappend macro_lefs $lef_dir/$master.lef
+    }
+}
+
+proc write_macro_lefs {} {
+    global side_masters lef_dir build_dir
+    file mkdir $build_dir/lef
+    foreach master $side_masters {
+        set source [open $lef_dir/$master.lef]
+        set lines [split [read $source] \n]
+        close $source
+        set pin ""
+        set moved 0
+        set copy [open $build_dir/lef/$master.lef w]
+        foreach line $lines {
+            if {[regexp {^  PIN (\S+)} $line -> name]} {
+                set pin $name
+            } elseif {[regexp {^  END } $line]} {
+                set pin ""
+            } elseif {$pin ni {"" VDD VSS} && [string trim $line] eq "LAYER M4 ;"} {
+                set line [string map {M4 M5} $line]
+                incr moved
+            }
+            puts $copy $line
+        }
+        close $copy
+        if {!$moved} {
+            error "setup: no signal pin of $master is on M4"
+        }
+    }
 }
 
 # --------------------------------------------------------------
@@ -111,7 +151,8 @@ set pin_order_cfg $root_dir/constraints/pin_order.cfg
 # --------------------------------------------------------------
 
 # Only OpenROAD has ord; yosys stops here with the lists above.
-proc load_design {{database ""}} {
+# Both corners by default, or only those listed.
+proc load_design {{database ""} {corner_list ""}} {
     global tech_lef cell_lefs macro_lefs corners cell_libs macro_libs
     global threads
 
@@ -122,8 +163,11 @@ proc load_design {{database ""}} {
     suppress_message STA 1212
     suppress_message STA 1111
 
-    define_corners {*}$corners
-    foreach corner $corners {
+    if {$corner_list eq ""} {
+        set corner_list $corners
+    }
+    define_corners {*}$corner_list
+    foreach corner $corner_list {
         foreach lib [concat $cell_libs($corner) $macro_libs] {
             read_liberty -corner $corner $lib
         }
@@ -133,6 +177,7 @@ proc load_design {{database ""}} {
         read_db $database
     } else {
         read_lef $tech_lef
+        write_macro_lefs
         foreach lef [concat $cell_lefs $macro_lefs] {
             read_lef $lef
         }
@@ -145,6 +190,9 @@ proc timing_setup {sdc} {
     global dont_use_cells platform_dir
     read_sdc $sdc
     source $platform_dir/setRC.tcl
+    # Clock nets are estimated on M5 (19 ohm/um) rather than at the
+    # platform's 51 ohm/um, since the trees route on M4 to M7.
+    set_wire_rc -clock -layer M5
     set_dont_use [get_lib_cells $dont_use_cells]
 }
 
@@ -214,4 +262,31 @@ proc scan_flops {block} {
         lappend flops $inst
     }
     return $flops
+}
+
+# --------------------------------------------------------------
+# Clock groups
+# --------------------------------------------------------------
+
+# The group multiplexer at the root of a clock net's tree, as its
+# domain and group (core2, apb0), found up through the tree buffers.
+# Empty for a net that no group multiplexer drives.
+proc clock_root {net} {
+    global clock_root_cache
+    set name [$net getName]
+    if {[info exists clock_root_cache($name)]} {
+        return $clock_root_cache($name)
+    }
+    set root ""
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL"} {
+        set inst [$driver getInst]
+        if {[regexp {^u_clkrst\.u_(core|apb)_mux(\d)\.u_mux$} [$inst getName] -> domain group]} {
+            set root $domain$group
+        } elseif {[string match BUF* [[$inst getMaster] getName]]} {
+            set root [clock_root [[$inst findITerm A] getNet]]
+        }
+    }
+    set clock_root_cache($name) $root
+    return $root
 }
