@@ -21,6 +21,8 @@ Run           Stage         WNS (ps)   TNS (ps)   Hold      Overflow  DRC    Cel
 ``place-4``   placement     +11.5      0          --        --        --     --          52.1%
 ``place-5``   placement     -0.5       -0.5       --        --        --     10,108 um2  52.1%
 ``cts-0``     clock tree    +2.4       0          +10 ps    --        --     --          54.0%
+``cts-1``     clock tree    --         --         +10.3 ps  --        --     --          --
+``route-1``   global route  +14.0      0          +10.3 ps  0         --     --          --
 ============  ============  =========  =========  ========  ========  =====  ==========  =====
 
 Verification runs that decided something are listed in the following
