@@ -38,8 +38,8 @@ R7    The phase generator starts at X in shift and its        medium    Binary c
       enables are unclocked in func.                                    0, clocked through a multiplexer that selects ``clk`` in func.    sign-off in func
 R8    Strict round robin with 5 or 6 slots turns every        medium    The loop stays at four cycles and the scheduler issues from any   bench ``test=starved``, RTL
       fifth cycle into a bubble when one slot starves.                  ready slot; extra slots are spares.                               assertion on issue spacing
-R9    A clock advance for the SRAMs shrinks at FF and hold    medium    The advance is set from its FF value and one delay cell per       clock-tree run (not yet
-      repair on 1,536 macro inputs remains.                             macro input is budgeted.                                          made)
+R9    A clock advance for the SRAMs shrinks at FF and hold    medium    The advance is set from its FF value and one delay cell per       run ``cts-1`` and the
+      repair on 1,536 macro inputs remains.                             macro input is budgeted.                                          project clock report
 R10   An order record applied while tokens are still in the   medium    Table records wait until both lanes are idle, coefficient         bench ``test=order_change``
       coefficient pipeline.                                             pipelines and drains included.
 ====  ======================================================  ========  ================================================================  ==============================
