@@ -23,5 +23,12 @@ stripes with M6 straps through stacked vias, and the first strap pair
 stood 0.5 um from the pin edge, so stacked vias landed beside the signal
 pins and left them no access point. The first strap pair now stands 1 um
 in from the macro's edge, and the flow was rebuilt from the floorplan. The second
-detailed routing was still running when this record was written, so there
-is no DRC count, no final database and no whole sign-off run yet.
+detailed routing passed pin access and stopped at 20% of its first pass,
+on a net between an SRAM clock tap and its macro:
+
+.. code-block:: text
+
+   [ERROR DRT-0255] Maze Route cannot find path of net sram_clock_tap_net_2 in worker of routeBox ( 215460 143640 ) ( 219450 147630 ).
+
+So there is no DRC count, no final database and no whole sign-off run
+yet.
