@@ -16,8 +16,13 @@ set block [ord::get_db_block]
 
 # ASAP7 needs every row filled, so the wells run unbroken from tap to
 # tap. Plain fill is used, since decap cells placed after routing can
-# break spacing to the wires above them.
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# break spacing to the wires above them. Each Vt flavour needs its own
+# fill beside its cells.
+set fillers {}
+foreach vt $vt_tags {
+    lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+filler_placement $fillers
 check_placement -verbose
 global_connect
 

@@ -121,7 +121,38 @@ proc place_sram {inst x y orientation} {
     set y [snap $y $core_y0 $row_height]
     $inst setOrient $orientation
     $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    if {$orientation in {R0 MY}} {
+        align_pins_to_tracks $inst
+    }
     $inst setPlacementStatus FIRM
+}
+
+# An upright register file has its pins on every third M4 track, 144 nm
+# apart. Off the track grid the router cannot reach all of them, so the
+# macro moves to the nearest row at which its pins lie on M4 tracks.
+proc align_pins_to_tracks {inst} {
+    global block row_height dbu
+    set grid   [$block findTrackGrid [[[ord::get_db] getTech] findLayer M4]]
+    set tracks [$grid getGridY]
+    set origin [lindex $tracks 0]
+    set pitch  [expr {[lindex $tracks 1] - $origin}]
+    set pin    [[lindex [$inst getITerms] 0] getBBox]
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+            set pin [$iterm getBBox]
+            break
+        }
+    }
+    set offset [expr {([$pin yMin] + [$pin yMax]) / 2 - $origin}]
+    lassign [$inst getLocation] x y
+    set row [expr {round($row_height * $dbu)}]
+    foreach step {0 -1 1 -2 2 -3 3 -4 4 -5 5 -6 6 -7 7} {
+        if {($offset + $step * $row) % $pitch == 0} {
+            $inst setLocation $x [expr {$y + $step * $row}]
+            return
+        }
+    }
+    error "floorplan: no row puts the pins of [$inst getName] on M4 tracks"
 }
 
 # R90 turns the pin edge south with read data at the east end, MXR90

@@ -30,10 +30,12 @@ estimate_parasitics -global_routing
 puts [format "global route: setup %.1f ps, hold %.1f ps before repair" \
     [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 
+# Routed parasitics took up to 23 ps of hold from the scan port paths
+# against this estimate, so hold keeps a margin of 25 ps here.
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_gate_cloning
-repair_timing -hold -hold_margin 10 -max_buffer_percent 10
+repair_timing -hold -hold_margin 25 -max_buffer_percent 10
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/congestion_repair.rpt
 

@@ -12,16 +12,16 @@ import pya
 width_px = 800
 
 view = pya.LayoutView()
-view.set_config("background-color", "#ffffff")
+view.set_config("background-color", "#000000")
 view.load_layout(gds_file, False)
 view.load_layer_props(os.path.join(platform, "KLayout", "asap7.lyp"))
 view.max_hier()
 view.zoom_fit()
 
-# Only the die outline and the signal layers M3 and M4 are shown. The
-# cell layers, the rails and the straps of M5 to M9 cover the rows
-# evenly and would hide the macros and the routing between them.
-shown = {30, 40, 235}
+# Only the die outline and the routing layers M2 to M7 are shown. The
+# cell layers and the M8 and M9 straps cover the whole block, while the
+# macros, which block M1 to M4 and carry no layout, stand out dark.
+shown = {20, 30, 40, 50, 60, 70, 235}
 layers = view.begin_layers()
 while not layers.at_end():
     node = layers.current()

@@ -19,13 +19,18 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 
+# The pitches are set by the static drop, at about 1.8 W/mm2 of cell and
+# macro power fed from bumps 50 um apart. M5 straps every 2.7 um keep the
+# M1 and M2 rail runs short, M7 pairs every 10.8 um shorten the M6 runs,
+# and M8 and M9 pairs every 6.4 um spread each bump's current.
+
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.40  -offset 0.300
+add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 2.70  -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.40  -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 21.60 -offset 2.000
-add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 1.600 -pitch 12.50 -offset 2.000
-add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 1.600 -pitch 12.50 -offset 2.000
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.80 -offset 2.000
+add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 1.600 -pitch 6.40 -offset 2.000
+add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 1.600 -pitch 6.40 -offset 2.000
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

@@ -84,12 +84,16 @@ set cell_lefs {}
 foreach vt $vt_tags {
     lappend cell_lefs $lef_dir/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-# The platform's SRAM views put every signal pin on M4, whose tracks
-# run east-west. On a macro that lies on its side the pins stand in a
-# row along its north or south edge, where the router finds no access
-# on M4 to some of them. The flow reads a copy of each such LEF with
-# its signal pins on M5, written to the build folder, and sign-off must
-# name the same copies. The register files stand upright and keep the
+# The platform's SRAM views have every signal pin as a 24 nm square
+# of M4 at the west edge, inside an M4 obstruction that covers the
+# whole macro, with the M4 supply stripes 48 nm in. M4 runs east-west,
+# so on a macro that lies on its side the router can reach such a pin
+# only by a via, whose M4 enclosure is wider than the pin, and it finds
+# no legal access. The flow reads a copy of each such LEF, written to
+# the build folder, in which each signal pin is a 216 nm by 94 nm
+# stub on M4 that holds a whole via on some M5 track, and the M4
+# obstruction and supply stripes start 264 nm in. Sign-off must name
+# the same copies. The register files stand upright and keep the
 # platform's views.
 set side_masters {fakeram7_2048x39 fakeram_256x128 fakeram_256x64}
 set macro_lefs {}
@@ -103,29 +107,45 @@ foreach master $macro_masters {
 
 proc write_macro_lefs {} {
     global side_masters lef_dir build_dir
+    set pin_length 0.216
+    set pin_half   0.047
+    set keep_out   0.264
     file mkdir $build_dir/lef
     foreach master $side_masters {
         set source [open $lef_dir/$master.lef]
         set lines [split [read $source] \n]
         close $source
-        set pin ""
-        set moved 0
-        set copy [open $build_dir/lef/$master.lef w]
+        set pin   ""
+        set layer ""
+        set copy  [open $build_dir/lef/$master.lef w]
         foreach line $lines {
             if {[regexp {^  PIN (\S+)} $line -> name]} {
                 set pin $name
-            } elseif {[regexp {^  END } $line]} {
-                set pin ""
-            } elseif {$pin ni {"" VDD VSS} && [string trim $line] eq "LAYER M4 ;"} {
-                set line [string map {M4 M5} $line]
-                incr moved
+            } elseif {[string trim $line] eq "OBS"} {
+                set pin OBS
+            } elseif {[regexp {LAYER (\S+) ;} $line -> name]} {
+                set layer $name
+            } elseif {[regexp {^(\s*RECT) (\S+) (\S+) (\S+) (\S+) ;} $line -> head x0 y0 x1 y1]} {
+                if {$pin eq "OBS"} {
+                    if {$layer eq "M4"} {
+                        set x0 $keep_out
+                    }
+                } elseif {$pin in {VDD VSS}} {
+                    set x0 [expr {max($x0, $keep_out)}]
+                } elseif {$pin ne ""} {
+                    if {$x0 != 0 || $layer ne "M4"} {
+                        error "setup: pin $pin of $master is not at the west edge on M4"
+                    }
+                    set centre [expr {($y0 + $y1) / 2.0}]
+                    set x1 $pin_length
+                    set y0 [expr {$centre - $pin_half}]
+                    set y1 [expr {$centre + $pin_half}]
+                }
+                set line [format "%s %.3f %.3f %.3f %.3f ;" $head $x0 $y0 $x1 $y1]
             }
             puts $copy $line
         }
         close $copy
-        if {!$moved} {
-            error "setup: no signal pin of $master is on M4"
-        }
     }
 }
 

@@ -27,9 +27,14 @@ puts [format "shift hold: worst %.1f ps before repair" [sta::time_sta_ui [sta::w
 # buffers like the trees, so it tracks them at FF. In func the APB
 # domain is asynchronous and its ports count from its own mean, so
 # the added latency costs nothing there.
-set delay_cell  BUFx4_ASAP7_75t_$flop_vt
-set stage_delay 24.0
-set tolerance   10.0
+set delay_cell      BUFx4_ASAP7_75t_$flop_vt
+set stage_delay     24.0
+set tolerance       10.0
+
+# Routing adds 20 to 40 ps more to an APB tree's shift latency than to
+# a core tree's, so each chain is set 20 ps short of the core mean and
+# the core to APB hops keep their hold margin after routing.
+set route_allowance 20.0
 
 proc group_means {} {
     global macro_masters
@@ -59,10 +64,11 @@ for {set round 0} {$round < 3} {incr round} {
         if {[info exists last_apb($group)] && $last_count($group) != 0} {
             set stage_delay [expr {($apb - $last_apb($group)) / $last_count($group)}]
         }
-        set count [expr {round(($core - $apb) / $stage_delay)}]
+        set gap   [expr {$core - $route_allowance - $apb}]
+        set count [expr {round($gap / $stage_delay)}]
         set last_apb($group)   $apb
         set last_count($group) $count
-        if {abs($core - $apb) <= $tolerance || $count == 0} {
+        if {abs($gap) <= $tolerance || $count == 0} {
             set last_count($group) 0
             continue
         }

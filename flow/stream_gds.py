@@ -29,7 +29,7 @@ for vt in ("L", "R", "SL"):
 # The SRAMs that lie on their side were placed from the flow's copies
 # of their LEFs, with signal pins on M5, and are read from those.
 for macro in ("fakeregfile_128x64", "fakeram7_2048x39", "fakeram_256x128", "fakeram_256x64"):
-    copy = os.path.join(macro_lef_dir, macro + ".lef")
+    copy = os.path.abspath(os.path.join(macro_lef_dir, macro + ".lef"))
     lefs.append(copy if os.path.exists(copy) else os.path.join(lef_dir, macro + ".lef"))
 options.lefdef_config.lef_files = lefs
 options.lefdef_config.read_lef_with_def = False

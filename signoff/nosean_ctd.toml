@@ -2,7 +2,7 @@
 # nosean_ctd.toml  sign-off configuration of the flat block
 # ==============================================================
 
-include = "signoff/nosean_ctd.limits.toml"
+include = ["signoff/nosean_ctd.limits.toml", "signoff/nosean_ctd.bumps.toml"]
 design  = "design.json"
 patience = 4
 
@@ -29,6 +29,9 @@ sdc  = ["constraints/shift.sdc"]
 
 # The platform's register-file model has the wrong ports, and its fakeram
 # models OR each write into the old word, so the project's own models stand in.
+# The three macros that lie on their side were placed and routed from the
+# flow's copies of their LEFs, whose signal pins reach out to a whole via
+# (flow/setup.tcl), and are judged against those copies.
 [[macro]]
 name  = "fakeregfile_128x64"
 model = ["rtl/models/fakeregfile_128x64.v"]
@@ -36,14 +39,17 @@ model = ["rtl/models/fakeregfile_128x64.v"]
 [[macro]]
 name  = "fakeram7_2048x39"
 model = ["rtl/models/fakeram7_2048x39.v"]
+lef   = "build/nosean_ctd/lef/fakeram7_2048x39.lef"
 
 [[macro]]
 name  = "fakeram_256x128"
 model = ["rtl/models/fakeram_256x128.v"]
+lef   = "build/nosean_ctd/lef/fakeram_256x128.lef"
 
 [[macro]]
 name  = "fakeram_256x64"
 model = ["rtl/models/fakeram_256x64.v"]
+lef   = "build/nosean_ctd/lef/fakeram_256x64.lef"
 
 # --------------------------------------------------------------
 # Scan

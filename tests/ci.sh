@@ -23,6 +23,11 @@ step() {
     fi
 }
 
+# Flow through global placement, with its own constraint and supply checks.
+# It runs first, since the sign-off configuration names the macro views
+# that it writes.
+step flow make ci-flow
+
 # Function: lock, design, bench, coverage and mutants
 step function signoff run signoff/nosean_ctd.toml --only lock,design,bench,coverage,mutants -j 8 \
     --out build/signoff/ci_function
@@ -30,9 +35,6 @@ step function signoff run signoff/nosean_ctd.toml --only lock,design,bench,cover
 # Reference model
 step model python3 model/ctd_model.py --selftest
 step cases python3 tests/gen_cases.py --check tests/cases/*
-
-# Flow through global placement, with its own constraint and supply checks
-step flow make ci-flow
 
 # Constraints and taps of the placed database
 step early signoff run signoff/nosean_ctd.toml --early build/nosean_ctd/3_1_global.odb \
