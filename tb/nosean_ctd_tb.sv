@@ -78,6 +78,15 @@ module nosean_ctd_tb;
   localparam real TEST_CLOCK_NS       = 2.5;
   localparam int  TEST_MODE_CYCLES    = 64;
 
+  // Shift windows in test_clk edges with scan_en high, bursts spaced in core cycles
+  localparam int  SETTLE_EDGES        = 4;
+  localparam int  SHIFT_EDGES         = 64;
+  localparam int  SHIFT_BURSTS        = 16;
+  localparam int  BURST_SPACING       = 600;
+
+  // All output ports together, scan_out included
+  localparam int  OUTPUT_BITS         = 247;
+
   typedef enum int {
     SOURCE_NONE,
     SOURCE_PROGRAM,
@@ -221,6 +230,7 @@ module nosean_ctd_tb;
   bit    errors_expected   = 1'b0;
   bit    measure_window    = 1'b0;
   bit    idle_checks       = 1'b0;
+  bit    shift_checks      = 1'b0;
 
   // ============================================================
   // Case files
@@ -1311,6 +1321,134 @@ module nosean_ctd_tb;
   endtask
 
   // ============================================================
+  // Test mode and scan shift
+  // ============================================================
+
+  bit traffic_done = 1'b0;
+
+  // Both functional clocks stop low, so the clock multiplexers switch without an edge
+  task automatic enter_test_mode();
+    @(negedge apb_pclk);
+    clocks_stopped = 1'b1;
+    wait (clk === 1'b0 && apb_pclk === 1'b0);
+    #(TEST_CLOCK_NS);
+    test_mode = 1'b1;
+  endtask
+
+  task automatic leave_test_mode();
+    #(TEST_CLOCK_NS);
+    test_mode = 1'b0;
+    #(TEST_CLOCK_NS);
+    clocks_stopped = 1'b0;
+  endtask
+
+  function automatic logic [OUTPUT_BITS-1:0] port_outputs();
+    return {sec_ready, sec_req_valid, sec_req_slot, sec_req_desc,
+            coef0_valid, coef0_hdr, coef0_last, coef0_data,
+            coef1_valid, coef1_hdr, coef1_last, coef1_data,
+            apb_prdata, apb_pready, apb_pslverr, scan_out};
+  endfunction
+
+  function automatic string output_name(input int index);
+    if (index < 72)   return $sformatf("scan_out[%0d]", index);
+    if (index == 72)  return "apb_pslverr";
+    if (index == 73)  return "apb_pready";
+    if (index < 106)  return $sformatf("apb_prdata[%0d]", index - 74);
+    if (index < 170)  return $sformatf("coef1_data[%0d]", index - 106);
+    if (index == 170) return "coef1_last";
+    if (index == 171) return "coef1_hdr";
+    if (index == 172) return "coef1_valid";
+    if (index < 237)  return $sformatf("coef0_data[%0d]", index - 173);
+    if (index == 237) return "coef0_last";
+    if (index == 238) return "coef0_hdr";
+    if (index == 239) return "coef0_valid";
+    if (index == 240) return "sec_req_desc";
+    if (index < 245)  return $sformatf("sec_req_slot[%0d]", index - 241);
+    if (index == 245) return "sec_req_valid";
+    return "sec_ready";
+  endfunction
+
+  function automatic int lowest_changed(input logic [OUTPUT_BITS-1:0] changed);
+    for (int i = 0; i < OUTPUT_BITS; i++)
+      if (changed[i] !== 1'b0)
+        return i;
+    return 0;
+  endfunction
+
+  // Every output comes from a register, so in shift it can change only at a
+  // rising test_clk edge that clocks its own group. Counted from the rise of
+  // scan_en, group g takes edge 5 + g and every fourth edge after it.
+  task automatic shift_window(input int edges, input string when);
+    logic [OUTPUT_BITS-1:0] low_value;
+    logic [OUTPUT_BITS-1:0] high_value;
+    logic [OUTPUT_BITS-1:0] changed;
+    int                     output_group [OUTPUT_BITS];
+    int                     group;
+
+    for (int i = 0; i < OUTPUT_BITS; i++)
+      output_group[i] = -1;
+
+    scan_en = 1'b1;
+    #(TEST_CLOCK_NS / 2.0);
+    low_value = port_outputs();
+
+    for (int edge_number = 1; edge_number <= edges; edge_number++) begin
+      test_clk = 1'b1;
+      #(TEST_CLOCK_NS / 2.0);
+      high_value = port_outputs();
+      changed    = high_value ^ low_value;
+      group      = (edge_number + 3) % 4;
+      for (int i = 0; i < OUTPUT_BITS; i++) begin
+        if (changed[i] !== 1'b0) begin
+          if (edge_number <= SETTLE_EDGES)
+            fail($sformatf("%s changed at shift edge %0d %s, before any group is clocked",
+                           output_name(i), edge_number, when));
+          else if (output_group[i] < 0)
+            output_group[i] = group;
+          else if (output_group[i] != group)
+            fail($sformatf("%s changed at shift edges of groups %0d and %0d %s",
+                           output_name(i), output_group[i], group, when));
+        end
+      end
+
+      test_clk = 1'b0;
+      #(TEST_CLOCK_NS / 2.0);
+      low_value = port_outputs();
+      if (low_value !== high_value)
+        fail($sformatf("%s changed at the falling test_clk edge after shift edge %0d %s",
+                       output_name(lowest_changed(low_value ^ high_value)), edge_number, when));
+    end
+
+    scan_en = 1'b0;
+    #(TEST_CLOCK_NS / 2.0);
+  endtask
+
+  // Test mode holds both synchronized resets off, so the flops shift. A beat
+  // that is not a header is offered throughout, which keeps sec_ready toggling
+  // wherever the input unit's flops take functional data.
+  task automatic reset_shift_sequence();
+    enter_test_mode();
+    sec_valid = 1'b1;
+    sec_data  = '0;
+    shift_window(SHIFT_EDGES, "with both resets asserted");
+    sec_valid = 1'b0;
+    leave_test_mode();
+  endtask
+
+  // Nothing is clocked in these windows, so decoding goes on afterwards as
+  // if the clocks had only paused.
+  task automatic burst_sequence();
+    for (int burst = 0; burst < SHIFT_BURSTS; burst++) begin
+      repeat (BURST_SPACING) @(negedge clk);
+      if (traffic_done)
+        break;
+      enter_test_mode();
+      shift_window(SETTLE_EDGES, $sformatf("in mid-traffic window %0d", burst));
+      leave_test_mode();
+    end
+  endtask
+
+  // ============================================================
   // Checks on an idle block
   // ============================================================
 
@@ -1382,12 +1520,7 @@ module nosean_ctd_tb;
     apb_read(ADDR_TOKENS1,  tokens1);
     apb_read(ADDR_BLOCKS,   blocks);
 
-    // Both functional clocks stop low, so the clock multiplexers switch without an edge
-    @(negedge apb_pclk);
-    clocks_stopped = 1'b1;
-    wait (clk === 1'b0 && apb_pclk === 1'b0);
-    #(TEST_CLOCK_NS);
-    test_mode    = 1'b1;
+    enter_test_mode();
     held_outputs = {apb_pready, apb_pslverr, apb_prdata, sec_ready};
 
     // CONTROL write while test_clk runs
@@ -1410,11 +1543,7 @@ module nosean_ctd_tb;
     apb_penable = 1'b0;
     apb_pwrite  = 1'b0;
 
-    // Back to func
-    #(TEST_CLOCK_NS);
-    test_mode = 1'b0;
-    #(TEST_CLOCK_NS);
-    clocks_stopped = 1'b0;
+    leave_test_mode();
 
     apb_wait(SNAPSHOT_WAIT);
     apb_expect(ADDR_CONTROL, 32'hFFFF_FFFF, control_before, "CONTROL after a write in test mode");
@@ -1524,6 +1653,10 @@ module nosean_ctd_tb;
 
     // APB leaves reset first, with an ID read in the cycle it ends
     apb_wait(4);
+    if (shift_checks) begin
+      reset_shift_sequence();
+      apb_wait(4);
+    end
     apb_presetn = 1'b1;
     apb_transfer(1'b0, ADDR_ID, '0, 1'b1, 1'b1, rdata, error);
     if (error || rdata !== ID_VALUE)
@@ -1548,10 +1681,16 @@ module nosean_ctd_tb;
       fail($sformatf("CONFIG read 0x%08h, expected 0x%08h", config_value, CONFIG_VALUE));
     if (slots_used > int'(config_value[3:0]))
       fail($sformatf("case %s uses %0d slots, the design has %0d", case_name, slots_used, config_value[3:0]));
+
+    if (shift_checks)
+      fork
+        burst_sequence();
+      join_none
   endtask
 
   task automatic finish_run();
     service_until_complete();
+    traffic_done = 1'b1;
     if (idle_checks) begin
       repeat (256) @(negedge clk);
       events_sequence();
@@ -1649,6 +1788,7 @@ module nosean_ctd_tb;
         refused_group   = 1'b1;
         halt_from_reset = 1'b1;
         idle_checks     = 1'b1;
+        shift_checks    = 1'b1;
         start_run("smoke");
         apb_sequence();
       end
