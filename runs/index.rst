@@ -23,6 +23,7 @@ Run           Stage         WNS (ps)   TNS (ps)   Hold      Overflow  DRC    Cel
 ``cts-0``     clock tree    +2.4       0          +10 ps    --        --     --          54.0%
 ``cts-1``     clock tree    --         --         +10.3 ps  --        --     --          --
 ``route-1``   global route  +14.0      0          +10.3 ps  0         --     --          --
+``grid-1``    placement     --         --         --        --        --     --          --
 ============  ============  =========  =========  ========  ========  =====  ==========  =====
 
 Verification runs that decided something are listed in the following
@@ -36,6 +37,7 @@ Run             Check                                   Result
                                                         18 of 20
 ``mutants-2``   sign-off coverage and mutants           coverage 99%, mutants 25 of 30 and
                                                         19 of 20
+``mutants-3``   sign-off mutants, shift output timing   mutants 28 of 30 and 19 of 20
 ``gatesim-1``   sign-off gate simulation, synthesized   12 runs pass from four starts each;
                 netlist                                 final netlist not yet built
 ==============  ======================================  =====================================
