@@ -30,12 +30,13 @@ estimate_parasitics -global_routing
 puts [format "global route: setup %.1f ps, hold %.1f ps before repair" \
     [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 
-# Routed parasitics took up to 23 ps of hold from the scan port paths
-# against this estimate, so hold keeps a margin of 25 ps here.
+# Each hold buffer reroutes its nets here, so hold is repaired to a
+# small margin and the last misses go to the ECO stage on extracted
+# parasitics.
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_gate_cloning
-repair_timing -hold -hold_margin 25 -max_buffer_percent 10
+repair_timing -hold -hold_margin 10 -max_buffer_percent 10
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/congestion_repair.rpt
 
