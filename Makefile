@@ -28,11 +28,13 @@ CTS_INPUTS       := $(BUILD)/3_place.odb flow/setup.tcl flow/cts.tcl constraints
 SHIFT_INPUTS     := $(BUILD)/4_1_cts.odb flow/setup.tcl flow/shift_hold.tcl constraints/shift.sdc
 GRT_INPUTS       := $(BUILD)/4_cts.odb flow/setup.tcl flow/global_route.tcl constraints/func.sdc
 ROUTE_INPUTS     := $(BUILD)/5_1_grt.odb flow/setup.tcl flow/route.tcl constraints/func.sdc
-FINAL_INPUTS     := $(BUILD)/5_route.odb flow/setup.tcl flow/final.tcl constraints/func.sdc
+ECO_FUNC_INPUTS  := $(BUILD)/5_route.odb flow/setup.tcl flow/extract.tcl flow/eco.tcl constraints/func.sdc
+ECO_SHIFT_INPUTS := $(BUILD)/5_3_eco_func.odb flow/setup.tcl flow/extract.tcl flow/eco.tcl constraints/shift.sdc
+FINAL_INPUTS     := $(BUILD)/5_4_eco.odb flow/setup.tcl flow/final.tcl constraints/func.sdc
 GDS_INPUTS       := $(BUILD)/6_final.odb flow/stream_gds.py
 VIEWS_INPUTS     := $(BUILD)/6_final.odb flow/setup.tcl flow/views.tcl constraints/func.sdc constraints/shift.sdc
 
-.PHONY: all synth floorplan global scan place cts grt route final gds views scan-chains bumps picture \
+.PHONY: all synth floorplan global scan place cts grt route eco final gds views scan-chains bumps picture \
         report clock-report signoff check-floorplan ci-flow ci clean FORCE
 
 all: report
@@ -45,6 +47,7 @@ place:     $(BUILD)/3_place.odb
 cts:       $(BUILD)/4_cts.odb
 grt:       $(BUILD)/5_1_grt.odb
 route:     $(BUILD)/5_route.odb
+eco:       $(BUILD)/5_4_eco.odb
 final:     $(BUILD)/6_final.odb
 gds:       $(BUILD)/6_final.gds
 views:     $(BUILD)/handoff/$(DESIGN).lef
@@ -89,6 +92,12 @@ $(BUILD)/grt.sha256: $(GRT_INPUTS) FORCE
 $(BUILD)/route.sha256: $(ROUTE_INPUTS) FORCE
 	$(call checksum,$(ROUTE_INPUTS))
 
+$(BUILD)/eco_func.sha256: $(ECO_FUNC_INPUTS) FORCE
+	$(call checksum,$(ECO_FUNC_INPUTS))
+
+$(BUILD)/eco_shift.sha256: $(ECO_SHIFT_INPUTS) FORCE
+	$(call checksum,$(ECO_SHIFT_INPUTS))
+
 $(BUILD)/final.sha256: $(FINAL_INPUTS) FORCE
 	$(call checksum,$(FINAL_INPUTS))
 
@@ -131,6 +140,20 @@ $(BUILD)/5_1_grt.odb: $(BUILD)/grt.sha256
 
 $(BUILD)/5_route.odb: $(BUILD)/route.sha256
 	$(OPENROAD) -log $(BUILD)/5_2_route.log flow/route.tcl > /dev/null
+
+# The ECO stage repairs the routed database on extracted parasitics,
+# first in func and then hold in shift, each from a SPEF of its input.
+$(BUILD)/5_3_eco_func.odb: $(BUILD)/eco_func.sha256
+	EXTRACT_DB=$(BUILD)/5_route.odb EXTRACT_SPEF=$(BUILD)/5_route.spef \
+	    $(OPENROAD) -log $(BUILD)/5_3_extract.log flow/extract.tcl > /dev/null
+	MODE=func ECO_IN=$(BUILD)/5_route.odb ECO_OUT=$@ ECO_SPEF=$(BUILD)/5_route.spef \
+	    $(OPENROAD) -log $(BUILD)/5_3_eco_func.log flow/eco.tcl > /dev/null
+
+$(BUILD)/5_4_eco.odb: $(BUILD)/eco_shift.sha256
+	EXTRACT_DB=$(BUILD)/5_3_eco_func.odb EXTRACT_SPEF=$(BUILD)/5_3_eco_func.spef \
+	    $(OPENROAD) -log $(BUILD)/5_4_extract.log flow/extract.tcl > /dev/null
+	MODE=shift ECO_IN=$(BUILD)/5_3_eco_func.odb ECO_OUT=$@ ECO_SPEF=$(BUILD)/5_3_eco_func.spef \
+	    $(OPENROAD) -log $(BUILD)/5_4_eco_shift.log flow/eco.tcl > /dev/null
 
 # The final step also writes the DEF, netlist and SPEF.
 $(BUILD)/6_final.odb: $(BUILD)/final.sha256

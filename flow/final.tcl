@@ -5,7 +5,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 
 set ::clock_tree_built 1
-load_design $build_dir/5_route.odb
+load_design $build_dir/5_4_eco.odb
 timing_setup $sdc_func
 
 set block [ord::get_db_block]

@@ -27,7 +27,8 @@ lefs = [os.path.join(lef_dir, "asap7_tech_1x_201209.lef")]
 for vt in ("L", "R", "SL"):
     lefs.append(os.path.join(lef_dir, f"asap7sc7p5t_28_{vt}_1x_220121a.lef"))
 # The SRAMs that lie on their side were placed from the flow's copies
-# of their LEFs, with signal pins on M5, and are read from those.
+# of their LEFs, whose M4 pins reach out to a whole via, and are read
+# from those.
 for macro in ("fakeregfile_128x64", "fakeram7_2048x39", "fakeram_256x128", "fakeram_256x64"):
     copy = os.path.abspath(os.path.join(macro_lef_dir, macro + ".lef"))
     lefs.append(copy if os.path.exists(copy) else os.path.join(lef_dir, macro + ".lef"))
