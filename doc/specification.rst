@@ -420,21 +420,27 @@ words per slot, so ``GROUPS`` can be at most 5 (design review, R12).
 -----------
 
 The outline is a 1.6:1 rectangle sized for 52% utilization, counting
-standard cells, taps and macros over the core. The floorplan script
-derives it from the synthesized netlist, with the flops counted at the
-size of their scan twins and 6% added for taps, port buffers and repair.
-The following table gives the figures of the first synthesis at
-``GROUPS`` = 4 (run ``place-1`` in ``runs/``).
+standard cells, taps and macros over the core. Before RTL freeze the
+floorplan script derived it from the synthesized netlist, with the flops
+counted at the size of their scan twins and 6% added for taps, port
+buffers and repair.
+
+The RTL is frozen at ``GROUPS`` = 4, and the outline is fixed from the
+measured placement of the frozen RTL (run ``place-6`` in ``runs/``), as
+the following table gives.
 
 =====================================  ==================
 Item                                   Value
 =====================================  ==================
-standard cells after the scan swap     9,491 um2
+standard cells, taps included          10,093 um2
 macros (13)                            12,954 um2
-core                                   266.11 x 166.32 um
-die                                    269.57 x 168.48 um
+core                                   266.112 x 166.320 um
+die                                    269.568 x 168.480 um
 utilization after placement            52.1%
 =====================================  ==================
+
+Later RTL changes need a reason from a report, a review or a failing
+test, and keep this outline.
 
 The core is 166.3 um high, shorter than the 166.6 um distribution table, so
 both tables lie on their side and the lanes are stacked.
@@ -477,6 +483,36 @@ the south edge in the dequantizer's port order, which
 APB and test ports leave on the west edge. Signals route on M1 to M7, and
 M8 and M9 carry only the power grid, which is fed from bumps on a 50 um
 pitch.
+
+8.4 Power grid
+--------------
+
+The grid is sized for the static IR limit of Section 10.4. At about
+1.8 W/mm2 of cell and macro power, each rail has one bump per 5,000 um2,
+so current spreads over tens of microns of M9 and M8 before it reaches the
+cells. The straps are given in the following table, as width and pitch
+of each VDD and VSS pair.
+
+=====  =====================  ==========  ========  ===========================
+Layer  Direction              Width       Pitch     Purpose
+=====  =====================  ==========  ========  ===========================
+M1     east-west              0.018 um    0.54 um   cell rails
+M2     east-west              0.018 um    0.54 um   cell rails
+M5     north-south            0.120 um    2.70 um   rail taps
+M6     east-west              0.288 um    5.40 um   local spread
+M7     north-south            0.544 um    10.80 um  local spread
+M8     east-west              1.600 um    6.40 um   spread from the bumps
+M9     north-south            1.600 um    6.40 um   bump landing
+=====  =====================  ==========  ========  ===========================
+
+A probe of the placed design at 59 mW, with the stock pitches of 5.4 um
+on M5, 21.6 um on M7 and 12.5 um on M8 and M9, gave 3.7% of drop on
+VDD. Taking each tier's resistance out in turn showed the M1 and M2
+rails, the M5 to M7 straps and the M8 and M9 straps each carrying over a
+third of it. The pitches above gave 1.5% on the same placement. Each
+macro's M4 supply stripes are crossed by M5 straps at 2.16 um where the
+macro stands upright and by M6 straps at 2.7 um where it lies on its
+side.
 
 9 Scan
 ======

@@ -6,10 +6,14 @@ include = ["signoff/nosean_ctd.limits.toml", "signoff/nosean_ctd.bumps.toml"]
 design  = "design.json"
 patience = 4
 
+# The build folder, which -D build=... points at another run of the flow
+[vars]
+build = "build/nosean_ctd"
+
 [files]
-synth = "build/nosean_ctd/1_synth.v"
-odb   = "build/nosean_ctd/6_final.odb"
-gds   = "build/nosean_ctd/6_final.gds"
+synth = "$build/1_synth.v"
+odb   = "$build/6_final.odb"
+gds   = "$build/6_final.gds"
 
 # --------------------------------------------------------------
 # Modes
@@ -39,17 +43,17 @@ model = ["rtl/models/fakeregfile_128x64.v"]
 [[macro]]
 name  = "fakeram7_2048x39"
 model = ["rtl/models/fakeram7_2048x39.v"]
-lef   = "build/nosean_ctd/lef/fakeram7_2048x39.lef"
+lef   = "$build/lef/fakeram7_2048x39.lef"
 
 [[macro]]
 name  = "fakeram_256x128"
 model = ["rtl/models/fakeram_256x128.v"]
-lef   = "build/nosean_ctd/lef/fakeram_256x128.lef"
+lef   = "$build/lef/fakeram_256x128.lef"
 
 [[macro]]
 name  = "fakeram_256x64"
 model = ["rtl/models/fakeram_256x64.v"]
-lef   = "build/nosean_ctd/lef/fakeram_256x64.lef"
+lef   = "$build/lef/fakeram_256x64.lef"
 
 # --------------------------------------------------------------
 # Scan
