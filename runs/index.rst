@@ -26,6 +26,7 @@ Run           Stage         WNS (ps)   TNS (ps)   Hold      Overflow  DRC    Cel
 ``grid-1``    placement     --         --         --        --        --     --          --
 ``place-6``   placement     -16.2      -16.2      --        --        --     10,093 um2  52.1%
 ``place-6``   global route  +10.2      0          +10.0 ps  0         --     --          --
+``route-2``   detail route  --         --         --        0         0      --          --
 ============  ============  =========  =========  ========  ========  =====  ==========  =====
 
 Verification runs that decided something are listed in the following
