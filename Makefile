@@ -182,8 +182,7 @@ bumps: $(BUILD)/6_final.odb
 	$(OPENROAD) -log $(BUILD)/bumps.log flow/bumps.tcl
 
 picture: $(BUILD)/6_final.gds
-	klayout -zz -r flow/layout_png.py -rd platform=$(FLOW_HOME)/platforms/asap7 \
-	    -rd gds_file=$(BUILD)/6_final.gds -rd png_file=$(BUILD)/layout.png
+	klayout -zz -r flow/layout_picture.py -rd layout=$(BUILD)/6_final.gds -rd out=runs/layout.png -rd width=640
 
 # --------------------------------------------------------------
 # Reports and checks

@@ -94,10 +94,31 @@ global_connect
 # Detailed route of the changed nets
 # --------------------------------------------------------------
 
-detailed_route \
-    -output_drc           $report_dir/eco_${mode}_drc.rpt \
-    -drc_report_iter_step 10 \
-    -verbose 1
+# The router can stop on a pin of an untouched net that has lost its
+# access point (DRT-1231). That net's wires are removed too and the
+# route is run again.
+for {set attempt 1} {1} {incr attempt} {
+    set failed [catch {
+        detailed_route \
+            -output_drc           $report_dir/eco_${mode}_drc.rpt \
+            -drc_report_iter_step 10 \
+            -verbose 1
+    } message]
+    if {!$failed} break
+    if {$attempt >= 6 || ![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
+        error "eco $mode: detailed route failed: $message"
+    }
+    set separator [string last / $pin_name]
+    set inst [$block findInst [string range $pin_name 0 [expr {$separator - 1}]]]
+    if {$inst eq "NULL"} {
+        error "eco $mode: no instance for pin $pin_name"
+    }
+    set net  [[$inst findITerm [string range $pin_name [expr {$separator + 1}] end]] getNet]
+    puts "eco $mode: no access point on $pin_name, net [$net getName] is routed again"
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
 
 estimate_parasitics -global_routing
 report_slack "after repair, new wires estimated"

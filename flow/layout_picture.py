@@ -27,6 +27,16 @@ view.load_layout(layout_file, options, True)
 # Draw
 view.max_hier()
 view.zoom_fit()
+
+# Only the routing layers M3 to M6 are shown. The cell layers and the
+# M8 and M9 straps cover the whole block and would hide the macros and
+# the routing between them.
+shown = {30, 40, 50, 60}
+layers = view.begin_layers()
+while not layers.at_end():
+    node = layers.current()
+    node.visible = node.source_layer in shown
+    layers.next()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
