@@ -48,10 +48,31 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 if {$mode eq "func"} {
+    # Each phase gate drives its group multiplexers across the block,
+    # and the RTL's one-unit gate left 367 ps of slew at SS against a
+    # 320 ps limit. All four take the three-unit gate, so the shift
+    # clocks stay alike.
+    foreach gate [get_cells u_clkrst.u_phase_gate*.u_icg] {
+        replace_cell $gate ICGx3_ASAP7_75t_R
+    }
+
     repair_design
     repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_gate_cloning
 }
 repair_timing -hold -hold_margin 5 -max_buffer_percent 2
+
+# New cells keep one site clear on each side. Abutted to a flop, a
+# hold buffer took the only access point of its scan enable pin, and
+# the router stopped on it (DRT-1231).
+set added {}
+foreach inst [$block getInsts] {
+    if {![info exists cell_before([$inst getName])]} {
+        lappend added [$inst getName]
+    }
+}
+if {[llength $added]} {
+    set_placement_padding -instances [get_cells $added] -left 1 -right 1
+}
 
 # Unchanged cells are locked through legalization, so that only new
 # and resized cells move.
@@ -70,12 +91,31 @@ foreach inst $held {
 }
 
 # Every net on a new, resized or moved cell loses its wires and is
-# routed again.
-set changed 0
+# routed again. So does every net on a cell in the same row within
+# 1 um of one, because a new neighbour can take a pin's only access
+# point, and the router then stops on that untouched pin (DRT-1231).
+set dbu     [$block getDbUnitsPerMicron]
+set reach   [expr {round(1.0 * $dbu)}]
+set touched {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[info exists cell_before($name)]
         && $cell_before($name) eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+    lappend touched [$inst getBBox]
+}
+set changed 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set box  [$inst getBBox]
+    set near 0
+    foreach other $touched {
+        if {[$box yMin] < [$other yMax] && [$box yMax] > [$other yMin]
+            && [$box xMin] < [$other xMax] + $reach && [$box xMax] > [$other xMin] - $reach} {
+            set near 1
+            break
+        }
+    }
+    if {!$near} continue
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
@@ -94,31 +134,10 @@ global_connect
 # Detailed route of the changed nets
 # --------------------------------------------------------------
 
-# The router can stop on a pin of an untouched net that has lost its
-# access point (DRT-1231). That net's wires are removed too and the
-# route is run again.
-for {set attempt 1} {1} {incr attempt} {
-    set failed [catch {
-        detailed_route \
-            -output_drc           $report_dir/eco_${mode}_drc.rpt \
-            -drc_report_iter_step 10 \
-            -verbose 1
-    } message]
-    if {!$failed} break
-    if {$attempt >= 6 || ![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
-        error "eco $mode: detailed route failed: $message"
-    }
-    set separator [string last / $pin_name]
-    set inst [$block findInst [string range $pin_name 0 [expr {$separator - 1}]]]
-    if {$inst eq "NULL"} {
-        error "eco $mode: no instance for pin $pin_name"
-    }
-    set net  [[$inst findITerm [string range $pin_name [expr {$separator + 1}] end]] getNet]
-    puts "eco $mode: no access point on $pin_name, net [$net getName] is routed again"
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-}
+detailed_route \
+    -output_drc           $report_dir/eco_${mode}_drc.rpt \
+    -drc_report_iter_step 10 \
+    -verbose 1
 
 estimate_parasitics -global_routing
 report_slack "after repair, new wires estimated"

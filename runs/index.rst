@@ -27,6 +27,7 @@ Run           Stage         WNS (ps)   TNS (ps)   Hold      Overflow  DRC    Cel
 ``place-6``   placement     -16.2      -16.2      --        --        --     10,093 um2  52.1%
 ``place-6``   global route  +10.2      0          +10.0 ps  0         --     --          --
 ``route-2``   detail route  --         --         --        0         0      --          --
+``full-1``    sign-off      +31.9      0          -27.9 ps  0         0      10,569 um2  53.5%
 ============  ============  =========  =========  ========  ========  =====  ==========  =====
 
 Verification runs that decided something are listed in the following

@@ -9,43 +9,49 @@ its own 64-bit coefficient port. An APB slave on its own clock holds
 configuration and status. The block is implemented flat in ASAP7 at
 800 MHz, with 13 SRAMs and full scan in four staggered shift groups.
 
-![Placed layout](runs/place.png)
+![Routed layout](runs/layout.png)
 
-The picture is the placed design of run `place-5`: lane 0 in the north
-half and lane 1 in the south half, each distribution table lying on its
-side above its loop, the lane's other memories below, and the input
-buffer in the south channel.
+The picture shows M3 to M6 of the routed GDS of run `route-2`: lane 0 in
+the north half and lane 1 in the south half, each distribution table lying
+on its side above its loop, the lane's other memories below it, and the
+input buffer in the south channel. The SRAMs are the open rectangles.
 
 ## Status
 
-The block is **not signed off**. The RTL, the testbench and the flow
-through placement are complete at full size and pass CI. Scan stitching
-into 72 chains, the clock trees and global routing are scripted; detailed
-routing, GDS and the whole sign-off run are the next work.
+The block is **not signed off**. The RTL is frozen, and the full-size
+design is routed, streamed and judged by a whole sign-off run (`full-1`),
+which passed every check but two: hold in shift and at FF by up to 28 ps
+on 17 scan links, and the slew of one shift phase gate. The ECO stage that
+repairs both is scripted; its result is recorded in `runs/` and the open
+items stand in `signoff/pending`.
 
 The following table gives the targets against the measured results, with
-the run that made each figure (described in `runs/`). The placement
-figures come from commit `6976e86` (run `place-5`). The bench, coverage,
-mutant and gate-simulation figures, and those of the own scripts on the
-clock-tree database, come from the RTL of commit `3ddcc2f`, which differs
-from `6976e86` only in the token counter.
+the run that made each figure (described in `runs/`). Figures of `full-1`
+and of the own scripts come from the `route-2` database of commit
+`b17fba5`, finished by the final step of commit `d50c204` without the ECO
+stage. The bench and mutant figures come from the RTL of commit `3ddcc2f`
+with the bench of commit `9e75980`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS with OCV | 800 MHz, WNS >= 0 | -0.5 ps placed, ideal clocks | place-5 |
+| Core clock, setup at SS with OCV | 800 MHz, WNS >= 0 | +31.9 ps routed, extracted | full-1 |
+| Hold, func, at SS and FF | >= 0 | +24.1 ps SS, -5.1 ps FF on 4 chain links (open) | full-1 |
+| Hold, shift, at SS, TT and FF | >= 0 | -27.9 ps SS, -12.9 ps TT, -5.1 ps FF on 17 scan links (open) | full-1 |
+| Clock and data slew | Liberty and SDC limits | 4 pins on shift phase gate 0 at 377 ps against 320 ps (open) | full-1 |
 | Sustained throughput | >= 1,900 tokens per 1,000 cycles | 1,981 | bench-1 |
-| Bench runs | 12 pass | 12 pass | bench-1 |
-| Line and branch coverage | >= 90% | 99.5%, 99.3% | mutants-2 |
-| Mutants caught | 26 of 30, 14 of 20 | 25 of 30, 19 of 20 (open) | mutants-2 |
+| Bench runs | 12 pass | 12 pass on RTL, synthesized and final netlists | full-1 |
+| Line and branch coverage | >= 90% | 99.5%, 99.3% | full-1 |
+| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | mutants-3 |
 | Cells | about 47,000 planned | 60,476 synthesized at GROUPS = 4 | synth-1 |
-| Outline | 1.6:1 at 52% utilization | 266.112 x 166.320 um core, 52.1% | place-5 |
-| SLVT share | <= 35% of cells | 0.0% placed, 0.2% after the clock tree | place-5 |
-| Hold buffers | < 10% of cell area | 3.7% after the clock tree, before routing | own scripts |
-| Hold at SS and FF | >= 0 | not yet measured on a routed design | -- |
-| Scan | chains of <= 200 in 4 equal groups | 72 chains of 178 to 179, groups 3,209/3,209/3,208/3,208, shift simulation passes before routing | own scripts |
-| Static IR in shift | <= 3% per rail at 1.25 x power | 3.41% VDD, 3.60% VSS before routing (open) | own_ir_shift |
-| Static IR in func | <= 2.4% at 1.0 x power (sign-off) | not yet measured | -- |
-| Sign-off | SIGNOFF PASS | lock, design, bench pass; rest not run | -- |
+| Outline | 1.6:1 at 52% utilization | 266.112 x 166.320 um core, 52.1% placed | place-6 |
+| SLVT share | <= 35% of cells | 0.1% | own scripts, full-1 |
+| Hold buffers | < 10% of cell area | 3.9% (5,634 cells, 410.7 um2) | own scripts, full-1 |
+| Scan | chains of <= 200 in 4 equal groups | 72 chains of 178 to 179, groups of 3,209/3,209/3,208/3,208 | own scripts, full-1 |
+| Scan shift simulation, final netlist | passes | passes, 72 chains, 362 shifts a group | own scripts, full-1 |
+| Static IR in shift | <= 3% per rail at 1.25 x power | 1.51% VDD, 1.72% VSS at 16.9 mW | own scripts, full-1 |
+| Static IR in func | <= 2.4% at 1.0 x power (sign-off) | passes | full-1 |
+| Routing, DRC, LVS | no violation | 0 router violations, DRC and LVS pass | full-1 |
+| Sign-off | SIGNOFF PASS | all checks pass but slack and electrical | full-1 |
 
 Open items stand in `signoff/pending`.
 
@@ -56,11 +62,12 @@ Open items stand in `signoff/pending`.
 | `doc/` | specification, interface specification, integration notes, design review |
 | `rtl/` | SystemVerilog RTL, one module per file; `rtl/models/` the SRAM models |
 | `model/` | bit-exact reference model and encoder |
-| `tests/` | case generator, generated cases, CI script |
+| `tests/` | case generator, generated cases, own check scripts, CI script |
 | `tb/` | self-checking top-level testbench |
 | `constraints/` | `func.sdc`, `shift.sdc` and the pin order |
 | `flow/` | Tcl flow library, stage by stage |
-| `signoff/` | sign-off configuration, locked limits, pending list |
+| `signoff/` | sign-off configuration, locked limits, bump feed points, pending list |
+| `handoff/` | scan chain description of the final layout |
 | `runs/` | run table, run records and the layout picture |
 
 ## Tools
@@ -69,7 +76,8 @@ The project needs the installed sign-off command `signoff`, which judges
 the design (only its SIGNOFF PASS is a sign-off), and Yosys with
 `read_slang`, OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout and the
 ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`. Python 3 runs the
-model and the case generator, with the standard library only.
+model, the case generator and the own check scripts, with the standard
+library only.
 
 ## Use
 
@@ -77,14 +85,20 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the sign-off function checks (lock, design, bench, coverage,
-mutants), the model self-test and the case check, the flow through global
-placement with its constraint and supply checks, the early sign-off run on
+It runs the flow through global placement with its constraint and supply
+checks, the sign-off function checks (lock, design, bench, coverage,
+mutants), the model self-test and the case check, the early sign-off run on
 the placed database, and the floorplan check.
 
-Other targets: `make synth`, `make floorplan`, `make place`, `make report`,
-`make check-floorplan`, and the project's own checks `make own-checks` and
-`make own-checks-negative` (scan shift simulation, four-state reset check,
-metrics and IR drop in shift). Each stage saves a database under
-`build/nosean_ctd/` and is rebuilt only when the content of its inputs
-changes. The test cases are regenerated with `python3 tests/gen_cases.py`.
+The flow runs stage by stage: `make synth`, `floorplan`, `global`, `scan`,
+`place`, `cts`, `grt`, `route`, `eco`, `final` and `gds`. Each stage saves
+a database under `build/nosean_ctd/` and is rebuilt only when the content
+of its inputs changes. `make views` writes the hand-off views (LEF,
+Liberty at SS and FF, netlist, SPEF and the SDC of each mode),
+`make scan-chains` the chain description in `handoff/`, `make bumps` the
+feed points in `signoff/nosean_ctd.bumps.toml`, and `make picture` the
+layout picture. `make signoff` rebuilds everything from a clean build
+folder, runs `signoff run signoff/nosean_ctd.toml` and then the own
+checks. The own checks alone are `make own-checks`, and
+`make own-checks-negative` shows each failing on a bad input. The test
+cases are regenerated with `python3 tests/gen_cases.py`.
