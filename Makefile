@@ -28,8 +28,8 @@ CTS_INPUTS       := $(BUILD)/3_place.odb flow/setup.tcl flow/cts.tcl constraints
 SHIFT_INPUTS     := $(BUILD)/4_1_cts.odb flow/setup.tcl flow/shift_hold.tcl constraints/shift.sdc
 GRT_INPUTS       := $(BUILD)/4_cts.odb flow/setup.tcl flow/global_route.tcl constraints/func.sdc
 ROUTE_INPUTS     := $(BUILD)/5_1_grt.odb flow/setup.tcl flow/route.tcl constraints/func.sdc
-ECO_FUNC_INPUTS  := $(BUILD)/5_route.odb flow/setup.tcl flow/extract.tcl flow/eco.tcl constraints/func.sdc
-ECO_SHIFT_INPUTS := $(BUILD)/5_3_eco_func.odb flow/setup.tcl flow/extract.tcl flow/eco.tcl constraints/shift.sdc
+ECO_FUNC_INPUTS  := $(BUILD)/5_route.odb flow/setup.tcl flow/extract.tcl flow/eco.tcl flow/eco_retry.sh constraints/func.sdc
+ECO_SHIFT_INPUTS := $(BUILD)/5_3_eco_func.odb flow/setup.tcl flow/extract.tcl flow/eco.tcl flow/eco_retry.sh constraints/shift.sdc
 FINAL_INPUTS     := $(BUILD)/5_4_eco.odb flow/setup.tcl flow/final.tcl constraints/func.sdc
 GDS_INPUTS       := $(BUILD)/6_final.odb flow/stream_gds.py
 VIEWS_INPUTS     := $(BUILD)/6_final.odb flow/setup.tcl flow/views.tcl constraints/func.sdc constraints/shift.sdc
@@ -147,13 +147,13 @@ $(BUILD)/5_3_eco_func.odb: $(BUILD)/eco_func.sha256
 	EXTRACT_DB=$(BUILD)/5_route.odb EXTRACT_SPEF=$(BUILD)/5_route.spef \
 	    $(OPENROAD) -log $(BUILD)/5_3_extract.log flow/extract.tcl > /dev/null
 	MODE=func ECO_IN=$(BUILD)/5_route.odb ECO_OUT=$@ ECO_SPEF=$(BUILD)/5_route.spef \
-	    $(OPENROAD) -log $(BUILD)/5_3_eco_func.log flow/eco.tcl > /dev/null
+	    ECO_LOG=$(BUILD)/5_3_eco_func.log ECO_PINS=$(BUILD)/5_3_eco_func.pins bash flow/eco_retry.sh
 
 $(BUILD)/5_4_eco.odb: $(BUILD)/eco_shift.sha256
 	EXTRACT_DB=$(BUILD)/5_3_eco_func.odb EXTRACT_SPEF=$(BUILD)/5_3_eco_func.spef \
 	    $(OPENROAD) -log $(BUILD)/5_4_extract.log flow/extract.tcl > /dev/null
 	MODE=shift ECO_IN=$(BUILD)/5_3_eco_func.odb ECO_OUT=$@ ECO_SPEF=$(BUILD)/5_3_eco_func.spef \
-	    $(OPENROAD) -log $(BUILD)/5_4_eco_shift.log flow/eco.tcl > /dev/null
+	    ECO_LOG=$(BUILD)/5_4_eco_shift.log ECO_PINS=$(BUILD)/5_4_eco_shift.pins bash flow/eco_retry.sh
 
 # The final step also writes the DEF, netlist and SPEF.
 $(BUILD)/6_final.odb: $(BUILD)/final.sha256

@@ -125,6 +125,27 @@ foreach inst [$block getInsts] {
         }
     }
 }
+# Pins on which an earlier attempt stopped for want of an access point
+# (DRT-1231), one a line. Their nets are routed again from scratch.
+if {[info exists ::env(ECO_PINS)] && [file exists $::env(ECO_PINS)]} {
+    set stream [open $::env(ECO_PINS)]
+    foreach pin_name [split [string trim [read $stream]] \n] {
+        if {$pin_name eq ""} continue
+        set separator [string last / $pin_name]
+        set inst [$block findInst [string range $pin_name 0 [expr {$separator - 1}]]]
+        if {$inst eq "NULL"} {
+            puts "eco $mode: pin $pin_name is not in this database"
+            continue
+        }
+        set net [[$inst findITerm [string range $pin_name [expr {$separator + 1}] end]] getNet]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr changed
+        }
+        puts "eco $mode: net [$net getName] of $pin_name is routed again"
+    }
+    close $stream
+}
 puts "eco $mode: $changed nets to route again"
 
 global_route -end_incremental

@@ -33,6 +33,7 @@ own-scan-shift:
 own-xcheck:
 	python3 tests/xcheck/run_xcheck.py --work $(OWN_WORK)/xcheck
 	python3 tests/xcheck/run_xcheck.py --netlist $(OWN_SYNTH) --work $(OWN_WORK)/xcheck
+	$(if $(OWN_NETLIST),python3 tests/xcheck/run_xcheck.py --netlist $(OWN_NETLIST) --work $(OWN_WORK)/xcheck_final)
 
 own-metrics:
 	@mkdir -p $(OWN_WORK)

@@ -16,6 +16,7 @@
 import argparse
 import json
 import os
+import re
 import sys
 
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
@@ -33,7 +34,12 @@ def sources(netlist, work):
     if netlist:
         if not os.path.isfile(netlist):
             raise shift.CheckError("netlist %s does not exist" % netlist)
-        return cells + memories + [netlist]
+        known = shift.module_names(cells[1])
+        with open(cells[0]) as stream:
+            known |= set(re.findall(r"^`\w+\((\w+)\)", stream.read(), re.M))
+        for path in memories:
+            known |= shift.module_names(path)
+        return cells + memories + [shift.physical_stubs(netlist, known, work), netlist]
     design = os.path.join(ROOT, "design.json")
     with open(design) as stream:
         files = [os.path.join(ROOT, name) for name in json.load(stream)["files"]]
