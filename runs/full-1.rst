@@ -26,6 +26,26 @@ structure,crossings``).
          fail hold/shift/TT: -0.012916 ns, 17 of 14259 endpoints miss
          fail hold/shift/FF: -0.005064 ns, 12 of 14259 endpoints miss
 
+The last checks of the run gave two more failures.
+
+.. code-block:: text
+
+   FAIL  rtl          4 of 6 items passed, 4614 s
+         fail registers: 2175 of 12931 registers' next states differ from the RTL
+         fail macros: 55 of 1556 macro inputs differ from the RTL
+         note: 95 registers of the RTL have no partner: u_lane1.s1_bands[1], u_lane1.round_robin[1], ...
+         note: 41 registers of the final netlist have no partner: _105642_, _105643_, ...
+   ERROR record       0 of 1 items passed
+         error run: runs/signoff.csv has no row for nosean_ctd: run once with --record, and commit it
+   SIGNOFF FAIL nosean_ctd (not signed off): 23 passed; failed: rtl, structure, crossings, slack, electrical, record
+
+The ``equiv`` check proved the final netlist equal to the synthesized one,
+and the bench passed on both netlists, so the ``rtl`` misses most likely
+come from registers that synthesis left without a name or merged, which
+leave their readers unmatched. That is not yet shown, and the synthesis
+script must keep every register's name before the next run. The record
+needs a whole run made with ``--record``.
+
 The following table gives the main figures.
 
 =====================================  ==============================
@@ -42,7 +62,7 @@ gate simulation                        24 of 24 (synthesized and final)
 mutants                                28 of 30, 19 of 20
 =====================================  ==============================
 
-Every miss is a hold check on a scan link (QN to SI) or the slew of the
+Every timing miss is a hold check on a scan link (QN to SI) or the slew of the
 shift clock net. The slew is on phase gate 0, the RTL's one-unit ICG,
 which drives its core and APB group multiplexers across the block at
 367 ps of slew. The shift misses are chain links from a core register to

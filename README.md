@@ -18,12 +18,18 @@ input buffer in the south channel. The SRAMs are the open rectangles.
 
 ## Status
 
-The block is **not signed off**. The RTL is frozen, and the full-size
-design is routed, streamed and judged by a whole sign-off run (`full-1`),
-which passed every check but two: hold in shift and at FF by up to 28 ps
-on 17 scan links, and the slew of one shift phase gate. The ECO stage that
-repairs both is scripted; its result is recorded in `runs/` and the open
-items stand in `signoff/pending`.
+The block is **not signed off**. The RTL is frozen at `GROUPS` = 4 (RTL of
+commit `3ddcc2f`). The outline is fixed from the placement of the frozen
+RTL: 10,093 um2 of standard cells with taps and 12,954 um2 of macros give
+52.1% utilization in a 266.112 x 166.320 um core, inside a 269.568 x
+168.480 um die, both 1.6:1 (specification, Section 8.1). The full-size
+design is routed, streamed and judged by a whole sign-off run (`full-1`).
+It passed 23 checks once the structure and crossing lists were written,
+and failed four: hold on scan links (by up to 28 ps in shift), the slew of
+one shift phase gate, the register-by-register match of the final netlist
+with the RTL (`rtl`), and the record of figures, which needs a recorded
+run. The ECO stage that repairs the first two is scripted. The open items
+stand in `signoff/pending`.
 
 The following table gives the targets against the measured results, with
 the run that made each figure (described in `runs/`). Figures of `full-1`
@@ -51,7 +57,7 @@ with the bench of commit `9e75980`.
 | Static IR in shift | <= 3% per rail at 1.25 x power | 1.51% VDD, 1.72% VSS at 16.9 mW | own scripts, full-1 |
 | Static IR in func | <= 2.4% at 1.0 x power (sign-off) | passes | full-1 |
 | Routing, DRC, LVS | no violation | 0 router violations, DRC and LVS pass | full-1 |
-| Sign-off | SIGNOFF PASS | all checks pass but slack and electrical | full-1 |
+| Sign-off | SIGNOFF PASS | 23 checks pass; slack, electrical, rtl and record fail | full-1 |
 
 Open items stand in `signoff/pending`.
 
