@@ -16,8 +16,21 @@ set dbu   [$block getDbUnitsPerMicron]
 # Outline
 # --------------------------------------------------------------
 
-# Standard cells count at their size after the scan swap, macros at
-# their LEF size.
+# The outline was fixed at RTL freeze from the placement of the frozen
+# RTL: 10,093 um2 of cells and taps and 12,954 um2 of macros at 52.1%.
+# The core height is a whole number of row pairs and the width is 1.6
+# times that, on the site grid, and the die margin keeps 1.6:1 as well.
+set row_height   0.270
+set site_width   0.054
+set core_width   266.112
+set core_height  166.320
+set margin_y     1.080
+set margin_x     1.728
+set die_width    [expr {$core_width + 2 * $margin_x}]
+set die_height   [expr {$core_height + 2 * $margin_y}]
+
+# The cell area that the synthesized netlist would need after the scan
+# swap, against the fixed core, for the log
 set scan_area [expr {[[[ord::get_db] findMaster $scan_cell] getArea] / double($dbu * $dbu)}]
 set flop_area [expr {[[[ord::get_db] findMaster $flop_cell] getArea] / double($dbu * $dbu)}]
 set cell_area  0.0
@@ -33,26 +46,8 @@ foreach inst [$block getInsts] {
 set swapped [llength [scan_flops $block]]
 set cell_area [expr {$cell_area + $swapped * ($scan_area - $flop_area)}]
 
-# Taps, port buffers and timing-driven repair add about 6% to the
-# cell area by the end of placement, where utilization is measured.
-set utilization  0.52
-set growth       1.06
-set aspect       1.6
-set row_height   0.270
-set site_width   0.054
-
-# The core height is a whole number of row pairs, so the width at
-# 1.6:1 falls on the site grid. The die margin keeps 1.6:1 as well.
-set core_area   [expr {($growth * $cell_area + $macro_area) / $utilization}]
-set row_pairs   [expr {round(sqrt($core_area / $aspect) / (2 * $row_height))}]
-set core_height [expr {$row_pairs * 2 * $row_height}]
-set core_width  [expr {$aspect * $core_height}]
-set margin_y    1.080
-set margin_x    [expr {$aspect * $margin_y}]
-set die_width   [expr {$core_width + 2 * $margin_x}]
-set die_height  [expr {$core_height + 2 * $margin_y}]
-
-puts [format "outline: cells %.1f um2 (%d scan flops), macros %.1f um2" $cell_area $swapped $macro_area]
+puts [format "outline: cells %.1f um2 (%d scan flops), macros %.1f um2, %.1f%% of the core before placement" \
+    $cell_area $swapped $macro_area [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 puts [format "outline: core %.3f x %.3f um, die %.3f x %.3f um" $core_width $core_height $die_width $die_height]
 
 initialize_floorplan \
