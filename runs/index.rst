@@ -28,6 +28,7 @@ Run           Stage         WNS (ps)   TNS (ps)   Hold      Overflow  DRC    Cel
 ``place-6``   global route  +10.2      0          +10.0 ps  0         --     --          --
 ``route-2``   detail route  --         --         --        0         0      --          --
 ``full-1``    sign-off      +31.9      0          -27.9 ps  0         0      10,569 um2  53.5%
+``eco-1``     ECO           +31.0      0          +5.5 ps   0         0      10,572 um2  53.5%
 ============  ============  =========  =========  ========  ========  =====  ==========  =====
 
 Verification runs that decided something are listed in the following

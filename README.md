@@ -11,7 +11,7 @@ configuration and status. The block is implemented flat in ASAP7 at
 
 ![Routed layout](runs/layout.png)
 
-The picture shows M3 to M6 of the routed GDS of run `route-2`: lane 0 in
+The picture shows M3 to M6 of the routed GDS of run `eco-1`: lane 0 in
 the north half and lane 1 in the south half, each distribution table lying
 on its side above its loop, the lane's other memories below it, and the
 input buffer in the south channel. The SRAMs are the open rectangles.
@@ -28,22 +28,25 @@ It passed 23 checks once the structure and crossing lists were written,
 and failed four: hold on scan links (by up to 28 ps in shift), the slew of
 one shift phase gate, the register-by-register match of the final netlist
 with the RTL (`rtl`), and the record of figures, which needs a recorded
-run. The ECO stage that repairs the first two is scripted. The open items
-stand in `signoff/pending`.
+run. The scripted ECO stage (`eco-1`) then cleared the first two: slack
+and slew pass in both modes at every corner on the ECO layout. The `rtl`
+and `record` items stand in `signoff/pending`, and no whole run has yet
+been made on the ECO layout.
 
 The following table gives the targets against the measured results, with
 the run that made each figure (described in `runs/`). Figures of `full-1`
-and of the own scripts come from the `route-2` database of commit
-`b17fba5`, finished by the final step of commit `d50c204` without the ECO
-stage. The bench and mutant figures come from the RTL of commit `3ddcc2f`
-with the bench of commit `9e75980`.
+come from the `route-2` database of commit `b17fba5`, finished by the
+final step of commit `d50c204` without the ECO stage. Figures of `eco-1`
+come from the ECO stage of commit `2d7e700` on that database. The bench
+and mutant figures come from the RTL of commit `3ddcc2f` with the bench of
+commit `9e75980`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS with OCV | 800 MHz, WNS >= 0 | +31.9 ps routed, extracted | full-1 |
-| Hold, func, at SS and FF | >= 0 | +24.1 ps SS, -5.1 ps FF on 4 chain links (open) | full-1 |
-| Hold, shift, at SS, TT and FF | >= 0 | -27.9 ps SS, -12.9 ps TT, -5.1 ps FF on 17 scan links (open) | full-1 |
-| Clock and data slew | Liberty and SDC limits | 4 pins on shift phase gate 0 at 377 ps against 320 ps (open) | full-1 |
+| Core clock, setup at SS with OCV | 800 MHz, WNS >= 0 | +31.0 ps routed, extracted | eco-1 |
+| Hold, func, at SS and FF | >= 0 | +27.2 ps SS, +5.5 ps FF (-5.1 ps before the ECO) | eco-1 |
+| Hold, shift, at SS, TT and FF | >= 0 | +6.5 ps SS, +9.1 ps TT, +6.1 ps FF (-27.9 ps SS before the ECO) | eco-1 |
+| Clock and data slew | Liberty and SDC limits | worst 318.5 ps against 320 ps (377 ps on a phase gate before the ECO) | eco-1 |
 | Sustained throughput | >= 1,900 tokens per 1,000 cycles | 1,981 | bench-1 |
 | Bench runs | 12 pass | 12 pass on RTL, synthesized and final netlists | full-1 |
 | Line and branch coverage | >= 90% | 99.5%, 99.3% | full-1 |
@@ -51,13 +54,13 @@ with the bench of commit `9e75980`.
 | Cells | about 47,000 planned | 60,476 synthesized at GROUPS = 4 | synth-1 |
 | Outline | 1.6:1 at 52% utilization | 266.112 x 166.320 um core, 52.1% placed | place-6 |
 | SLVT share | <= 35% of cells | 0.1% | own scripts, full-1 |
-| Hold buffers | < 10% of cell area | 3.9% (5,634 cells, 410.7 um2) | own scripts, full-1 |
+| Hold buffers | < 10% of cell area | 3.9% (5,671 cells, 413.4 um2) | own scripts, eco-1 |
 | Scan | chains of <= 200 in 4 equal groups | 72 chains of 178 to 179, groups of 3,209/3,209/3,208/3,208 | own scripts, full-1 |
-| Scan shift simulation, final netlist | passes | passes, 72 chains, 362 shifts a group | own scripts, full-1 |
+| Scan shift simulation, final netlist | passes | passes, 72 chains, 362 shifts a group | own scripts, eco-1 |
 | Static IR in shift | <= 3% per rail at 1.25 x power | 1.51% VDD, 1.72% VSS at 16.9 mW | own scripts, full-1 |
-| Static IR in func | <= 2.4% at 1.0 x power (sign-off) | passes | full-1 |
+| Static IR in func | <= 2.4% at 1.0 x power (sign-off) | 1.40% VDD, 1.50% VSS at 90.7 mW | full-1 |
 | Routing, DRC, LVS | no violation | 0 router violations, DRC and LVS pass | full-1 |
-| Sign-off | SIGNOFF PASS | 23 checks pass; slack, electrical, rtl and record fail | full-1 |
+| Sign-off | SIGNOFF PASS | 23 checks pass in full-1; slack and electrical then pass on the ECO layout; rtl and record open | full-1, eco-1 |
 
 Open items stand in `signoff/pending`.
 
