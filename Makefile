@@ -218,14 +218,17 @@ include tests/own_checks.mk
 
 CHECKS := check-floorplan own-scan-shift own-xcheck own-metrics own-ir-shift
 
-# From a clean build to GDS and the hand-off files, then the sign-off
-# command and every project check, all run even when one fails.
+# From a clean build to GDS, the chain description and the bump feed
+# points, then the sign-off command, which records its figures in
+# runs/signoff.csv, every project check, the hand-off views and the
+# layout picture, all run even when one fails.
 signoff:
 	$(MAKE) clean
-	$(MAKE) gds views scan-chains bumps picture
+	$(MAKE) gds scan-chains bumps
 	status=0; \
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) || status=1; \
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --record || status=1; \
 	for check in $(CHECKS); do $(MAKE) $$check || status=1; done; \
+	$(MAKE) views picture || status=1; \
 	exit $$status
 
 # --------------------------------------------------------------

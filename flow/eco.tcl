@@ -56,7 +56,7 @@ if {$mode eq "func"} {
         replace_cell $gate ICGx3_ASAP7_75t_R
     }
 
-    repair_design
+    repair_design -slew_margin $electrical_margin_extracted -cap_margin $electrical_margin_extracted
     repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_gate_cloning
 }
 repair_timing -hold -hold_margin 5 -max_buffer_percent 2

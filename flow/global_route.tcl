@@ -34,7 +34,7 @@ puts [format "global route: setup %.1f ps, hold %.1f ps before repair" \
 # small margin and the last misses go to the ECO stage on extracted
 # parasitics.
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $electrical_margin_estimated -cap_margin $electrical_margin_estimated
 repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_gate_cloning
 repair_timing -hold -hold_margin 10 -max_buffer_percent 10
 detailed_placement

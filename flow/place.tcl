@@ -17,7 +17,7 @@ set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_lay
 # analysis is lifted while repair_design buffers them.
 estimate_parasitics -placement
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin $electrical_margin_estimated -cap_margin $electrical_margin_estimated
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # --------------------------------------------------------------

@@ -159,6 +159,17 @@ set clock_layer_min  M4
 set power_layers     {M8 M9}
 
 # --------------------------------------------------------------
+# Repair margins
+# --------------------------------------------------------------
+
+# Slew and capacitance are repaired below the Liberty limits (320 ps
+# and the pin's capacitance) by a margin in percent, so that sign-off's
+# own extraction cannot tip a net over. The estimate before routing
+# differs more from extraction than the ECO stage's SPEF does.
+set electrical_margin_estimated 10
+set electrical_margin_extracted 5
+
+# --------------------------------------------------------------
 # Constraints
 # --------------------------------------------------------------
 

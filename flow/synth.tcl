@@ -40,8 +40,14 @@ select -clear
 # Multipliers are Booth encoded and adders get a Kogge-Stone carry
 # tree, because ripple carries missed the period in the token loop's
 # multiply-add.
+#
+# Every register keeps the RTL's encoding and place, so that the final
+# netlist can be proved against the RTL register by register. FSM
+# recoding turned the input unit's state into six unnamed one-hot
+# flops, and merging output flops into memory read ports moved the
+# coefficient unit's table and queue registers onto their addresses.
 set adder_map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
-synth -top $design -noabc -booth -extra-map $adder_map -run :check
+synth -top $design -noabc -booth -nofsm -nordff -extra-map $adder_map -run :check
 
 # Flops are named after their registers before flattening, so each
 # keeps its unit's path. The scan swap and the equivalence proof rely

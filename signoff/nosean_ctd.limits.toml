@@ -93,3 +93,20 @@ load_ff    = 4
 [[goal]]
 figure = "bench_tokens_per_kcycle"
 min    = 1900
+
+# --------------------------------------------------------------
+# Outline
+# --------------------------------------------------------------
+
+# Fixed at RTL freeze: 1.6:1 at 52% utilization of the frozen cells
+# and macros, a die of 269.568 x 168.480 um
+[[goal]]
+figure = "die_area_um2"
+min    = 45400
+max    = 45430
+
+[[goal]]
+figure = "die_aspect"
+value  = "die_width_um / die_height_um"
+min    = 1.595
+max    = 1.605
