@@ -181,8 +181,9 @@ scan-chains: $(BUILD)/6_final.odb
 bumps: $(BUILD)/6_final.odb
 	$(OPENROAD) -log $(BUILD)/bumps.log flow/bumps.tcl
 
-picture: $(BUILD)/6_final.gds
-	klayout -zz -r flow/layout_picture.py -rd layout=$(BUILD)/6_final.gds -rd out=runs/layout.png -rd width=640
+picture: $(BUILD)/6_final.odb
+	$(OPENROAD) -log $(BUILD)/layout_units.log flow/layout_units.tcl
+	klayout -zz -r flow/layout_picture.py -rd units=$(BUILD)/layout_units.txt -rd out=runs/layout.png
 
 # --------------------------------------------------------------
 # Reports and checks

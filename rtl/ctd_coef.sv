@@ -761,7 +761,7 @@ module ctd_coef #(
   logic        drain_active;
   logic        drain_header_pending;
   logic [5:0]  drain_beat;
-  logic [5:0]  drain_last_beat;
+  logic [1:0]  drain_last_band;
   logic [63:0] drain_header;
   logic [3:0]  drain_map_valid;
   logic [3:0]  drain_map_band [4];
@@ -781,7 +781,7 @@ module ctd_coef #(
   // the read. Beats are held from their issue until the port takes them.
   assign issue      = drain_active && beats_held < 2'(BEAT_DEPTH);
   assign issue_data = issue && !drain_header_pending;
-  assign issue_last = issue_data && drain_beat == drain_last_beat;
+  assign issue_last = issue_data && drain_beat == {drain_last_band, 4'd15};
   assign drain_pop  = drain_count != 5'd0 && !fetch_valid && (!drain_active || issue_last);
 
   assign drain_band_release = issue_data && drain_slot_valid && drain_beat[3:0] == 4'd15;
@@ -835,10 +835,11 @@ module ctd_coef #(
                        table_slot[fetch_handle],
                        table_nz[fetch_handle],
                        table_desc[fetch_handle]};
+      // A varblock's last beat ends a band, so only that band is held
       case (table_desc[fetch_handle][11:10])
-        2'd0:    drain_last_beat <= 6'd15;
-        2'd3:    drain_last_beat <= 6'd63;
-        default: drain_last_beat <= 6'd31;
+        2'd0:    drain_last_band <= 2'd0;
+        2'd3:    drain_last_band <= 2'd3;
+        default: drain_last_band <= 2'd1;
       endcase
       drain_map_valid <= map_valid[fetch_handle];
       for (int i = 0; i < 4; i++) begin
