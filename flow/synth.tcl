@@ -34,18 +34,6 @@ setattr -set keep 1 @kit_cells
 select -clear
 
 # --------------------------------------------------------------
-# Register arrays
-# --------------------------------------------------------------
-
-# Register arrays become flops before generic synthesis. Kept as
-# memories, an array lost its constant bit lanes and the bits above
-# were renumbered (count_context[0][9] held bit 10), so the final
-# netlist could not be matched with the RTL bit by bit.
-yosys proc
-memory_collect
-memory_map
-
-# --------------------------------------------------------------
 # Generic synthesis
 # --------------------------------------------------------------
 

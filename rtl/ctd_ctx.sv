@@ -237,7 +237,7 @@ module ctd_ctx #(
 
   count_state_t  count_state         [GROUPS];
   logic [16:0]   count_descriptor    [GROUPS];
-  logic [11:0]   count_context       [GROUPS];
+  logic [10:0]   count_context       [GROUPS];
   logic [16:0]   block_descriptor    [GROUPS];
   logic [7:0]    remaining           [GROUPS];
   logic [7:0]    position            [GROUPS];
@@ -248,12 +248,12 @@ module ctd_ctx #(
   logic               engine_form;
   logic               engine_reject;
   logic [2:0]         engine_slot;
-  logic [11:0]        engine_context;
   logic [4:0]         engine_column;
   logic [4:0]         engine_row;
   logic [1:0]         engine_size;
   logic [1:0]         engine_channel;
   logic [2:0]         engine_set;
+  logic [8:0]         count_local;
   logic [GROUPS-1:0]  write_start;
   logic [GROUPS-1:0]  write_pending;
   logic               job_write;
@@ -317,7 +317,7 @@ module ctd_ctx #(
         block_descriptor[slot] <= count_descriptor[slot];
       end
       if (engine_form && engine_slot == 3'(slot)) begin
-        count_context[slot] <= engine_context;
+        count_context[slot] <= {engine_set, count_local[7:0]};
       end
       if (take[slot]) begin
         count_descriptor[slot] <= queue_front[slot];
@@ -567,7 +567,6 @@ module ctd_ctx #(
   logic [8:0]  neighbour_sum;
   logic [7:0]  neighbour_mean;
   logic [7:0]  prediction;
-  logic [8:0]  count_local;
 
   always_ff @(posedge clk) begin
     if (engine_state == ENGINE_LEFT) begin
@@ -593,12 +592,12 @@ module ctd_ctx #(
 
   assign count_local    = (prediction < 8'd8) ? 9'(prediction) : 9'd4 + 9'(prediction >> 1);
   assign engine_form    = (engine_state == ENGINE_FORM) && !engine_cancel;
-  assign engine_context = {engine_set, count_local};
 
   // ============================================================
   // Issue: context map address
   // ============================================================
   logic [11:0]  slot_context [GROUPS];
+  logic [11:0]  slot_count   [GROUPS];
   logic [11:0]  issue_context;
   logic [3:0]   s1_byte;
   logic [127:0] map_word;
@@ -606,10 +605,12 @@ module ctd_ctx #(
   always_comb begin
     issue_context = '0;
     for (int slot = 0; slot < GROUPS; slot++) begin
+      // The local count never exceeds 131, so its bit 8 is not held
+      slot_count[slot] = {count_context[slot][10:8], 1'b0, count_context[slot][7:0]};
       if (s4_hot[slot]) begin
-        slot_context[slot] = s4_next_coefficient ? s4_context : count_context[slot];
+        slot_context[slot] = s4_next_coefficient ? s4_context : slot_count[slot];
       end else begin
-        slot_context[slot] = next_coefficient[slot] ? coefficient_context[slot] : count_context[slot];
+        slot_context[slot] = next_coefficient[slot] ? coefficient_context[slot] : slot_count[slot];
       end
       issue_context = issue_context | (issue_grant[slot] ? slot_context[slot] : 12'd0);
     end
