@@ -11,8 +11,14 @@ export TMPDIR  := /tmp
 
 YOSYS    := yosys -q
 OPENROAD := openroad -exit -no_init
+STA      := sta -no_init -exit -threads $(THREADS)
 
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+# The sign-off run's output and the own shift IR check's folder, from
+# which the hand-off views take their figures and IR reports
+export SIGNOFF_OUT ?= build/signoff/$(DESIGN)
+IR_SHIFT_OUT       ?= build/owncheck/ir_shift
 
 # --------------------------------------------------------------
 # Stage inputs
@@ -32,7 +38,11 @@ ECO_FUNC_INPUTS  := $(BUILD)/5_route.odb flow/setup.tcl flow/extract.tcl flow/ec
 ECO_SHIFT_INPUTS := $(BUILD)/5_3_eco_func.odb flow/setup.tcl flow/extract.tcl flow/eco.tcl flow/eco_retry.sh constraints/shift.sdc
 FINAL_INPUTS     := $(BUILD)/5_4_eco.odb flow/setup.tcl flow/final.tcl constraints/func.sdc
 GDS_INPUTS       := $(BUILD)/6_final.odb flow/stream_gds.py
-VIEWS_INPUTS     := $(BUILD)/6_final.odb flow/setup.tcl flow/views.tcl constraints/func.sdc constraints/shift.sdc
+VIEWS_INPUTS     := $(BUILD)/6_final.odb $(BUILD)/6_final.gds $(BUILD)/6_final.def $(BUILD)/6_final.v \
+                    $(BUILD)/6_final.spef flow/setup.tcl flow/views.tcl flow/readback.tcl flow/readback_gds.py \
+                    constraints/func.sdc constraints/shift.sdc constraints/pin_order.cfg \
+                    handoff/$(DESIGN).scan $(SIGNOFF_OUT)/report.json $(SIGNOFF_OUT)/ir/VDD.log \
+                    $(SIGNOFF_OUT)/ir/VSS.log $(IR_SHIFT_OUT)/ir_shift.log
 
 .PHONY: all synth floorplan global scan place cts grt route eco final gds views scan-chains bumps picture \
         report clock-report signoff check-floorplan ci-flow ci clean FORCE
@@ -50,7 +60,7 @@ route:     $(BUILD)/5_route.odb
 eco:       $(BUILD)/5_4_eco.odb
 final:     $(BUILD)/6_final.odb
 gds:       $(BUILD)/6_final.gds
-views:     $(BUILD)/handoff/$(DESIGN).lef
+views:     $(BUILD)/handoff/readback.txt
 
 # --------------------------------------------------------------
 # Content checksums
@@ -163,13 +173,51 @@ $(BUILD)/6_final.gds: $(BUILD)/gds.sha256
 	klayout -zz -r flow/stream_gds.py -rd design=$(DESIGN) -rd platform=$(FLOW_HOME)/platforms/asap7 \
 	    -rd macro_lef_dir=$(BUILD)/lef -rd def_file=$(BUILD)/6_final.def -rd gds_file=$@ > $(BUILD)/6_gds.log
 
-# Each Liberty corner and each mode's SDC in a session of its own.
-$(BUILD)/handoff/$(DESIGN).lef: $(BUILD)/views.sha256
-	VIEW=lib CORNER=ss $(OPENROAD) -log $(BUILD)/views_lib_ss.log   flow/views.tcl > /dev/null
-	VIEW=lib CORNER=ff $(OPENROAD) -log $(BUILD)/views_lib_ff.log   flow/views.tcl > /dev/null
+# Hand-off views of the final layout, each corner and mode in a session
+# of its own, and each view read back once by its consumer. Every
+# readback appends to readback.part, which becomes readback.txt only
+# when all have passed. ASAP7 has one set of extraction rules here, so
+# one SPEF serves every corner and is named so.
+HANDOFF := $(BUILD)/handoff
+
+$(HANDOFF)/readback.txt: $(BUILD)/views.sha256
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)
+	cp $(BUILD)/6_final.gds          $(HANDOFF)/$(DESIGN).gds
+	cp $(BUILD)/6_final.v            $(HANDOFF)/$(DESIGN).v
+	cp $(BUILD)/6_final.spef         $(HANDOFF)/$(DESIGN)_all_corners.spef
+	cp handoff/$(DESIGN).scan        $(HANDOFF)/$(DESIGN).scan
+	cp constraints/pin_order.cfg     $(HANDOFF)/pin_order.cfg
+	cp $(SIGNOFF_OUT)/ir/VDD.log     $(HANDOFF)/$(DESIGN)_func_ir_VDD.log
+	cp $(SIGNOFF_OUT)/ir/VSS.log     $(HANDOFF)/$(DESIGN)_func_ir_VSS.log
+	cp $(IR_SHIFT_OUT)/ir_shift.log  $(HANDOFF)/$(DESIGN)_shift_ir.log
+
+	klayout -zz -r flow/readback_gds.py -rd gds_file=$(HANDOFF)/$(DESIGN).gds -rd def_file=$(BUILD)/6_final.def \
+	    -rd signoff_report=$(SIGNOFF_OUT)/report.json -rd design=$(DESIGN) -rd summary=$(HANDOFF)/readback.part \
+	    > $(BUILD)/readback_gds.log
+	READBACK=ir $(STA) flow/readback.tcl > $(BUILD)/readback_ir.log
+
+	VIEW=abstract $(OPENROAD) -log $(BUILD)/views_abstract.log flow/views.tcl > /dev/null
+	READBACK=lef  $(OPENROAD) -log $(BUILD)/readback_lef.log   flow/readback.tcl > /dev/null
+
 	VIEW=sdc MODE=func  $(OPENROAD) -log $(BUILD)/views_sdc_func.log  flow/views.tcl > /dev/null
 	VIEW=sdc MODE=shift $(OPENROAD) -log $(BUILD)/views_sdc_shift.log flow/views.tcl > /dev/null
-	VIEW=abstract       $(OPENROAD) -log $(BUILD)/views_abstract.log  flow/views.tcl > /dev/null
+
+	VIEW=lib MODE=func  CORNER=ss $(OPENROAD) -log $(BUILD)/views_lib_func_ss.log  flow/views.tcl > /dev/null
+	VIEW=lib MODE=func  CORNER=tt $(OPENROAD) -log $(BUILD)/views_lib_func_tt.log  flow/views.tcl > /dev/null
+	VIEW=lib MODE=func  CORNER=ff $(OPENROAD) -log $(BUILD)/views_lib_func_ff.log  flow/views.tcl > /dev/null
+	VIEW=lib MODE=shift CORNER=ss $(OPENROAD) -log $(BUILD)/views_lib_shift_ss.log flow/views.tcl > /dev/null
+	VIEW=lib MODE=shift CORNER=tt $(OPENROAD) -log $(BUILD)/views_lib_shift_tt.log flow/views.tcl > /dev/null
+	VIEW=lib MODE=shift CORNER=ff $(OPENROAD) -log $(BUILD)/views_lib_shift_ff.log flow/views.tcl > /dev/null
+	READBACK=lib $(STA) flow/readback.tcl > $(BUILD)/readback_lib.log
+
+	READBACK=timing MODE=func  CORNER=ss $(STA) flow/readback.tcl > $(BUILD)/readback_func_ss.log
+	READBACK=timing MODE=func  CORNER=tt $(STA) flow/readback.tcl > $(BUILD)/readback_func_tt.log
+	READBACK=timing MODE=func  CORNER=ff $(STA) flow/readback.tcl > $(BUILD)/readback_func_ff.log
+	READBACK=timing MODE=shift CORNER=ss $(STA) flow/readback.tcl > $(BUILD)/readback_shift_ss.log
+	READBACK=timing MODE=shift CORNER=tt $(STA) flow/readback.tcl > $(BUILD)/readback_shift_tt.log
+	READBACK=timing MODE=shift CORNER=ff $(STA) flow/readback.tcl > $(BUILD)/readback_shift_ff.log
+	mv $(HANDOFF)/readback.part $@
 
 # --------------------------------------------------------------
 # Generated hand-off files

@@ -1,51 +1,59 @@
 # ==============================================================
-# views.tcl  Hand-off LEF, Liberty, netlist, SPEF and SDC
+# views.tcl  Hand-off LEF, Liberty and SDC of the final layout
 # ==============================================================
 
 source [file join [file dirname [info script]] setup.tcl]
 
-# One view a session: VIEW=lib with CORNER=ss or ff writes that
-# corner's Liberty, VIEW=sdc with MODE=func or shift that mode's SDC,
-# and VIEW=abstract the LEF, netlist and SPEF.
-set view   $::env(VIEW)
-set corner ""
-if {$view eq "lib"} {
-    set corner $::env(CORNER)
-}
+# One view a session: VIEW=abstract for the LEF, VIEW=sdc with MODE,
+# and VIEW=lib with MODE and CORNER (ss, tt or ff).
+set view $::env(VIEW)
 
 set handoff_dir $build_dir/handoff
 file mkdir $handoff_dir
 
-set ::clock_tree_built 1
-if {$view eq "lib"} {
-    # A session holds one corner, or the fast view would take the
-    # slow corner's clock-to-output and hide hold at the top.
-    load_design $build_dir/6_final.odb [list $corner]
-} else {
-    load_design $build_dir/6_final.odb
-}
+# The kit's TT Liberty, named as its SS
+set cell_libs(tt) [string map {_SS_ _TT_} $cell_libs(ss)]
 
 # --------------------------------------------------------------
-# Liberty
+# LEF
 # --------------------------------------------------------------
 
-if {$view eq "lib"} {
-    # The model is written without the port driving cells, which it
-    # would otherwise count into every arc from a clock port.
-    set sdc_file [open $sdc_func]
-    set text [read $sdc_file]
-    close $sdc_file
-    regsub -all -line {^set_driving_cell .*$} $text "" text
-    set model_sdc $handoff_dir/model_func.sdc
-    set model_file [open $model_sdc w]
-    puts $model_file $text
-    close $model_file
+# Without -bloat_occupied_layers the abstract holds the shapes, merged
+# over small gaps, and leaves tracks open over the block on M2 to M7,
+# where a top-level wire would couple into nets that sign-off timed
+# without it. With it, every layer that the block uses, M1 to M9, is
+# closed and the supply straps stay pins on M9 for the top's grid, but
+# the obstruction stops where the shapes stop, 1.7 um short of the east
+# edge and 0.9 um short of the north edge. It is widened to the outline.
+if {$view eq "abstract"} {
+    read_db $build_dir/6_final.odb
+    write_abstract_lef -bloat_occupied_layers $handoff_dir/$design.lef
 
-    timing_setup $model_sdc
-    file delete $model_sdc
-    read_spef $build_dir/6_final.spef
-    write_timing_model -library_name ${design}_$corner -cell_name $design $handoff_dir/${design}_$corner.lib
-    puts "views: $handoff_dir/${design}_$corner.lib"
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set die   [$block getDieArea]
+    set outline [format "0 0 %.3f %.3f" [expr {[$die dx] / double($dbu)}] [expr {[$die dy] / double($dbu)}]]
+
+    # Obstructions widened
+    set source [open $handoff_dir/$design.lef]
+    set text [read $source]
+    close $source
+    set start [string first "\n  OBS\n" $text]
+    set end   [string first "\n  END\n" $text $start]
+    if {$start < 0 || $end < 0} {
+        error "views: the abstract has no obstruction section"
+    }
+    set obstructions [string range $text $start $end]
+    set layers [regexp -all -line {^\s+LAYER } $obstructions]
+    set rects  [regsub -all -line {^(\s+RECT\s+).*;$} $obstructions "\\1$outline ;" obstructions]
+    if {$rects != $layers} {
+        error "views: the abstract obstructs $layers layers with $rects rectangles"
+    }
+
+    set lef [open $handoff_dir/$design.lef w]
+    puts -nonewline $lef [string range $text 0 $start-1]$obstructions[string range $text $end+1 end]
+    close $lef
+    puts "views: $handoff_dir/$design.lef, $layers layers obstructed over $outline"
     exit
 }
 
@@ -53,22 +61,108 @@ if {$view eq "lib"} {
 # SDC
 # --------------------------------------------------------------
 
-# Each mode's constraints as timed on the final layout, with the port
-# budgets resolved against the built tree, one mode a session.
+set ::clock_tree_built 1
+set mode $::env(MODE)
+
+# Port budgets count from the register nearest the mean clock arrival,
+# which sign-off picks at one corner a session. The hand-off SDC picks
+# it once for all three corners, as it serves them all. The arrivals
+# are measured while the SDC is read, so the parasitics come first.
 if {$view eq "sdc"} {
-    set mode $::env(MODE)
+    load_design $build_dir/6_final.odb {ss tt ff}
+    foreach corner {ss tt ff} {
+        read_spef -corner $corner $build_dir/6_final.spef
+    }
     timing_setup $root_dir/constraints/$mode.sdc
-    read_spef $build_dir/6_final.spef
     write_sdc -no_timestamp $handoff_dir/${design}_$mode.sdc
+
+    # write_sdc names a cell once in each corner's library, and a
+    # session with one corner would miss the others. The library is
+    # widened to any and the copies dropped.
+    set source [open $handoff_dir/${design}_$mode.sdc]
+    set lines [split [string trimright [read $source] \n] \n]
+    close $source
+    set sdc [open $handoff_dir/${design}_$mode.sdc w]
+    set written {}
+    foreach line $lines {
+        if {[regsub -all {get_lib_cells \{[^/\{\}]+/} $line "get_lib_cells \{*/" line]} {
+            if {[dict exists $written $line]} continue
+            dict set written $line 1
+        }
+        puts $sdc $line
+    }
+    close $sdc
     puts "views: $handoff_dir/${design}_$mode.sdc"
     exit
 }
 
 # --------------------------------------------------------------
-# LEF, netlist and SPEF
+# Liberty
 # --------------------------------------------------------------
 
-write_abstract_lef $handoff_dir/$design.lef
-file copy -force $build_dir/6_final.v    $handoff_dir/$design.v
-file copy -force $build_dir/6_final.spef $handoff_dir/$design.spef
-puts "views: $handoff_dir/$design.lef, $design.v, $design.spef"
+# A session holds one corner, or the fast view would take the slow
+# corner's clock-to-output and hide hold at the top.
+set corner $::env(CORNER)
+load_design $build_dir/6_final.odb [list $corner]
+read_spef $build_dir/6_final.spef
+
+# The model's constraints are the hand-off SDC less the port driving
+# cells, which the model would count into every arc from a clock port.
+# write_timing_model also drops every arc to a clock generated on an
+# inner pin, so the shift phase clocks are left out and test_clk runs
+# through the phase gates. Each arc then holds its group's latency, and
+# the top times it at the group's edge of test_clk.
+set source [open $handoff_dir/${design}_$mode.sdc]
+set lines [split [read $source] \n]
+close $source
+set generated [lmap {line name} [regexp -all -inline -line {^create_generated_clock -name (\S+) } [join $lines \n]] {
+    set name
+}]
+set dropped {^set_driving_cell }
+foreach name $generated {
+    append dropped "|\[\{ \]${name}(\[\} \]|$)"
+}
+
+# Model constraints
+set model_sdc $build_dir/views_model_${mode}_$corner.sdc
+set model_file [open $model_sdc w]
+foreach line $lines {
+    if {![regexp $dropped $line]} {
+        puts $model_file $line
+    }
+}
+close $model_file
+timing_setup $model_sdc
+file delete $model_sdc
+
+set model $handoff_dir/${design}_${mode}_$corner.lib
+write_timing_model -library_name ${design}_${mode}_$corner -cell_name $design $model
+
+# write_timing_model gives the supply ports as signal inputs. They are
+# left out, and the LEF carries them.
+set supplies {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        lappend supplies [$bterm getName]
+    }
+}
+set source [open $model]
+set lines [split [string trimright [read $source] \n] \n]
+close $source
+set lib [open $model w]
+set skip ""
+foreach line $lines {
+    if {$skip ne ""} {
+        if {$line eq $skip} {
+            set skip ""
+        }
+        continue
+    }
+    if {[regexp {^(\s*)pin\("([^"]+)"\) \{$} $line -> indent name] && $name in $supplies} {
+        set skip "$indent\}"
+        continue
+    }
+    puts $lib $line
+}
+close $lib
+puts "views: $model without [join $supplies {, }]"
