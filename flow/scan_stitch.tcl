@@ -296,6 +296,38 @@ proc take_chain {pool target} {
     return $chosen
 }
 
+# scan_out is timed against core_clk in func, so a chain that ended on
+# an APB register, or on a flop that another clock domain reads, would
+# make its port a clock-domain crossing. The last flop of each chain is
+# therefore the nearest one to the end that is neither.
+proc crosses_domains {inst} {
+    global flop_domain
+    set domain $flop_domain([$inst getName])
+    set net [[$inst findITerm QN] getNet]
+    if {$net eq "NULL"} {
+        return 0
+    }
+    foreach iterm [$net getITerms] {
+        set load [$iterm getInst]
+        if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "SI"} continue
+        if {[info exists flop_domain([$load getName])] && $flop_domain([$load getName]) ne $domain} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc end_on_core_flop {ordered} {
+    global flop_domain
+    for {set index [expr {[llength $ordered] - 1}]} {$index >= 0} {incr index -1} {
+        set inst [lindex $ordered $index]
+        set name [$inst getName]
+        if {$flop_domain($name) ne "core" || [string match *_sync.stage* $name] || [crosses_domains $inst]} continue
+        return [concat [lreplace $ordered $index $index] [list $inst]]
+    }
+    error "scan stitch: a chain holds no flop that may drive scan_out"
+}
+
 set chain_flops {}
 for {set group 0} {$group < $groups} {incr group} {
     set pool  [lsort -real -decreasing -index 2 $members($group)]
@@ -322,7 +354,7 @@ for {set group 0} {$group < $groups} {incr group} {
         foreach index [lrange [shorten_path $points] 1 end-1] {
             lappend ordered {*}[lindex $entries [expr {$index - 1}] 3]
         }
-        lappend chain_flops $ordered
+        lappend chain_flops [end_on_core_flop $ordered]
     }
     if {[llength $pool]} {
         error "scan stitch: group $group has [llength $pool] flops left after its chains"

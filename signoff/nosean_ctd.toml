@@ -113,15 +113,6 @@ reason = "no register field lies above bit 5 (EVENTS), so APB write data bits 31
 # Clock-domain crossings
 # --------------------------------------------------------------
 
-# In func the scan ports carry no data. They are timed against core_clk
-# only so that no endpoint is unconstrained, and a chain whose last flop
-# is an APB register reaches scan_out from apb_clk.
-[[crossing]]
-scheme = "other"
-from   = ["u_apb.apb_prdata", "u_apb.apb_pslverr", "u_cdc.apb_control_queued", "u_cdc.apb_clear_hold"]
-to     = ["scan_out"]
-reason = "scan_out is read only in shift, where every chain is clocked by its own group's shift clock"
-
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_cdc.apb_control_request", "u_cdc.apb_clear_request", "u_cdc.apb_snapshot_ack",
