@@ -88,3 +88,35 @@ R13     Counting only varblocks with tokens still to issue      high      Admiss
         varblock's last coefficients behind one that waits
         for a band.
 ======  ======================================================  ========  ================================================================  ==============================
+
+5 Closure findings
+==================
+
+The following table keeps the faults that the back-end runs and the
+sign-off runs found after RTL freeze, each of which changed the flow or
+the RTL. The runs are described in ``runs/``.
+
+======  ======================================================  ========  ================================================================  ==============================
+Ref     Failing case                                            Severity  Fix                                                               Covered by
+======  ======================================================  ========  ================================================================  ==============================
+C1      On an SRAM lying on its side, each signal pin is a      high      The flow routes from copies of the three side-lying LEFs whose    run ``route-2``; sign-off
+        24 nm M4 square inside an M4 obstruction, which no                pins are M4 stubs that hold a whole via, and sign-off reads the   ``macros``, ``routing``
+        via can reach, and detailed routing stops.                        same copies.
+C2      Upright register files had pins off the M4 tracks, so   medium    Each upright register file is placed on a row that puts its       run ``route-2``
+        the router found no access point on some of them.                 pins on M4 tracks.
+C3      The stock grid pitches gave 3.7% static drop on VDD     high      M5 straps every 2.7 um, M7 every 10.8 um and M8 and M9 pairs      run ``grid-1``; sign-off
+        at 59 mW against the 2.4% sign-off limit.                         every 6.4 um (specification, Section 8.4).                        ``ir``; own shift IR script
+C4      After routing, hold missed by 5.1 ps in func at FF      high      A scripted ECO stage on extracted parasitics repairs hold in      run ``eco-1``; sign-off
+        and by 27.9 ps on shift links at SS.                              func and then in shift, and routes the change incrementally.      ``slack``
+C5      Each shift phase gate (ICGx1) drives its group          medium    The ECO stage gives all four phase gates the three-unit cell.     run ``eco-1``; sign-off
+        multiplexers across the block with 377 ps of slew                                                                                   ``electrical``; scan shift
+        against 320 ps.                                                                                                                     simulation
+C6      Incremental routing after the ECO stopped on a pin      medium    The step is run again with that pin's net rerouted from           run ``eco-1``
+        that lost its only access point (DRT-1231).                       scratch, at most three times.
+C7      The final netlist could not be matched with the RTL     high      Synthesis keeps every register's encoding, place and bit          run ``rtl-1``; sign-off
+        register by register: FSM recoding, output flops                  (no FSM recoding, no read-port merging, register arrays mapped    ``rtl``
+        merged into read ports and renumbered array bits.                 to flops first); the drain holds the last beat's band.
+C8      A scan flop drove 25 fF over 80 um with 318.5 ps of     medium    Slew and capacitance are repaired 10% inside the limits on        run ``full-2``; sign-off
+        slew against 320 ps, since repair stopped at the                  estimated parasitics and 5% in the ECO stage.                     ``electrical``
+        limit and extraction differs from the estimate.
+======  ======================================================  ========  ================================================================  ==============================

@@ -4,10 +4,12 @@
 # ==============================================================
 set -uo pipefail
 
-# The router exits on a pin whose access point the ECO took away
-# (DRT-1231), so the pin is added to the list whose nets are routed
-# again from scratch, and the step runs again, three times at most.
-# The list stays in the build folder for the next run of the step.
+# The incremental detailed router can exit on a pin without an access
+# point (DRT-1231) although neither its cell, nor any cell near it, nor
+# its net was changed. Routed again from scratch, that net finds an
+# access point, so the pin is added to the list whose nets are routed
+# again, and the step runs again, three times at most. The list stays
+# in the build folder for the next run of the step.
 touch "$ECO_PINS"
 for attempt in 1 2 3; do
     openroad -exit -no_init -log "$ECO_LOG" flow/eco.tcl > /dev/null && exit 0

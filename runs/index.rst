@@ -29,6 +29,7 @@ Run           Stage         WNS (ps)   TNS (ps)   Hold      Overflow  DRC    Cel
 ``route-2``   detail route  --         --         --        0         0      --          --
 ``full-1``    sign-off      +31.9      0          -27.9 ps  0         0      10,569 um2  53.5%
 ``eco-1``     ECO           +31.0      0          +5.5 ps   0         0      10,572 um2  53.5%
+``full-2``    sign-off      +12.0      0          +5.1 ps   0         0      10,633 um2  53.6%
 ============  ============  =========  =========  ========  ========  =====  ==========  =====
 
 Verification runs that decided something are listed in the following
@@ -45,4 +46,10 @@ Run             Check                                   Result
 ``mutants-3``   sign-off mutants, shift output timing   mutants 28 of 30 and 19 of 20
 ``gatesim-1``   sign-off gate simulation, synthesized   12 runs pass from four starts each;
                 netlist                                 final netlist not yet built
+``rtl-1``       sign-off register match, three          best 58 of 13,028 next states differ;
+                synthesis and RTL attempts              open
 ==============  ======================================  =====================================
+
+Records of single problems that the runs above met are ``slew-1`` (the
+electrical margin of the repair stages) and ``eco-2`` (the ECO stage of
+``full-2`` and its routing retry).
