@@ -2,97 +2,258 @@
 Nosean-CTD integration notes
 ========================================
 
-1 Placement in the chip
-=======================
+1 Block in the chip
+===================
 
 Nosean-CTD sits between the producer, which parses the JPEG XL frame and
 sends section records, and the dequantizer, which takes the decoded
-varblocks. The section stream, the chunk request port and both coefficient
-ports leave on the south edge in the dequantizer's port order
-(``constraints/pin_order.cfg``). The APB and test ports leave on the west
-edge. The block is delivered as GDS, LEF, a timing view for each corner,
-the netlist, parasitics, the SDC of both modes, the scan chain description
-and the pin order.
+varblocks. It is one flat hard block of 269.568 x 168.480 um with signal
+pins on its south and west edges, routed on M1 to M7, with its power grid
+on M8 and M9 fed from bumps over the block. These notes give what the
+chip needs at the boundary. Behaviour at the ports is given by the
+interface specification and the design by the specification.
 
-2 Clocks and resets
-===================
+2 Clocks
+========
 
 The three clocks are asynchronous to one another and need no phase
-relation at the boundary. ``clk`` runs at 800 MHz and ``apb_pclk`` at up to
-100 MHz. ``test_clk`` runs at 400 MHz in shift only and must be held low in
-functional operation. ``test_mode`` is a static signal, changed only while
-every clock is stopped.
+relation at the boundary, as the following table gives.
 
-Each reset may be asserted at any time, in any order. ``rst_n`` must be
-held low for at least two ``clk`` cycles and ``apb_presetn`` for at least
-two ``apb_pclk`` cycles, with their clocks running. Both ports accept their
-first transfer two cycles after the reset ends, and hold it off until then
-(``sec_ready`` low, ``apb_pready`` low).
+==============  ===========  =============  ======  ==================================================
+Port            SDC name     Frequency      Mode    Source and conditions
+==============  ===========  =============  ======  ==================================================
+``clk``         core_clk     800 MHz        func    core clock; stopped, or held low, in shift
+``apb_pclk``    apb_clk      up to 100 MHz  func    APB clock of the system bus; stopped in shift
+``test_clk``    test_clk     400 MHz        shift   tester clock; held low in func
+==============  ===========  =============  ======  ==================================================
 
-3 Producer
-==========
+The four shift clocks ``shift_clk0`` to ``shift_clk3`` are made inside
+the block from ``test_clk`` and need nothing at the boundary. Port
+budgets count from the mean clock arrival at the block's registers, so
+the chip's timing must add the block's insertion delay, which the
+Liberty views carry, to its own clock latency at the pin.
+``test_mode`` is static. It is changed only while every clock is
+stopped.
 
-The producer must keep the rules of the interface specification, Section
-3.4. In practice this means the following.
+3 Resets
+========
 
-* Send a pass record, then the number of table records that it gives,
-  then group starts. Distribution words are written two per beat, so a
-  full table of 2,048 words is 1,024 beats and takes about 2,048 core
-  cycles.
-* Answer every request on ``sec_req_*`` with one record of the requested
-  kind for the requested slot. Requests never wait for space, so the
-  answer can be sent at any time. Keep each slot's answers in section
-  order.
-* Send a slot's next group start only after every chunk and descriptor
-  beat of its current group has been sent, and the next pass only after
-  every chunk and descriptor beat of the current pass.
-* After a core reset, restart at a pass record. Requests made before the
-  reset are void.
-* After a ``header_error`` event, abandon the pass: answer no outstanding
-  request, and send a pass record. The decoder aborts every slot when that
-  record arrives.
+Each reset may be asserted at any time and in any order, with or without
+its clock running, and is released through a two-stage synchronizer in
+its own domain. ``rst_n`` must be held low for at least two ``clk``
+cycles and ``apb_presetn`` for at least two ``apb_pclk`` cycles with the
+clock running, so that the synchronous resets behind the synchronizers
+take effect. Both ports accept their first transfer two cycles after the
+reset ends and hold it off until then (``sec_ready`` low, ``apb_pready``
+low). After a core reset the producer restarts at a pass record. A reset
+of one domain alone is allowed (interface specification, Section 6).
 
-A group error needs no action from the producer. The slot keeps
-requesting the rest of the group, the producer answers as usual, and the
-group's remaining blocks are not drained. The ``group_error`` events tell
-software which lane saw it, and the block headers tell which group.
+At power-up, the following order is sufficient.
 
-4 Dequantizer
+1. ``test_mode`` and ``scan_en`` at 0, ``test_clk`` low.
+2. ``rst_n`` and ``apb_presetn`` low, then ``clk`` and ``apb_pclk``
+   running for at least two cycles each.
+3. Both resets high, in either order.
+4. After two cycles of each clock, APB accesses and the section stream
+   may start.
+
+4 Port timing
 =============
 
-Each coefficient port sends one varblock at a time, as a header beat and
-``16 x covered`` data beats (interface specification, Section 4). A
-lane's blocks are in decoding order within each slot, and interleave
-freely between slots, so the dequantizer must place each block by the
-group id, channel and position in its header. The low-frequency
-coefficients of every varblock are sent as zero and must be taken from
-the LF path. A block with header bit 29 set belongs to a group that ended
-in an error, and its coefficients after the error are zero.
+In func the ports are timed as the following table gives, each against
+its own clock. Every port is registered at a flop near its pin, and the
+budgets are the specification's.
 
-Back-pressure on ``coefN_ready`` is allowed at any time and for any time.
-A lane that cannot drain stops issuing once its assembly pool is full, and
-the other lane is unaffected unless the producer's stream is blocked
-behind a held table record.
+==================================================  =========  ===========  ============
+Ports                                               Clock      Input delay  Output delay
+==================================================  =========  ===========  ============
+``sec_valid``, ``sec_data``, ``sec_req_ready``      core_clk   500 ps       --
+``sec_ready``, ``sec_req_valid``, ``sec_req_slot``  core_clk   --           500 ps
+``sec_req_desc``                                    core_clk   --           500 ps
+``coefN_ready``                                     core_clk   560 ps       --
+``coefN_valid``, ``coefN_hdr``, ``coefN_last``,     core_clk   --           560 ps
+``coefN_data``
+``rst_n``                                           core_clk   500 ps       --
+``apb_*`` inputs, ``apb_presetn``                   apb_clk    5.5 ns       --
+``apb_prdata``, ``apb_pready``, ``apb_pslverr``     apb_clk    --           5.5 ns
+==================================================  =========  ===========  ============
 
-5 Software
-==========
+Hold is checked with a minimum delay of 0 at every port. The SDC views
+assume a ``BUFx2`` driver at each input and 4 fF on each output.
 
-At start-up software reads ``ID`` and ``CONFIG``. ``CONTROL.halt`` stops
-both lanes between tokens, which freezes decoding without losing data.
-``STATUS.idle`` reads 1 when both lanes and the input unit are empty, and
-``TOKENS0``, ``TOKENS1`` and ``BLOCKS`` count the work done. Their values
-are copies taken in the core domain, at most 16 APB cycles old. ``EVENTS``
-gathers the errors, and each bit is cleared by writing 1 to it.
+In shift only the scan ports are timed. Each ``scan_in`` bit is budgeted
+5 ns of input delay and each ``scan_out`` bit 5 ns of output delay,
+against the shift clock of its chain's group, which rises on every
+fourth ``test_clk`` edge. ``scan_en`` and ``test_mode`` are held by case
+analysis, so the tester must change ``scan_en`` only between shift
+bursts, with ``test_clk`` low.
 
-6 Test
-======
+5 Test sequence
+===============
 
-Scan shift is entered with the functional clocks stopped, ``test_mode`` at
-1 and ``scan_en`` at 0. ``test_clk`` then runs. No shift group is clocked
-until ``scan_en`` rises, and four ``test_clk`` cycles after that group 0
-takes the first pulse, followed by groups 1, 2 and 3 on the next three
-cycles. A new bit therefore enters each chain every four ``test_clk``
-cycles. Capture is made with ``test_mode`` at 0, ``scan_en`` at 0 and one
-or more ``clk`` pulses. The SRAMs are idle while ``test_mode`` is 1. The
-chain description gives each chain's group, length and inversion, because
-ASAP7's scan flop has only an inverting output.
+The scan chains are described in ``nosean_ctd.scan``. Chains 0 to 17
+shift with group 0, 18 to 35 with group 1, 36 to 53 with group 2 and 54
+to 71 with group 3. Every chain inverts, because ASAP7's scan flop has
+only an inverting output. A pattern is applied as follows.
+
+1. Stop ``clk`` and ``apb_pclk``, and set ``test_mode`` to 1 with
+   ``scan_en`` at 0. The SRAMs are then idle and the resets inactive.
+2. Run ``test_clk``. No group is clocked while ``scan_en`` is 0.
+3. Raise ``scan_en`` between ``test_clk`` edges, with the first bit of
+   every chain on ``scan_in``.
+4. The first four rising ``test_clk`` edges clock no group, so that the
+   scan-enable tree settles. Group 0 is clocked by the fifth edge, group
+   1 by the sixth, group 2 by the seventh and group 3 by the eighth, and
+   each group again on every fourth edge after that.
+5. Present a chain's next bit after its group's edge and before the same
+   group's next edge. The longest chain holds 179 flops, so loading every
+   chain takes 4 + 4 x 179 = 720 ``test_clk`` cycles.
+6. Lower ``scan_en`` between edges. For capture, set ``test_mode`` to 0
+   and give one or more ``clk`` pulses.
+7. Unload as in steps 1 to 5. The bit at ``scan_out`` of a chain after
+   its group's edge ``k`` is the complement of the bit that entered
+   ``scan_in`` one chain length earlier, or, for the first ``length``
+   edges, the complement of the captured state of the chain's flops from
+   its last flop backwards.
+
+The project's scan shift simulation runs exactly this sequence on the
+final netlist through all 72 chains.
+
+6 Supply, bumps and IR drop
+===========================
+
+The block has one supply, VDD at 0.7 V nominal and VSS, with no level
+shifters or isolation. Its grid ends in M9 straps 1.6 um wide on a 6.4 um
+pitch, and it is fed from bumps on a 50 um square pitch over the block,
+VDD and VSS alternating in a checkerboard. The feed points that the IR
+analysis assumes, on the M9 straps under each bump, are given in
+``signoff/nosean_ctd.bumps.toml``. The chip's bump map must put a bump of
+the same rail at each of those places.
+
+The IR limit is 3% of the supply per rail at 1.25 times the power of
+the sustained workload, and of a shift pattern toggling half the scan
+flops. The block's own drop, from the bumps to the cells, is given in
+the following table for run ``full-2``.
+
+======  ===================================  =========  =========  ============
+Mode    Power                                VDD        VSS        Limit
+======  ===================================  =========  =========  ============
+func    90.8 mW, sustained workload          1.39%      1.43%      2.4% at 1.0 x
+shift   16.8 mW, 1.25 x half the flops       1.82%      1.64%      3% at 1.25 x
+======  ===================================  =========  =========  ============
+
+The analysis takes the bumps as ideal sources, so the drop of the
+package and the bumps themselves is not included. At 1.25 times the
+workload power the block's own drop in func is 1.79% (VSS), which leaves
+1.2% of the supply for the package and bumps within the 3% limit. The
+chip must keep its share within that.
+
+7 Pin order
+===========
+
+The pins are placed by the floorplan script from ``pin_order.cfg``, the
+dequantizer's port order on the south edge, west to east, and the APB and
+test order on the west edge, north to south. Buses run from bit 0. The
+following table gives the pins as placed, with the position of the pin
+centres along the edge, from the die's south-west corner.
+
+======  ==================  =====  =====  ====================
+Edge    Port                Bits   Layer  Position (um)
+======  ==================  =====  =====  ====================
+south   ``coef0_valid``     1      M5     2.748
+south   ``coef0_ready``     1      M5     3.708
+south   ``coef0_hdr``       1      M5     4.668
+south   ``coef0_last``      1      M5     5.628
+south   ``coef0_data``      64     M5     6.588 to 67.068
+south   ``sec_valid``       1      M5     68.028
+south   ``sec_ready``       1      M5     68.988
+south   ``sec_data``        128    M5     69.948 to 191.868
+south   ``sec_req_valid``   1      M5     192.828
+south   ``sec_req_ready``   1      M5     193.788
+south   ``sec_req_slot``    4      M5     194.748 to 197.628
+south   ``sec_req_desc``    1      M5     198.588
+south   ``clk``             1      M5     199.548
+south   ``rst_n``           1      M5     200.508
+south   ``coef1_valid``     1      M5     201.468
+south   ``coef1_ready``     1      M5     202.428
+south   ``coef1_hdr``       1      M5     203.388
+south   ``coef1_last``      1      M5     204.348
+south   ``coef1_data``      64     M5     205.308 to 265.788
+west    ``apb_pclk``        1      M4     166.380
+west    ``apb_presetn``     1      M4     165.708
+west    ``apb_psel``        1      M4     165.036
+west    ``apb_penable``     1      M4     164.364
+west    ``apb_pwrite``      1      M4     163.692
+west    ``apb_paddr``       12     M4     163.020 to 155.628
+west    ``apb_pwdata``      32     M4     154.956 to 134.124
+west    ``apb_prdata``      32     M4     133.452 to 112.620
+west    ``apb_pready``      1      M4     111.948
+west    ``apb_pslverr``     1      M4     111.276
+west    ``test_clk``        1      M4     110.604
+west    ``test_mode``       1      M4     109.932
+west    ``scan_en``         1      M4     109.260
+west    ``scan_in``         72     M4     108.588 to 60.876
+west    ``scan_out``        72     M4     60.204 to 12.492
+======  ==================  =====  =====  ====================
+
+8 Views
+=======
+
+``make views`` builds the hand-off views from the final database into
+``build/nosean_ctd/handoff`` and reads each back once with the tool that
+consumes it. The following table lists them. Each was made and read back
+in run ``full-2``.
+
+=======================================  ==========================================================
+File                                     Contents
+=======================================  ==========================================================
+``nosean_ctd.gds``                       the stream that sign-off judged
+``nosean_ctd.lef``                       abstract with every pin on its edge and layer, M1 to M9
+                                         obstructed over the outline, supply straps as M9 pins
+``nosean_ctd_<mode>_<corner>.lib``       timing models of ``func`` and ``shift`` at SS, TT and FF
+``nosean_ctd.v``                         final netlist, fill and taps included
+``nosean_ctd_all_corners.spef``          parasitics of the final layout, one set for every corner
+``nosean_ctd_<mode>.sdc``                constraints of each mode as timed on the final layout
+``nosean_ctd_<mode>_<corner>_timing.rpt``  worst paths, setup and hold summaries, clock skew and
+                                         latency
+``nosean_ctd_func_ir_VDD.log``, ``VSS``  static IR in func, from the sign-off run
+``nosean_ctd_shift_ir.log``              static IR in shift, from the project's own analysis
+``nosean_ctd.scan``                      scan chain description
+``pin_order.cfg``                        pin order
+``readback.txt``                         a line from each readback
+=======================================  ==========================================================
+
+The LEF's pins lie on the block's M4 and M5 tracks. The block must
+therefore be placed with its origin on a 2.88 um grid in both
+directions. At other offsets the router found no access point on any pin.
+
+The SDC views stand alone, without the scripts that the committed
+constraints source. The timing models are written without the port
+driving cells, which would otherwise count into every arc from a clock
+port. The shift model is timed from ``test_clk``, since the model cannot
+hold the four phase clocks. Each scan arc keeps its group's clock delay,
+and the group's ``test_clk`` edge is given by Section 5.
+
+9 Known limits
+==============
+
+The block has the following limits, each also open against the
+requirements where it departs from them.
+
+* The distribution precision is 9 bits, not JPEG XL's 12. A 12-bit alias
+  entry needs 48 bits and the distribution memory holds 39, so each entry
+  is 36 bits at 9-bit precision (design review, R11). A stream producer
+  must therefore code every AC group with distributions quantized to 9
+  bits, and cannot pass through the ANS streams of a JPEG XL file coded
+  at 12 bits. Those must be decoded and coded again before they reach the
+  block.
+* ``GROUPS`` is at most 5, because the 128x64 top-row memory holds 24
+  words for each slot (design review, R12). The block is built at 4.
+* The SRAM views are typical-only fakeram models, so every timing and
+  power figure that involves a macro is an estimate.
+* The block has 60,397 cells after synthesis against the planned
+  47,000, and 72 scan chains of 178 or 179 flops against the planned 32,
+  since 12,825 scan flops do not fit 32 chains of 200.
+* The block is not signed off. The open items of run ``full-2`` (a clock
+  pin slew, the chain ends at ``scan_out`` and the register match with the
+  RTL) are listed in the README.

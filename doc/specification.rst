@@ -467,7 +467,10 @@ Row    Contents
 
 The symbol select and the multiply-add sit under the table's read-data
 pins and the context formation under its address pins, so most of one
-loop cycle covers the 90 um between them. The distribution tables leave a
+loop cycle covers the 90 um between them. The rows fix the macros only.
+In run ``full-2`` the placer put much of lane 1's rANS and context logic
+at the east end, north of its own distribution table, and timing was met
+there. The distribution tables leave a
 strip at each end. The lane 0 coefficient unit drains down the west strip
 to ``coef0_*``, and lane 0's section data climbs the east strip. The APB
 and test logic sit at the west edge. Macros are placed by instance query
@@ -518,11 +521,13 @@ side.
 ======
 
 Scan is full, apart from the reset synchronizers and the phase generator,
-which clock or reset the chains themselves. The first synthesis at
-``GROUPS`` = 4 has 12,834 flops to scan, more than 32 chains of 200 can
+which clock or reset the chains themselves. The synthesis at
+``GROUPS`` = 4 has 12,825 flops to scan, more than 32 chains of 200 can
 hold, so the block has 72 chains: 18 in each of the four shift groups,
 about 178 flops a chain. Each chain lies inside one group, so no chain
-crosses between phase groups and none needs a lockup latch.
+crosses between phase groups and none needs a lockup latch. Each chain
+ends on a core flop that no APB register reads, because ``scan_out`` is
+timed against ``core_clk`` in func.
 
 The scan step swaps each flop for its scan twin after the floorplan, puts
 flops into groups of equal count and stitches each chain by location after

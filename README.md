@@ -9,60 +9,76 @@ its own 64-bit coefficient port. An APB slave on its own clock holds
 configuration and status. The block is implemented flat in ASAP7 at
 800 MHz, with 13 SRAMs and full scan in four staggered shift groups.
 
-![Routed layout](runs/layout.png)
+![Final layout](runs/layout.png)
 
-The picture shows M3 to M6 of the routed GDS of run `eco-1`: lane 0 in
-the north half and lane 1 in the south half, each distribution table lying
-on its side above its loop, the lane's other memories below it, and the
-input buffer in the south channel. The SRAMs are the open rectangles.
+The picture shows the final layout of run `full-2`. Each SRAM is outlined
+and named by its role, the standard-cell area is shaded by unit (lane 0
+dark, lane 1 light), and the pin groups are marked on the south and west
+edges. The macros follow the specification's rows: each lane's
+distribution table lies on its side with its other memories in the row
+below, and the input buffer stands in the south row. Lane 0's loop lies
+between its two rows. The placer put much of lane 1's rANS and context
+logic at the east end, north of its own distribution table, and lane 0's
+coefficient unit along the west edge down to its port.
 
 ## Status
 
-The block is **not signed off**. The RTL is frozen at `GROUPS` = 4 (RTL of
-commit `3ddcc2f`). The outline is fixed from the placement of the frozen
-RTL: 10,093 um2 of standard cells with taps and 12,954 um2 of macros give
-52.1% utilization in a 266.112 x 166.320 um core, inside a 269.568 x
-168.480 um die, both 1.6:1 (specification, Section 8.1). The full-size
-design is routed, streamed and judged by a whole sign-off run (`full-1`).
-It passed 23 checks once the structure and crossing lists were written,
-and failed four: hold on scan links (by up to 28 ps in shift), the slew of
-one shift phase gate, the register-by-register match of the final netlist
-with the RTL (`rtl`), and the record of figures, which needs a recorded
-run. The scripted ECO stage (`eco-1`) then cleared the first two: slack
-and slew pass in both modes at every corner on the ECO layout. The `rtl`
-and `record` items stand in `signoff/pending`, and no whole run has yet
-been made on the ECO layout.
+The block is **not signed off**. The whole run `full-2` rebuilt the
+block from a clean build folder, through the ECO stage and the GDS, and
+ran the sign-off command on every check with `--record`. It gave
+`SIGNOFF FAIL nosean_ctd (not signed off): 25 passed; failed: crossings,
+clocks, record; open: rtl`. The record failure only asked for its
+pending row to go, which is done. Three items stay open in
+`signoff/pending`:
 
-The following table gives the targets against the measured results, with
-the run that made each figure (described in `runs/`). Figures of `full-1`
-come from the `route-2` database of commit `b17fba5`, finished by the
-final step of commit `d50c204` without the ECO stage. Figures of `eco-1`
-come from the ECO stage of commit `2d7e700` on that database. The bench
-and mutant figures come from the RTL of commit `3ddcc2f` with the bench of
-commit `9e75980`.
+- `crossings`: three scan chains ended on APB registers and one on a
+  synchroniser source, so their `scan_out` ports became crossings. The
+  stitcher has since been changed to end every chain on a core flop that
+  no other domain reads (commit `4b643f6`), which is not yet run through
+  the whole flow.
+- `clocks`: one register clock pin has 105.3 ps of slew at TT against
+  60 ps, where the tree builder hung the register on a branch net.
+- `rtl`: the register-by-register match of the final netlist with the RTL
+  still differs in 1,286 of 12,943 next states after three attempts
+  (`runs/rtl-1.rst`). `equiv` and the gate simulations of both netlists
+  pass.
+
+Slack, slew, IR, DRC, LVS, routing and every function check pass in both
+modes. The RTL is frozen at `GROUPS` = 4, and the outline is fixed at
+52% utilization (specification, Section 8.1). Two RTL changes followed
+the freeze, each removing a register bit that holds no information, for
+the register match (`runs/rtl-1.rst`).
+
+The following table gives the targets against the measured results.
+Figures of `full-2` come from the flow of commit `a3d705a` with the
+sign-off configuration of commit `978e8e1`, and the own scripts ran on
+that build. The hand-off views of that build were written and read back
+in the same run, and agreed with the sign-off slack within 0.5 ps.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS with OCV | 800 MHz, WNS >= 0 | +31.0 ps routed, extracted | eco-1 |
-| Hold, func, at SS and FF | >= 0 | +27.2 ps SS, +5.5 ps FF (-5.1 ps before the ECO) | eco-1 |
-| Hold, shift, at SS, TT and FF | >= 0 | +6.5 ps SS, +9.1 ps TT, +6.1 ps FF (-27.9 ps SS before the ECO) | eco-1 |
-| Clock and data slew | Liberty and SDC limits | worst 318.5 ps against 320 ps (377 ps on a phase gate before the ECO) | eco-1 |
-| Sustained throughput | >= 1,900 tokens per 1,000 cycles | 1,981 | bench-1 |
-| Bench runs | 12 pass | 12 pass on RTL, synthesized and final netlists | full-1 |
-| Line and branch coverage | >= 90% | 99.5%, 99.3% | full-1 |
-| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | mutants-3 |
-| Cells | about 47,000 planned | 60,476 synthesized at GROUPS = 4 | synth-1 |
-| Outline | 1.6:1 at 52% utilization | 266.112 x 166.320 um core, 52.1% placed | place-6 |
-| SLVT share | <= 35% of cells | 0.1% | own scripts, full-1 |
-| Hold buffers | < 10% of cell area | 3.9% (5,671 cells, 413.4 um2) | own scripts, eco-1 |
-| Scan | chains of <= 200 in 4 equal groups | 72 chains of 178 to 179, groups of 3,209/3,209/3,208/3,208 | own scripts, full-1 |
-| Scan shift simulation, final netlist | passes | passes, 72 chains, 362 shifts a group | own scripts, eco-1 |
-| Static IR in shift | <= 3% per rail at 1.25 x power | 1.51% VDD, 1.72% VSS at 16.9 mW | own scripts, full-1 |
-| Static IR in func | <= 2.4% at 1.0 x power (sign-off) | 1.40% VDD, 1.50% VSS at 90.7 mW | full-1 |
-| Routing, DRC, LVS | no violation | 0 router violations, DRC and LVS pass | full-1 |
-| Sign-off | SIGNOFF PASS | 23 checks pass in full-1; slack and electrical then pass on the ECO layout; rtl and record open | full-1, eco-1 |
-
-Open items stand in `signoff/pending`.
+| Core clock, setup at SS with OCV | 800 MHz, WNS >= 0 | +12.0 ps | full-2 |
+| Hold, func, at SS and FF | >= 0 | +28.3 ps SS, +5.1 ps FF | full-2 |
+| Hold, shift, at SS and FF | >= 0 | +5.6 ps SS, +6.3 ps FF | full-2 |
+| Data slew and capacitance | Liberty limits | worst 296.0 ps SS, 302.2 ps FF against 320 ps | full-2 |
+| Clock pin slew at TT | <= 60 ps | 105.3 ps on one of 12,836 pins | full-2 |
+| Port register skew | 5% of the period | 44.0 ps on core_clk at SS (limit 62.5) | full-2 |
+| Sustained throughput | >= 1,900 tokens per 1,000 cycles | 1,981 | full-2 |
+| Bench runs | pass | 12 runs pass on RTL; gate simulation of both netlists from 4 starts | full-2 |
+| Line and branch coverage | >= 90% | 99.8%, 99.7% | full-2 |
+| Mutants caught | 85% of 30, 70% of 20 | 28 of 30, 19 of 20 | full-2 |
+| Cells | about 47,000 planned | 60,397 synthesized at GROUPS = 4 | full-2 |
+| Outline | 1.6:1 at 52% utilization | die 269.568 x 168.480 um, 52.11% placed | full-2 |
+| SLVT share | <= 35% of cells | 0.2% of 72,244 cells | own scripts, full-2 |
+| Hold buffers | < 10% of cell area | 4.26% (6,209 cells, 452.6 um2) | own scripts, full-2 |
+| Scan | chains of <= 200 in 4 equal groups | 72 chains of 178 to 179, 12,825 flops | own scripts, full-2 |
+| Scan shift simulation, final netlist | passes | passes, 72 chains, four phases | own scripts, full-2 |
+| Static IR in shift | <= 3% per rail at 1.25 x power | 1.82% VDD, 1.64% VSS at 16.8 mW | own scripts, full-2 |
+| Static IR in func | <= 2.4% at 1.0 x power (sign-off) | 1.39% VDD, 1.43% VSS at 90.8 mW | full-2 |
+| Routing, DRC, LVS | no violation | 0 router violations, DRC and LVS pass | full-2 |
+| Register match with the RTL | proved | 1,286 of 12,943 next states differ | full-2, rtl-1 |
+| Clock-domain crossings | every crossing listed | 3 unlisted, 1 synchroniser source at a port | full-2 |
+| Sign-off | SIGNOFF PASS | 25 checks pass; crossings, clocks, rtl open | full-2 |
 
 ## Layout of the repository
 
@@ -102,12 +118,14 @@ the placed database, and the floorplan check.
 The flow runs stage by stage: `make synth`, `floorplan`, `global`, `scan`,
 `place`, `cts`, `grt`, `route`, `eco`, `final` and `gds`. Each stage saves
 a database under `build/nosean_ctd/` and is rebuilt only when the content
-of its inputs changes. `make views` writes the hand-off views (LEF,
-Liberty at SS and FF, netlist, SPEF and the SDC of each mode),
+of its inputs changes. `make views` writes the hand-off views (GDS, LEF, Liberty
+of each mode at SS, TT and FF, netlist, SPEF, the SDC of each mode and the
+timing and IR reports) into `build/nosean_ctd/handoff` and reads each
+back once, after `make signoff` or a sign-off run and the own checks,
 `make scan-chains` the chain description in `handoff/`, `make bumps` the
 feed points in `signoff/nosean_ctd.bumps.toml`, and `make picture` the
 layout picture. `make signoff` rebuilds everything from a clean build
-folder, runs `signoff run signoff/nosean_ctd.toml` and then the own
-checks. The own checks alone are `make own-checks`, and
+folder, runs `signoff run signoff/nosean_ctd.toml --record`, the own
+checks, the views and the picture. The own checks alone are `make own-checks`, and
 `make own-checks-negative` shows each failing on a bad input. The test
 cases are regenerated with `python3 tests/gen_cases.py`.
