@@ -204,24 +204,24 @@ west    ``scan_out``        72     M4     60.204 to 12.492
 consumes it. The following table lists them. Each was made and read back
 in run ``full-2``.
 
-=======================================  ==========================================================
-File                                     Contents
-=======================================  ==========================================================
-``nosean_ctd.gds``                       the stream that sign-off judged
-``nosean_ctd.lef``                       abstract with every pin on its edge and layer, M1 to M9
-                                         obstructed over the outline, supply straps as M9 pins
-``nosean_ctd_<mode>_<corner>.lib``       timing models of ``func`` and ``shift`` at SS, TT and FF
-``nosean_ctd.v``                         final netlist, fill and taps included
-``nosean_ctd_all_corners.spef``          parasitics of the final layout, one set for every corner
-``nosean_ctd_<mode>.sdc``                constraints of each mode as timed on the final layout
-``nosean_ctd_<mode>_<corner>_timing.rpt``  worst paths, setup and hold summaries, clock skew and
-                                         latency
-``nosean_ctd_func_ir_VDD.log``, ``VSS``  static IR in func, from the sign-off run
-``nosean_ctd_shift_ir.log``              static IR in shift, from the project's own analysis
-``nosean_ctd.scan``                      scan chain description
-``pin_order.cfg``                        pin order
-``readback.txt``                         a line from each readback
-=======================================  ==========================================================
+===========================================  ==========================================================
+File                                         Contents
+===========================================  ==========================================================
+``nosean_ctd.gds``                           the stream that sign-off judged
+``nosean_ctd.lef``                           abstract with every pin on its edge and layer, M1 to M9
+                                             obstructed over the outline, supply straps as M9 pins
+``nosean_ctd_<mode>_<corner>.lib``           timing models of ``func`` and ``shift`` at SS, TT and FF
+``nosean_ctd.v``                             final netlist, fill and taps included
+``nosean_ctd_all_corners.spef``              parasitics of the final layout, one set for every corner
+``nosean_ctd_<mode>.sdc``                    constraints of each mode as timed on the final layout
+``nosean_ctd_<mode>_<corner>_timing.rpt``    worst paths, setup and hold summaries, clock skew and
+                                             latency
+``nosean_ctd_func_ir_VDD.log``, ``VSS``      static IR in func, from the sign-off run
+``nosean_ctd_shift_ir.log``                  static IR in shift, from the project's own analysis
+``nosean_ctd.scan``                          scan chain description
+``pin_order.cfg``                            pin order
+``readback.txt``                             a line from each readback
+===========================================  ==========================================================
 
 The LEF's pins lie on the block's M4 and M5 tracks. The block must
 therefore be placed with its origin on a 2.88 um grid in both
