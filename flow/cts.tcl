@@ -164,6 +164,53 @@ if {[llength $shift_delays]} {
     remove_buffers {*}$shift_delays
 }
 
+# --------------------------------------------------------------
+# Registers on branch nets
+# --------------------------------------------------------------
+
+# The builder hangs an odd register directly on a branch net, which
+# runs tens of microns between leaf buffers, and the far end of that
+# wire gave a 105 ps clock edge at TT against the 60 ps limit. Each
+# such register gets a leaf buffer of its own beside its clock pin,
+# which also gives it the same buffer depth as its neighbours.
+set leaf_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_$flop_vt]
+set branch_registers {}
+foreach net [$block getNets] {
+    if {![string match clknet_* [$net getName]]} continue
+    set buffers   0
+    set registers {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set master [[$iterm getInst] getMaster]
+        if {[string match BUF* [$master getName]]} {
+            incr buffers
+        } elseif {[regexp {^S?DF} [$master getName]]} {
+            lappend registers $iterm
+        }
+    }
+    if {$buffers >= 2} {
+        lappend branch_registers {*}$registers
+    }
+}
+
+set index 0
+foreach iterm $branch_registers {
+    set branch [$iterm getNet]
+    set leaf   [odb::dbInst_create $block $leaf_master clock_leaf_buffer_$index]
+    set net    [odb::dbNet_create $block clock_leaf_net_$index]
+    $net setSigType CLOCK
+    $iterm disconnect
+    $iterm connect $net
+    [$leaf findITerm Y] connect $net
+    [$leaf findITerm A] connect $branch
+    lassign [$iterm getAvgXY] found x y
+    $leaf setLocation $x $y
+    $leaf setPlacementStatus PLACED
+    puts "clock leaves: [[$iterm getInst] getName] moved from [$branch getName] to its own leaf buffer"
+    incr index
+}
+puts "clock leaves: $index registers on branch nets given a leaf buffer"
+
 detailed_placement
 write_db $build_dir/4_0_tree.odb
 
