@@ -46,6 +46,10 @@ select -clear
 # recoding turned the input unit's state into six unnamed one-hot
 # flops, and merging output flops into memory read ports moved the
 # coefficient unit's table and queue registers onto their addresses.
+# Equal registers are not merged either (the slot numbers and the
+# descriptor's context-set bits that later stages copy), because a
+# merged copy left every register that reads it without a partner.
+setattr -set keep 1 t:$*dff*
 set adder_map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 synth -top $design -noabc -booth -nofsm -nordff -extra-map $adder_map -run :check
 

@@ -66,26 +66,6 @@ stage  = "layout"
 reason = "scan flops and chains are put in by the flow after the floorplan; the RTL ties scan_out low"
 
 # --------------------------------------------------------------
-# Registers changed by synthesis
-# --------------------------------------------------------------
-
-# Synthesis merges registers that always hold equal values, such as the
-# context-set bits that the context unit copies from the descriptor and
-# the slot numbers that the coefficient unit copies into its events, and
-# removes bits that are constant at GROUPS = 4, such as bit 2 of a slot
-# number. These RTL registers then have no partner bit by bit.
-[[retimed]]
-registers = [
-    "u_in.fetch_code_q*", "u_in.read_code_q*", "u_in.read_address_q*",
-    "u_lane*.s1_slot*", "u_lane*.s4_descriptor*", "u_lane*.s4_next_coefficient*", "u_lane*.event_value*",
-    "u_lane*.u_bitrd.s4_value_after*",
-    "u_lane*.u_ctx.s4_context_direct*", "u_lane*.u_ctx.s4_context_after*",
-    "u_lane*.u_coef.coef_event*", "u_lane*.u_coef.in_coef_slot*", "u_lane*.u_coef.in_open_slot*",
-    "u_lane*.u_coef.in_coef_value*",
-]
-reason = "synthesis merges equal registers and removes bits that are constant at GROUPS = 4"
-
-# --------------------------------------------------------------
 # Structure
 # --------------------------------------------------------------
 
