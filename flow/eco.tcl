@@ -56,7 +56,13 @@ if {$mode eq "func"} {
         replace_cell $gate ICGx3_ASAP7_75t_R
     }
 
+    # The tree step moves the core clock multiplexers to the sinks'
+    # centroid after placement's repair, the only one that saw their
+    # select net, which then reached 321.7 ps at SS. Repair skips a
+    # net under case analysis, so it is lifted here as in placement.
+    unset_case_analysis [get_ports {scan_en test_mode}]
     repair_design -slew_margin $electrical_margin_extracted -cap_margin $electrical_margin_extracted
+    set_case_analysis 0 [get_ports {scan_en test_mode}]
     repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_gate_cloning
 }
 repair_timing -hold -hold_margin 5 -max_buffer_percent 2
