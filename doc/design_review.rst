@@ -113,10 +113,21 @@ C5      Each shift phase gate (ICGx1) drives its group          medium    The EC
         against 320 ps.                                                                                                                     simulation
 C6      Incremental routing after the ECO stopped on a pin      medium    The step is run again with that pin's net rerouted from           run ``eco-1``
         that lost its only access point (DRT-1231).                       scratch, at most three times.
-C7      The final netlist could not be matched with the RTL     high      Synthesis keeps every register's encoding, place and bit          run ``rtl-1``; sign-off
-        register by register: FSM recoding, output flops                  (no FSM recoding, no read-port merging, register arrays mapped    ``rtl``
-        merged into read ports and renumbered array bits.                 to flops first); the drain holds the last beat's band.
+C7      The final netlist could not be matched with the RTL     high      Synthesis keeps every register's encoding and bits, and keeps     runs ``rtl-1``, ``rtl-2``,
+        register by register: FSM recoding, output flops                  equal registers apart (no FSM recoding, no read-port merging,     ``full-4``; sign-off ``rtl``
+        merged into read ports, a renumbered array bit and                no register merging); the drain holds the last beat's band.
+        43 register bits merged into equal registers.
 C8      A scan flop drove 25 fF over 80 um with 318.5 ps of     medium    Slew and capacitance are repaired 10% inside the limits on        run ``full-2``; sign-off
         slew against 320 ps, since repair stopped at the                  estimated parasitics and 5% in the ECO stage.                     ``electrical``
         limit and extraction differs from the estimate.
+C9      Scan chains ended on APB registers and on a             high      The stitcher ends every chain on a core flop that is no           runs ``full-3``, ``full-4``;
+        synchroniser source, which made their scan_out ports              synchroniser stage and feeds no flop of the other domain.         sign-off ``crossings``
+        unlisted crossings.
+C10     The tree builder hung a register on a level-4 branch    medium    A step after the tree builder gives every register on a net       runs ``full-3``, ``full-4``;
+        net 67 um from its driver: 105.3 ps of clock slew at              that drives two or more tree buffers its own leaf buffer.         sign-off ``clocks``
+        TT against 60 ps.
+C11     The test_mode select net of the clock multiplexers      medium    The ECO stage's func repair lifts the case analysis of            run ``full-4``; sign-off
+        reached 321.7 ps of slew at SS against 320 ps: the                ``scan_en`` and ``test_mode``, as placement's repair does.        ``electrical`` (open)
+        tree step moves the multiplexers after the only
+        repair that lifts the net's case analysis.
 ======  ======================================================  ========  ================================================================  ==============================

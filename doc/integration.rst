@@ -133,18 +133,19 @@ the same rail at each of those places.
 The IR limit is 3% of the supply per rail at 1.25 times the power of
 the sustained workload, and of a shift pattern toggling half the scan
 flops. The block's own drop, from the bumps to the cells, is given in
-the following table for run ``full-2``.
+the following table for run ``full-4`` (shift from the project's own
+script on the same build).
 
 ======  ===================================  =========  =========  ============
 Mode    Power                                VDD        VSS        Limit
 ======  ===================================  =========  =========  ============
-func    90.8 mW, sustained workload          1.39%      1.43%      2.4% at 1.0 x
-shift   16.8 mW, 1.25 x half the flops       1.82%      1.64%      3% at 1.25 x
+func    91.1 mW, sustained workload          1.39%      1.44%      2.4% at 1.0 x
+shift   16.9 mW, 1.25 x half the flops       1.55%      1.60%      3% at 1.25 x
 ======  ===================================  =========  =========  ============
 
 The analysis takes the bumps as ideal sources, so the drop of the
 package and the bumps themselves is not included. At 1.25 times the
-workload power the block's own drop in func is 1.79% (VSS), which leaves
+workload power the block's own drop in func is 1.80% (VSS), which leaves
 1.2% of the supply for the package and bumps within the 3% limit. The
 chip must keep its share within that.
 
@@ -251,9 +252,9 @@ requirements where it departs from them.
   words for each slot (design review, R12). The block is built at 4.
 * The SRAM views are typical-only fakeram models, so every timing and
   power figure that involves a macro is an estimate.
-* The block has 60,397 cells after synthesis against the planned
+* The block has 60,570 cells after synthesis against the planned
   47,000, and 72 scan chains of 178 or 179 flops against the planned 32,
-  since 12,825 scan flops do not fit 32 chains of 200.
-* The block is not signed off. The open items of run ``full-2`` (a clock
-  pin slew, the chain ends at ``scan_out`` and the register match with the
-  RTL) are listed in the README.
+  since 12,868 scan flops do not fit 32 chains of 200.
+* The block is not signed off. In run ``full-4`` one net, the
+  ``test_mode`` select of the clock multiplexers, was 1.7 ps over the
+  320 ps slew limit at SS. Every other check passed.

@@ -522,7 +522,7 @@ side.
 
 Scan is full, apart from the reset synchronizers and the phase generator,
 which clock or reset the chains themselves. The synthesis at
-``GROUPS`` = 4 has 12,825 flops to scan, more than 32 chains of 200 can
+``GROUPS`` = 4 has 12,868 flops to scan, more than 32 chains of 200 can
 hold, so the block has 72 chains: 18 in each of the four shift groups,
 about 178 flops a chain. Each chain lies inside one group, so no chain
 crosses between phase groups and none needs a lockup latch. Each chain

@@ -30,6 +30,8 @@ Run           Stage         WNS (ps)   TNS (ps)   Hold      Overflow  DRC    Cel
 ``full-1``    sign-off      +31.9      0          -27.9 ps  0         0      10,569 um2  53.5%
 ``eco-1``     ECO           +31.0      0          +5.5 ps   0         0      10,572 um2  53.5%
 ``full-2``    sign-off      +12.0      0          +5.1 ps   0         0      10,633 um2  53.6%
+``full-3``    sign-off      +14.5      0          +4.8 ps   0         0      10,615 um2  53.6%
+``full-4``    sign-off      +40.2      0          +5.3 ps   0         0      10,638 um2  53.6%
 ============  ============  =========  =========  ========  ========  =====  ==========  =====
 
 Verification runs that decided something are listed in the following
@@ -48,8 +50,11 @@ Run             Check                                   Result
                 netlist                                 final netlist not yet built
 ``rtl-1``       sign-off register match, three          best 58 of 13,028 next states differ;
                 synthesis and RTL attempts              open
+``rtl-2``       sign-off register match, equal          passes on the floorplan database;
+                registers kept apart                    54 points on random runs
 ==============  ======================================  =====================================
 
 Records of single problems that the runs above met are ``slew-1`` (the
 electrical margin of the repair stages) and ``eco-2`` (the ECO stage of
-``full-2`` and its routing retry).
+``full-2`` and its routing retry). The clock multiplexers' select net,
+the one miss of ``full-4``, is described in that run's record.

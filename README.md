@@ -23,62 +23,56 @@ coefficient unit along the west edge down to its port.
 
 ## Status
 
-The block is **not signed off**. The whole run `full-2` rebuilt the
-block from a clean build folder, through the ECO stage and the GDS, and
-ran the sign-off command on every check with `--record`. It gave
-`SIGNOFF FAIL nosean_ctd (not signed off): 25 passed; failed: crossings,
-clocks, record; open: rtl`. The record failure only asked for its
-pending row to go, which is done. Three items stay open in
-`signoff/pending`:
+The block is **not signed off**. The whole run `full-4` rebuilt the
+block from a clean build folder at commit `51a7f43`, through the ECO
+stage and the GDS, and ran the sign-off command on every check with
+`--record`. It gave `SIGNOFF FAIL nosean_ctd (not signed off): 27 passed;
+failed: electrical`. One item stays open in `signoff/pending`:
 
-- `crossings`: three scan chains ended on APB registers and one on a
-  synchroniser source, so their `scan_out` ports became crossings. The
-  stitcher has since been changed to end every chain on a core flop that
-  no other domain reads (commit `4b643f6`), which is not yet run through
-  the whole flow.
-- `clocks`: one register clock pin has 105.3 ps of slew at TT against
-  60 ps, where the tree builder hung the register on a branch net.
-- `rtl`: the register-by-register match of the final netlist with the RTL
-  still differs in 1,286 of 12,943 next states after three attempts
-  (`runs/rtl-1.rst`). `equiv` and the gate simulations of both netlists
-  pass.
+- `electrical`: seven pins of one net, the `test_mode` select of the clock
+  multiplexers, reach 321.7 ps of slew at SS against 320 ps. The tree
+  step moves the multiplexers after the only repair that sees the net,
+  since later repairs take it as constant under case analysis. The ECO
+  stage now repairs it as placement does (commit `d25c2e9`), which has
+  not yet been through the sign-off command (`runs/full-4.rst`).
 
-Slack, slew, IR, DRC, LVS, routing and every function check pass in both
-modes. The RTL is frozen at `GROUPS` = 4, and the outline is fixed at
-52% utilization (specification, Section 8.1). Two RTL changes followed
-the freeze, each removing a register bit that holds no information, for
-the register match (`runs/rtl-1.rst`).
+The register match with the RTL (`rtl`), the clock-domain crossings and
+the clock pin slew, open after `full-2`, pass in `full-4`. Slack, IR, DRC,
+LVS, routing and every function check pass in both modes. The RTL is
+frozen at `GROUPS` = 4, and the outline is fixed at 52% utilization
+(specification, Section 8.1). Two RTL changes followed the freeze, each
+removing a register bit that holds no information, for the register
+match (`runs/rtl-1.rst`). Release 1.0 is not tagged, because the
+electrical item is open.
 
 The following table gives the targets against the measured results.
-Figures of `full-2` come from the flow of commit `a3d705a` with the
-sign-off configuration of commit `978e8e1`, and the own scripts ran on
-that build. The hand-off views of that build were written and read back
-in the same run, and agreed with the sign-off slack within 0.5 ps.
+Figures of `full-4` come from commit `51a7f43`, and the own scripts ran
+on that build.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS with OCV | 800 MHz, WNS >= 0 | +12.0 ps | full-2 |
-| Hold, func, at SS and FF | >= 0 | +28.3 ps SS, +5.1 ps FF | full-2 |
-| Hold, shift, at SS and FF | >= 0 | +5.6 ps SS, +6.3 ps FF | full-2 |
-| Data slew and capacitance | Liberty limits | worst 296.0 ps SS, 302.2 ps FF against 320 ps | full-2 |
-| Clock pin slew at TT | <= 60 ps | 105.3 ps on one of 12,836 pins | full-2 |
-| Port register skew | 5% of the period | 44.0 ps on core_clk at SS (limit 62.5) | full-2 |
-| Sustained throughput | >= 1,900 tokens per 1,000 cycles | 1,981 | full-2 |
-| Bench runs | pass | 12 runs pass on RTL; gate simulation of both netlists from 4 starts | full-2 |
-| Line and branch coverage | >= 90% | 99.8%, 99.7% | full-2 |
-| Mutants caught | 85% of 30, 70% of 20 | 28 of 30, 19 of 20 | full-2 |
-| Cells | about 47,000 planned | 60,397 synthesized at GROUPS = 4 | full-2 |
-| Outline | 1.6:1 at 52% utilization | die 269.568 x 168.480 um, 52.11% placed | full-2 |
-| SLVT share | <= 35% of cells | 0.2% of 72,244 cells | own scripts, full-2 |
-| Hold buffers | < 10% of cell area | 4.26% (6,209 cells, 452.6 um2) | own scripts, full-2 |
-| Scan | chains of <= 200 in 4 equal groups | 72 chains of 178 to 179, 12,825 flops | own scripts, full-2 |
-| Scan shift simulation, final netlist | passes | passes, 72 chains, four phases | own scripts, full-2 |
-| Static IR in shift | <= 3% per rail at 1.25 x power | 1.82% VDD, 1.64% VSS at 16.8 mW | own scripts, full-2 |
-| Static IR in func | <= 2.4% at 1.0 x power (sign-off) | 1.39% VDD, 1.43% VSS at 90.8 mW | full-2 |
-| Routing, DRC, LVS | no violation | 0 router violations, DRC and LVS pass | full-2 |
-| Register match with the RTL | proved | 1,286 of 12,943 next states differ | full-2, rtl-1 |
-| Clock-domain crossings | every crossing listed | 3 unlisted, 1 synchroniser source at a port | full-2 |
-| Sign-off | SIGNOFF PASS | 25 checks pass; crossings, clocks, rtl open | full-2 |
+| Core clock, setup at SS with OCV | 800 MHz, WNS >= 0 | +40.2 ps | full-4 |
+| Hold, func, at SS and FF | >= 0 | +29.4 ps SS, +5.5 ps FF | full-4 |
+| Hold, shift, at SS and FF | >= 0 | +5.3 ps SS, +5.8 ps FF | full-4 |
+| Data slew and capacitance | Liberty limits | 321.7 ps SS on 7 pins of one net against 320 ps; 315.5 ps FF | full-4 |
+| Clock pin slew at TT | <= 60 ps | 35.0 ps | full-4 |
+| Port register skew | 5% of the period | 37.1 ps on core_clk at SS (limit 62.5) | full-4 |
+| Sustained throughput | >= 1,900 tokens per 1,000 cycles | 1,981 | full-4 |
+| Bench runs | pass | 12 runs pass on RTL; gate simulation of both netlists from 4 starts | full-4 |
+| Line and branch coverage | >= 90% | 99.8%, 99.7% | full-4 |
+| Mutants caught | 85% of 30, 70% of 20 | 28 of 30, 19 of 20 | full-4 |
+| Cells | about 47,000 planned | 60,570 synthesized at GROUPS = 4 | full-4 |
+| Outline | 1.6:1 at 52% utilization | die 269.568 x 168.480 um, 52.16% placed | full-4 |
+| SLVT share | <= 35% of cells | 0.2% of 72,163 cells | own scripts, full-4 |
+| Hold buffers | < 10% of cell area | 4.08% (5,950 cells, 433.8 um2) | own scripts, full-4 |
+| Scan | chains of <= 200 in 4 equal groups | 72 chains of 178 to 179, 12,868 flops | own scripts, full-4 |
+| Scan shift simulation, final netlist | passes | passes, 72 chains, four phases | own scripts, full-4 |
+| Static IR in shift | <= 3% per rail at 1.25 x power | 1.55% VDD, 1.60% VSS at 16.9 mW | own scripts, full-4 |
+| Static IR in func | <= 2.4% at 1.0 x power (sign-off) | 1.39% VDD, 1.44% VSS at 91.1 mW | full-4 |
+| Routing, DRC, LVS | no violation | 0 router violations, DRC and LVS pass | full-4 |
+| Register match with the RTL | proved | passes; 54 multiplier bits rest on random runs | full-4 |
+| Clock-domain crossings | every crossing listed | passes, 129 crossings | full-4 |
+| Sign-off | SIGNOFF PASS | 27 checks pass; electrical fails | full-4 |
 
 ## Layout of the repository
 
