@@ -61,8 +61,18 @@ passed in ``full-3`` with the same steps, so it was already near the
 limit there.
 
 The ECO stage's func repair now lifts the case analysis as placement
-does (commit ``d25c2e9``). That change has not been through the sign-off
-command yet, so the row stays in ``signoff/pending``.
+does (commit ``d25c2e9``), and the ECO stage was run again on this
+run's routed database. OpenSTA at SS on the ECO's func database and its
+extracted parasitics, read the same way for both, gave the following
+slew at the worst pin. The new database has no max-slew violator there.
+
+.. code-block:: text
+
+   full-4 ECO:  u_clkrst.u_core_mux3.u_select_inv/A   320.00  321.28   -1.28 (VIOLATED)
+   new ECO:     u_clkrst.u_core_mux3.u_select_inv/A ^ 243.98:259.14 v 231.16:244.69
+
+That run had not reached the sign-off command when this record was
+written, so the row stays in ``signoff/pending``.
 
 3 Figures
 =========

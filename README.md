@@ -33,8 +33,9 @@ failed: electrical`. One item stays open in `signoff/pending`:
   multiplexers, reach 321.7 ps of slew at SS against 320 ps. The tree
   step moves the multiplexers after the only repair that sees the net,
   since later repairs take it as constant under case analysis. The ECO
-  stage now repairs it as placement does (commit `d25c2e9`), which has
-  not yet been through the sign-off command (`runs/full-4.rst`).
+  stage now repairs it as placement does (commit `d25c2e9`). On the ECO
+  stage run again with that change, OpenSTA gives 259.1 ps at the worst
+  pin, but the sign-off command has not yet judged it (`runs/full-4.rst`).
 
 The register match with the RTL (`rtl`), the clock-domain crossings and
 the clock pin slew, open after `full-2`, pass in `full-4`. Slack, IR, DRC,
