@@ -203,7 +203,7 @@ west    ``scan_out``        72     M4     60.204 to 12.492
 ``make views`` builds the hand-off views from the final database into
 ``build/nosean_ctd/handoff`` and reads each back once with the tool that
 consumes it. The following table lists them. Each was made and read back
-in run ``full-2``.
+in run ``full-4``.
 
 ===========================================  ==========================================================
 File                                         Contents

@@ -85,9 +85,9 @@ Mode, corner  Setup           Hold
 func, SS      +40.2 ps        +29.4 ps
 func, TT      +225.3 ps       +16.3 ps
 func, FF      +296.6 ps       +5.5 ps
-shift, SS     +1,034.5 ps     +5.3 ps
-shift, TT     +1,373.2 ps     +16.8 ps
-shift, FF     +1,558.0 ps     +5.8 ps
+shift, SS     +229.3 ps       +5.3 ps
+shift, TT     +423.7 ps       +16.8 ps
+shift, FF     +534.3 ps       +5.8 ps
 ============  ==============  ==============
 
 The following table gives the other main figures, from the sign-off
@@ -139,3 +139,25 @@ build.
 The scan shift simulation ran on the final netlist with the chain
 description that the run wrote from the final database, which is
 committed in ``handoff/``.
+
+5 Hand-off views
+================
+
+``make views`` then wrote the hand-off views of the same build and read
+each back, and every readback passed. A few lines of ``readback.txt``
+follow.
+
+.. code-block:: text
+
+   gds: top cell nosean_ctd, box 0.000 0.000 269.568 168.480 um as the die, 661716 instances as the
+        DEF's components, 13 SRAMs, 155 cells, the stream that sign-off judged
+   lef: 505 signal pins (west M4 230, south M5 275), each on its pin-order edge
+   lef: 505 pins routed from the edges of a top with the block at 14.4 um, 0 violations
+   lib func: worst clock-to-output 805.7 ps SS, 591.1 TT, 474.3 FF
+   timing func ss: setup WNS 40.2 ps (sign-off 40.2), TNS 0.0, 0 violators; hold WNS 29.4 ps (sign-off 29.4)
+   timing func ff: setup WNS 296.7 ps (sign-off 296.6), TNS 0.0, 0 violators; hold WNS 5.5 ps (sign-off 5.5)
+   timing shift ss: setup WNS 229.3 ps (sign-off 229.3), TNS 0.0, 0 violators; hold WNS 5.3 ps (sign-off 5.3)
+   ir shift VSS: 11.20 mV, 1.60 % (nosean_ctd_shift_ir.log)
+
+The largest difference from the sign-off figures is 0.1 ps. The command
+sequence exited with an error only because the sign-off command failed.

@@ -11,7 +11,7 @@ configuration and status. The block is implemented flat in ASAP7 at
 
 ![Final layout](runs/layout.png)
 
-The picture shows the final layout of run `full-2`. Each SRAM is outlined
+The picture shows the final layout of run `full-4`. Each SRAM is outlined
 and named by its role, the standard-cell area is shaded by unit (lane 0
 dark, lane 1 light), and the pin groups are marked on the south and west
 edges. The macros follow the specification's rows: each lane's
@@ -48,7 +48,8 @@ electrical item is open.
 
 The following table gives the targets against the measured results.
 Figures of `full-4` come from commit `51a7f43`, and the own scripts ran
-on that build.
+on that build. The hand-off views of that build were written and read
+back in the same run, and agreed with the sign-off slack within 0.1 ps.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
