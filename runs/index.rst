@@ -32,6 +32,7 @@ Run           Stage         WNS (ps)   TNS (ps)   Hold      Overflow  DRC    Cel
 ``full-2``    sign-off      +12.0      0          +5.1 ps   0         0      10,633 um2  53.6%
 ``full-3``    sign-off      +14.5      0          +4.8 ps   0         0      10,615 um2  53.6%
 ``full-4``    sign-off      +40.2      0          +5.3 ps   0         0      10,638 um2  53.6%
+``eco-3``     sign-off      +40.6      0          +4.3 ps   0         0      10,638 um2  53.6%
 ============  ============  =========  =========  ========  ========  =====  ==========  =====
 
 Verification runs that decided something are listed in the following
@@ -57,4 +58,6 @@ Run             Check                                   Result
 Records of single problems that the runs above met are ``slew-1`` (the
 electrical margin of the repair stages) and ``eco-2`` (the ECO stage of
 ``full-2`` and its routing retry). The clock multiplexers' select net,
-the one miss of ``full-4``, is described in that run's record.
+the one miss of ``full-4``, is described in that run's record, and
+``eco-3`` ran the changed ECO stage on ``full-4``'s routed database
+through the sign-off command, which passed.
