@@ -126,8 +126,8 @@ C9      Scan chains ended on APB registers and on a             high      The st
 C10     The tree builder hung a register on a level-4 branch    medium    A step after the tree builder gives every register on a net       runs ``full-3``, ``full-4``;
         net 67 um from its driver: 105.3 ps of clock slew at              that drives two or more tree buffers its own leaf buffer.         sign-off ``clocks``
         TT against 60 ps.
-C11     The test_mode select net of the clock multiplexers      medium    The ECO stage's func repair lifts the case analysis of            run ``full-4``; sign-off
-        reached 321.7 ps of slew at SS against 320 ps: the                ``scan_en`` and ``test_mode``, as placement's repair does.        ``electrical`` (open)
+C11     The test_mode select net of the clock multiplexers      medium    The ECO stage's func repair lifts the case analysis of            runs ``eco-3``, ``full-5``;
+        reached 321.7 ps of slew at SS against 320 ps: the                ``scan_en`` and ``test_mode``, as placement's repair does.        sign-off ``electrical``
         tree step moves the multiplexers after the only
         repair that lifts the net's case analysis.
 ======  ======================================================  ========  ================================================================  ==============================

@@ -133,7 +133,7 @@ the same rail at each of those places.
 The IR limit is 3% of the supply per rail at 1.25 times the power of
 the sustained workload, and of a shift pattern toggling half the scan
 flops. The block's own drop, from the bumps to the cells, is given in
-the following table for run ``full-4`` (shift from the project's own
+the following table for run ``full-5`` (shift from the project's own
 script on the same build).
 
 ======  ===================================  =========  =========  ============
@@ -203,7 +203,7 @@ west    ``scan_out``        72     M4     60.204 to 12.492
 ``make views`` builds the hand-off views from the final database into
 ``build/nosean_ctd/handoff`` and reads each back once with the tool that
 consumes it. The following table lists them. Each was made and read back
-in run ``full-4``.
+in run ``full-5``, the signed-off build.
 
 ===========================================  ==========================================================
 File                                         Contents
@@ -255,6 +255,7 @@ requirements where it departs from them.
 * The block has 60,570 cells after synthesis against the planned
   47,000, and 72 scan chains of 178 or 179 flops against the planned 32,
   since 12,868 scan flops do not fit 32 chains of 200.
-* The block is not signed off. In run ``full-4`` one net, the
-  ``test_mode`` select of the clock multiplexers, was 1.7 ps over the
-  320 ps slew limit at SS. Every other check passed.
+* Hold slack inside the block is small at FF: +4.3 ps in func and
+  +5.8 ps in shift in run ``full-5``. That is all the margin the block
+  leaves for a difference between its timing alone and the chip's flat
+  timing of it.

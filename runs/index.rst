@@ -33,6 +33,7 @@ Run           Stage         WNS (ps)   TNS (ps)   Hold      Overflow  DRC    Cel
 ``full-3``    sign-off      +14.5      0          +4.8 ps   0         0      10,615 um2  53.6%
 ``full-4``    sign-off      +40.2      0          +5.3 ps   0         0      10,638 um2  53.6%
 ``eco-3``     sign-off      +40.6      0          +4.3 ps   0         0      10,638 um2  53.6%
+``full-5``    sign-off      +40.6      0          +4.3 ps   0         0      10,638 um2  53.6%
 ============  ============  =========  =========  ========  ========  =====  ==========  =====
 
 Verification runs that decided something are listed in the following
@@ -60,4 +61,5 @@ electrical margin of the repair stages) and ``eco-2`` (the ECO stage of
 ``full-2`` and its routing retry). The clock multiplexers' select net,
 the one miss of ``full-4``, is described in that run's record, and
 ``eco-3`` ran the changed ECO stage on ``full-4``'s routed database
-through the sign-off command, which passed.
+through the sign-off command, which passed. ``full-5`` is the whole run
+from a clean build that signs the block off.
