@@ -1,5 +1,5 @@
 # ==============================================================
-# Makefile  Nosean-CTD flow from RTL through placement
+# Makefile  Nosean-CTD flow from RTL through sign-off and the hand-off views
 # ==============================================================
 
 DESIGN   := nosean_ctd
@@ -61,6 +61,7 @@ eco:       $(BUILD)/5_4_eco.odb
 final:     $(BUILD)/6_final.odb
 gds:       $(BUILD)/6_final.gds
 views:     $(BUILD)/handoff/readback.txt
+	@echo "views: every view in $(HANDOFF) read back; summary in $(HANDOFF)/readback.txt"
 
 # --------------------------------------------------------------
 # Content checksums
