@@ -62,4 +62,5 @@ electrical margin of the repair stages) and ``eco-2`` (the ECO stage of
 the one miss of ``full-4``, is described in that run's record, and
 ``eco-3`` ran the changed ECO stage on ``full-4``'s routed database
 through the sign-off command, which passed. ``full-5`` is the whole run
-from a clean build that signs the block off.
+from a clean build that signs the block off, and ``release-1.0``
+applied the release bars to its build.

@@ -11,7 +11,7 @@ configuration and status. The block is implemented flat in ASAP7 at
 
 ![Final layout](runs/layout.png)
 
-The picture shows the final layout of run `full-4`. Each SRAM is outlined
+The picture shows the final layout of run `full-5`. Each SRAM is outlined
 and named by its role, the standard-cell area is shaded by unit (lane 0
 dark, lane 1 light), and the pin groups are marked on the south and west
 edges. The macros follow the specification's rows: each lane's
@@ -23,58 +23,66 @@ coefficient unit along the west edge down to its port.
 
 ## Status
 
-The block is **not signed off**. The whole run `full-4` rebuilt the
-block from a clean build folder at commit `51a7f43`, through the ECO
-stage and the GDS, and ran the sign-off command on every check with
-`--record`. It gave `SIGNOFF FAIL nosean_ctd (not signed off): 27 passed;
-failed: electrical`. One item stays open in `signoff/pending`:
+The block is **signed off**. The whole run `full-5` rebuilt the block
+with `make signoff` from an empty build folder in a fresh checkout of
+commit `2f3e97b`: every stage from synthesis through the ECO stage and
+the GDS, the sign-off command on every check with `--record`, the own
+scripts, the hand-off views and the picture. It gave `SIGNOFF PASS
+nosean_ctd: 28 passed; not applicable: frozen, antenna, rebuilt, levels,
+faults, record` (`runs/full-5.rst`), and every own script passed.
+`signoff/pending` is empty.
 
-- `electrical`: seven pins of one net, the `test_mode` select of the clock
-  multiplexers, reach 321.7 ps of slew at SS against 320 ps. The tree
-  step moves the multiplexers after the only repair that sees the net,
-  since later repairs take it as constant under case analysis. The ECO
-  stage now repairs it as placement does (commit `d25c2e9`). On the ECO
-  stage run again with that change, OpenSTA gives 259.1 ps at the worst
-  pin, but the sign-off command has not yet judged it (`runs/full-4.rst`).
+Release 1.0 is the tag `v1.0`. The sign-off command with `--release` on
+the build of `full-5` gave `SIGNOFF PASS nosean_ctd: 29 passed; not
+applicable: frozen, antenna, rebuilt, levels, faults`, with every
+recorded figure within the record check's 2% of `runs/signoff.csv` (`runs/release-1.0.rst`).
+The tagged commit's RTL, constraints and flow stages are those of
+`2f3e97b`; it adds the records, the documents and a message of `make
+views`.
 
-The register match with the RTL (`rtl`), the clock-domain crossings and
-the clock pin slew, open after `full-2`, pass in `full-4`. Slack, IR, DRC,
-LVS, routing and every function check pass in both modes. The RTL is
-frozen at `GROUPS` = 4, and the outline is fixed at 52% utilization
-(specification, Section 8.1). Two RTL changes followed the freeze, each
-removing a register bit that holds no information, for the register
-match (`runs/rtl-1.rst`). Release 1.0 is not tagged, because the
-electrical item is open.
+The one miss of `full-4`, the slew of the `test_mode` select net of the
+clock multiplexers (321.7 ps against 320 ps), closed when the ECO
+stage's func repair lifted the case analysis of `scan_en` and
+`test_mode` as placement does (commit `d25c2e9`, run `eco-3`): the
+worst data slew at SS is now 301.1 ps. The RTL is frozen at `GROUPS` =
+4, and the outline is fixed at 52% utilization (specification, Section
+8.1). Two RTL changes followed the freeze, each removing a register bit
+that holds no information, for the register match (`runs/rtl-1.rst`).
+
+What stays open is outside the sign-off command's checks and is listed
+under Section 9 of the integration notes: the SRAM views are
+typical-only models, the distribution precision is 9 bits, `GROUPS` is
+at most 5, and the block has 60,570 cells against the planned 47,000.
 
 The following table gives the targets against the measured results.
-Figures of `full-4` come from commit `51a7f43`, and the own scripts ran
-on that build. The hand-off views of that build were written and read
-back in the same run, and agreed with the sign-off slack within 0.1 ps.
+Figures of `full-5` come from commit `2f3e97b`, and the own scripts ran
+on that build in the same run. The hand-off views of that build were
+written and read back in the same run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS with OCV | 800 MHz, WNS >= 0 | +40.2 ps | full-4 |
-| Hold, func, at SS and FF | >= 0 | +29.4 ps SS, +5.5 ps FF | full-4 |
-| Hold, shift, at SS and FF | >= 0 | +5.3 ps SS, +5.8 ps FF | full-4 |
-| Data slew and capacitance | Liberty limits | 321.7 ps SS on 7 pins of one net against 320 ps; 315.5 ps FF | full-4 |
-| Clock pin slew at TT | <= 60 ps | 35.0 ps | full-4 |
-| Port register skew | 5% of the period | 37.1 ps on core_clk at SS (limit 62.5) | full-4 |
-| Sustained throughput | >= 1,900 tokens per 1,000 cycles | 1,981 | full-4 |
-| Bench runs | pass | 12 runs pass on RTL; gate simulation of both netlists from 4 starts | full-4 |
-| Line and branch coverage | >= 90% | 99.8%, 99.7% | full-4 |
-| Mutants caught | 85% of 30, 70% of 20 | 28 of 30, 19 of 20 | full-4 |
-| Cells | about 47,000 planned | 60,570 synthesized at GROUPS = 4 | full-4 |
-| Outline | 1.6:1 at 52% utilization | die 269.568 x 168.480 um, 52.16% placed | full-4 |
-| SLVT share | <= 35% of cells | 0.2% of 72,163 cells | own scripts, full-4 |
-| Hold buffers | < 10% of cell area | 4.08% (5,950 cells, 433.8 um2) | own scripts, full-4 |
-| Scan | chains of <= 200 in 4 equal groups | 72 chains of 178 to 179, 12,868 flops | own scripts, full-4 |
-| Scan shift simulation, final netlist | passes | passes, 72 chains, four phases | own scripts, full-4 |
-| Static IR in shift | <= 3% per rail at 1.25 x power | 1.55% VDD, 1.60% VSS at 16.9 mW | own scripts, full-4 |
-| Static IR in func | <= 2.4% at 1.0 x power (sign-off) | 1.39% VDD, 1.44% VSS at 91.1 mW | full-4 |
-| Routing, DRC, LVS | no violation | 0 router violations, DRC and LVS pass | full-4 |
-| Register match with the RTL | proved | passes; 54 multiplier bits rest on random runs | full-4 |
-| Clock-domain crossings | every crossing listed | passes, 129 crossings | full-4 |
-| Sign-off | SIGNOFF PASS | 27 checks pass; electrical fails | full-4 |
+| Core clock, setup at SS with OCV | 800 MHz, WNS >= 0 | +40.6 ps | full-5 |
+| Hold, func, at SS and FF | >= 0 | +29.4 ps SS, +4.3 ps FF | full-5 |
+| Hold, shift, at SS and FF | >= 0 | +5.4 ps SS, +5.8 ps FF | full-5 |
+| Data slew and capacitance | Liberty limits | 301.1 ps at SS (limit 320); 15.95 fF at FF (limit 23.04) | full-5 |
+| Clock pin slew at TT | <= 60 ps | 35.0 ps | full-5 |
+| Port register skew | 5% of the period | 37.1 ps on core_clk at SS (limit 62.5) | full-5 |
+| Sustained throughput | >= 1,900 tokens per 1,000 cycles | 1,981 | full-5 |
+| Bench runs | pass | 12 runs pass on RTL; gate simulation of both netlists from 4 starts | full-5 |
+| Line and branch coverage | >= 90% | 99.8%, 99.7% | full-5 |
+| Mutants caught | 85% of 30, 70% of 20 | 28 of 30, 19 of 20 | full-5 |
+| Cells | about 47,000 planned | 60,570 synthesized at GROUPS = 4 | full-5 |
+| Outline | 1.6:1 at 52% utilization | die 269.568 x 168.480 um, 52.16% placed | full-5 |
+| SLVT share | <= 35% of cells | 0.2% of 72,161 cells | own scripts, full-5 |
+| Hold buffers | < 10% of cell area | 4.08% (5,947 cells, 433.5 um2) | own scripts, full-5 |
+| Scan | chains of <= 200 in 4 equal groups | 72 chains of 178 to 179, 12,868 flops | own scripts, full-5 |
+| Scan shift simulation, final netlist | passes | passes, 72 chains, four phases | own scripts, full-5 |
+| Static IR in shift | <= 3% per rail at 1.25 x power | 1.55% VDD, 1.60% VSS at 16.9 mW | own scripts, full-5 |
+| Static IR in func | <= 2.4% at 1.0 x power (sign-off) | 1.39% VDD, 1.44% VSS at 91.1 mW | full-5 |
+| Routing, DRC, LVS | no violation | 0 router violations, DRC and LVS pass | full-5 |
+| Register match with the RTL | proved | passes; 54 multiplier bits rest on random runs | full-5 |
+| Clock-domain crossings | every crossing listed | passes, 129 crossings | full-5 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks pass, 6 N/A | full-5 |
 
 ## Layout of the repository
 
