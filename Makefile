@@ -34,8 +34,8 @@ CTS_INPUTS       := $(BUILD)/3_place.odb flow/setup.tcl flow/cts.tcl constraints
 SHIFT_INPUTS     := $(BUILD)/4_1_cts.odb flow/setup.tcl flow/shift_hold.tcl constraints/shift.sdc
 GRT_INPUTS       := $(BUILD)/4_cts.odb flow/setup.tcl flow/global_route.tcl constraints/func.sdc
 ROUTE_INPUTS     := $(BUILD)/5_1_grt.odb flow/setup.tcl flow/route.tcl constraints/func.sdc
-ECO_FUNC_INPUTS  := $(BUILD)/5_route.odb flow/setup.tcl flow/extract.tcl flow/eco.tcl flow/eco_retry.sh constraints/func.sdc
-ECO_SHIFT_INPUTS := $(BUILD)/5_3_eco_func.odb flow/setup.tcl flow/extract.tcl flow/eco.tcl flow/eco_retry.sh constraints/shift.sdc
+ECO_FUNC_INPUTS  := $(BUILD)/5_route.odb flow/setup.tcl flow/extract.tcl flow/eco.tcl constraints/func.sdc
+ECO_SHIFT_INPUTS := $(BUILD)/5_3_eco_func.odb flow/setup.tcl flow/extract.tcl flow/eco.tcl constraints/shift.sdc
 FINAL_INPUTS     := $(BUILD)/5_4_eco.odb flow/setup.tcl flow/final.tcl constraints/func.sdc
 GDS_INPUTS       := $(BUILD)/6_final.odb flow/stream_gds.py
 VIEWS_INPUTS     := $(BUILD)/6_final.odb $(BUILD)/6_final.gds $(BUILD)/6_final.def $(BUILD)/6_final.v \
@@ -45,7 +45,7 @@ VIEWS_INPUTS     := $(BUILD)/6_final.odb $(BUILD)/6_final.gds $(BUILD)/6_final.d
                     $(SIGNOFF_OUT)/ir/VSS.log $(IR_SHIFT_OUT)/ir_shift.log
 
 .PHONY: all synth floorplan global scan place cts grt route eco final gds views scan-chains bumps picture \
-        report clock-report signoff check-floorplan ci-flow ci clean FORCE
+        report clock-report signoff check-floorplan ci-flow ci clean fingerprints FORCE
 
 all: report
 
@@ -158,13 +158,13 @@ $(BUILD)/5_3_eco_func.odb: $(BUILD)/eco_func.sha256
 	EXTRACT_DB=$(BUILD)/5_route.odb EXTRACT_SPEF=$(BUILD)/5_route.spef \
 	    $(OPENROAD) -log $(BUILD)/5_3_extract.log flow/extract.tcl > /dev/null
 	MODE=func ECO_IN=$(BUILD)/5_route.odb ECO_OUT=$@ ECO_SPEF=$(BUILD)/5_route.spef \
-	    ECO_LOG=$(BUILD)/5_3_eco_func.log ECO_PINS=$(BUILD)/5_3_eco_func.pins bash flow/eco_retry.sh
+	    $(OPENROAD) -log $(BUILD)/5_3_eco_func.log flow/eco.tcl > /dev/null
 
 $(BUILD)/5_4_eco.odb: $(BUILD)/eco_shift.sha256
 	EXTRACT_DB=$(BUILD)/5_3_eco_func.odb EXTRACT_SPEF=$(BUILD)/5_3_eco_func.spef \
 	    $(OPENROAD) -log $(BUILD)/5_4_extract.log flow/extract.tcl > /dev/null
 	MODE=shift ECO_IN=$(BUILD)/5_3_eco_func.odb ECO_OUT=$@ ECO_SPEF=$(BUILD)/5_3_eco_func.spef \
-	    ECO_LOG=$(BUILD)/5_4_eco_shift.log ECO_PINS=$(BUILD)/5_4_eco_shift.pins bash flow/eco_retry.sh
+	    $(OPENROAD) -log $(BUILD)/5_4_eco_shift.log flow/eco.tcl > /dev/null
 
 # The final step also writes the DEF, netlist and SPEF.
 $(BUILD)/6_final.odb: $(BUILD)/final.sha256
@@ -220,6 +220,11 @@ $(HANDOFF)/readback.txt: $(BUILD)/views.sha256
 	READBACK=timing MODE=shift CORNER=ff $(STA) flow/readback.tcl > $(BUILD)/readback_shift_ff.log
 	mv $(HANDOFF)/readback.part $@
 
+# Cells, wire, vias, worst func slack and hashes of each stage's
+# database, so that two runs show the first stage at which they part.
+fingerprints:
+	bash flow/fingerprint.sh $(BUILD)
+
 # --------------------------------------------------------------
 # Generated hand-off files
 # --------------------------------------------------------------
@@ -268,14 +273,17 @@ include tests/own_checks.mk
 
 CHECKS := check-floorplan own-scan-shift own-xcheck own-metrics own-ir-shift
 
-# From a clean build to GDS, the chain description and the bump feed
-# points, then the sign-off command, which records its figures in
-# runs/signoff.csv, every project check, the hand-off views and the
-# layout picture, all run even when one fails.
+# From a clean build to GDS, the chain description, the bump feed
+# points and the stage fingerprints, which are written also when the
+# layout stops short. Then the sign-off command, which records its
+# figures in runs/signoff.csv, every project check, the hand-off views
+# and the layout picture, all run even when one fails.
 signoff:
 	$(MAKE) clean
-	$(MAKE) gds scan-chains bumps
 	status=0; \
+	$(MAKE) gds scan-chains bumps || status=1; \
+	$(MAKE) fingerprints || status=1; \
+	[ $$status = 0 ] || exit 1; \
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --record || status=1; \
 	for check in $(CHECKS); do $(MAKE) $$check || status=1; done; \
 	$(MAKE) views picture || status=1; \

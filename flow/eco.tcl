@@ -67,17 +67,17 @@ if {$mode eq "func"} {
 }
 repair_timing -hold -hold_margin 5 -max_buffer_percent 2
 
-# New cells keep one site clear on each side. Abutted to a flop, a
-# hold buffer took the only access point of its scan enable pin, and
-# the router stopped on it (DRT-1231).
-set added {}
+# New and resized cells keep one site clear on each side, so that
+# none abuts a flop and covers the access point of its scan pins.
+set changed_cells {}
 foreach inst [$block getInsts] {
-    if {![info exists cell_before([$inst getName])]} {
-        lappend added [$inst getName]
+    set name [$inst getName]
+    if {![info exists cell_before($name)] || [lindex $cell_before($name) 0] ne [[$inst getMaster] getName]} {
+        lappend changed_cells $name
     }
 }
-if {[llength $added]} {
-    set_placement_padding -instances [get_cells $added] -left 1 -right 1
+if {[llength $changed_cells]} {
+    set_placement_padding -instances [get_cells $changed_cells] -left 1 -right 1
 }
 
 # Unchanged cells are locked through legalization, so that only new
@@ -96,65 +96,148 @@ foreach inst $held {
     $inst setPlacementStatus PLACED
 }
 
-# Every net on a new, resized or moved cell loses its wires and is
-# routed again. So does every net on a cell in the same row within
-# 1 um of one, because a new neighbour can take a pin's only access
-# point, and the router then stops on that untouched pin (DRT-1231).
-set dbu     [$block getDbUnitsPerMicron]
-set reach   [expr {round(1.0 * $dbu)}]
-set touched {}
+# --------------------------------------------------------------
+# Nets to route again
+# --------------------------------------------------------------
+
+# Only the nets on new, resized or moved cells lose their wires. A
+# clock or scan enable net is among them only when one of its cells
+# changed.
+set reroute {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[info exists cell_before($name)]
         && $cell_before($name) eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
-    lappend touched [$inst getBBox]
-}
-set changed 0
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} continue
-    set box  [$inst getBBox]
-    set near 0
-    foreach other $touched {
-        if {[$box yMin] < [$other yMax] && [$box yMax] > [$other yMin]
-            && [$box xMin] < [$other xMax] + $reach && [$box xMax] > [$other xMin] - $reach} {
-            set near 1
-            break
-        }
-    }
-    if {!$near} continue
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
-            incr changed
         }
+        dict set reroute [$net getName] 1
     }
 }
-# Pins on which an earlier attempt stopped for want of an access point
-# (DRT-1231), one a line. Their nets are routed again from scratch.
-if {[info exists ::env(ECO_PINS)] && [file exists $::env(ECO_PINS)]} {
-    set stream [open $::env(ECO_PINS)]
-    foreach pin_name [split [string trim [read $stream]] \n] {
-        if {$pin_name eq ""} continue
-        set separator [string last / $pin_name]
-        set inst [$block findInst [string range $pin_name 0 [expr {$separator - 1}]]]
-        if {$inst eq "NULL"} {
-            puts "eco $mode: pin $pin_name is not in this database"
-            continue
-        }
-        set net [[$inst findITerm [string range $pin_name [expr {$separator + 1}] end]] getNet]
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            incr changed
-        }
-        puts "eco $mode: net [$net getName] of $pin_name is routed again"
-    }
-    close $stream
-}
-puts "eco $mode: $changed nets to route again"
+set changed_nets [dict size $reroute]
 
 global_route -end_incremental
+
+# The D, SI and SE pins of the scan flop each carry an M2 strap, and
+# detailed routing often joins them by an M2 wire over the strap, away
+# from the pin's access point. The incremental router reopens the
+# existing nets in each window that it routes, and where a window holds
+# such a joint but no access point of the pin, it stops with DRT-1231.
+# Every net with a joint in a gcell that holds no access point of its
+# pin is therefore routed again too, when the joint lies within a
+# router window (seven gcells, one more for its margin) of a net that
+# is routed again. Each net added widens the reach, so this is
+# repeated until no such joint is left within it.
+set grid_x  [[$block getGCellGrid] getGridX]
+set gcell   [expr {[lindex $grid_x 1] - [lindex $grid_x 0]}]
+set window  8
+
+proc die_point {inst x y} {
+    set box    [$inst getBBox]
+    set width  [expr {[$box xMax] - [$box xMin]}]
+    set height [expr {[$box yMax] - [$box yMin]}]
+    set orient [$inst getOrient]
+    if {$orient in {MX R180}} { set y [expr {$height - $y}] }
+    if {$orient in {MY R180}} { set x [expr {$width - $x}] }
+    return [list [expr {[$box xMin] + $x}] [expr {[$box yMin] + $y}]]
+}
+
+set joints {}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+    set straps {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock]} continue
+        set access {}
+        foreach point [$iterm getPrefAccessPoints] {
+            lassign [die_point $inst {*}[$point getPoint]] x y
+            dict set access "[expr {$x / $gcell}],[expr {$y / $gcell}]" 1
+        }
+        foreach mpin [[$iterm getMTerm] getMPins] {
+            foreach shape [$mpin getGeometry] {
+                if {[[$shape getTechLayer] getName] ne "M2"} continue
+                lassign [die_point $inst [$shape xMin] [$shape yMin]] x0 y0
+                lassign [die_point $inst [$shape xMax] [$shape yMax]] x1 y1
+                lappend straps [list [expr {min($x0, $x1)}] [expr {min($y0, $y1)}] \
+                    [expr {max($x0, $x1)}] [expr {max($y0, $y1)}] $access]
+            }
+        }
+    }
+    if {![llength $straps]} continue
+    set far {}
+    set paths  [odb::dbWirePathItr]
+    set path   [odb::dbWirePath]
+    set piece  [odb::dbWirePathShape]
+    $paths begin [$net getWire]
+    while {[$paths getNextPath $path]} {
+        while {[$paths getNextShape $piece]} {
+            set shape [$piece cget -shape]
+            if {[$shape isVia] || [[$piece cget -layer] getName] ne "M2"} continue
+            foreach strap $straps {
+                lassign $strap sx0 sy0 sx1 sy1 access
+                set x0 [expr {max([$shape xMin], $sx0)}]
+                set y0 [expr {max([$shape yMin], $sy0)}]
+                set x1 [expr {min([$shape xMax], $sx1)}]
+                set y1 [expr {min([$shape yMax], $sy1)}]
+                if {$x1 <= $x0 || $y1 <= $y0} continue
+                foreach {x y} [list $x0 $y0 [expr {$x1 - 1}] [expr {$y1 - 1}]] {
+                    set key "[expr {$x / $gcell}],[expr {$y / $gcell}]"
+                    if {![dict exists $access $key]} {
+                        dict set far $key 1
+                    }
+                }
+            }
+        }
+    }
+    if {[dict size $far]} {
+        dict set joints [$net getName] [dict keys $far]
+    }
+}
+
+proc add_reach {net_name} {
+    global block gcell window reach
+    foreach guide [[$block findNet $net_name] getGuides] {
+        set box [$guide getBox]
+        for {set x [expr {[$box xMin] / $gcell - $window}]} {$x <= ([$box xMax] - 1) / $gcell + $window} {incr x} {
+            for {set y [expr {[$box yMin] / $gcell - $window}]} {$y <= ([$box yMax] - 1) / $gcell + $window} {incr y} {
+                set reach($x,$y) 1
+            }
+        }
+    }
+}
+
+array set reach {}
+foreach net_name [dict keys $reroute] {
+    add_reach $net_name
+}
+set rounds 0
+while 1 {
+    set added_nets {}
+    dict for {net_name cells} $joints {
+        if {[dict exists $reroute $net_name]} continue
+        foreach key $cells {
+            if {[info exists reach($key)]} {
+                lappend added_nets $net_name
+                break
+            }
+        }
+    }
+    if {![llength $added_nets]} break
+    incr rounds
+    foreach net_name $added_nets {
+        set net [$block findNet $net_name]
+        odb::dbWire_destroy [$net getWire]
+        dict set reroute $net_name 1
+        add_reach $net_name
+    }
+}
+puts [format "eco %s: %d nets on changed cells, %d of %d nets with a pin joined away from its access points (%d rounds), %d to route again" \
+    $mode $changed_nets [expr {[dict size $reroute] - $changed_nets}] [dict size $joints] $rounds [dict size $reroute]]
+
 global_connect
 
 # --------------------------------------------------------------
