@@ -5,7 +5,7 @@
 DESIGN   := nosean_ctd
 BUILD    := build/$(DESIGN)
 
-# Thread count is pinned so that every run repeats exactly.
+# Thread count is pinned, since placement and routing depend on it.
 export THREADS := 8
 export TMPDIR  := /tmp
 

@@ -113,6 +113,7 @@ C5      Each shift phase gate (ICGx1) drives its group          medium    The EC
         against 320 ps.                                                                                                                     simulation
 C6      Incremental routing after the ECO stopped on a pin      medium    The step is run again with that pin's net rerouted from           run ``eco-1``
         that lost its only access point (DRT-1231).                       scratch, at most three times.
+                                                                          Replaced by C12.
 C7      The final netlist could not be matched with the RTL     high      Synthesis keeps every register's encoding and bits, and keeps     runs ``rtl-1``, ``rtl-2``,
         register by register: FSM recoding, output flops                  equal registers apart (no FSM recoding, no read-port merging,     ``full-4``; sign-off ``rtl``
         merged into read ports, a renumbered array bit and                no register merging); the drain holds the last beat's band.
@@ -130,4 +131,9 @@ C11     The test_mode select net of the clock multiplexers      medium    The EC
         reached 321.7 ps of slew at SS against 320 ps: the                ``scan_en`` and ``test_mode``, as placement's repair does.        sign-off ``electrical``
         tree step moves the multiplexers after the only
         repair that lifts the net's case analysis.
+C12     A rebuild of release 1.0 on another machine stopped     high      The ECO stage routes again only the nets on changed cells, and    runs ``eco-4``
+        in the ECO stage: DRT-1231 on another scan enable                 every net whose wire joins a pin in a gcell without an access     (layouts A and B),
+        pin in each of three retries. The existing wire                   point of that pin near a net routed again. The neighbour rip-up   ``full-6``
+        joins the pin's M2 strap in a router window that                  and the retry are removed.
+        holds no access point of the pin.
 ======  ======================================================  ========  ================================================================  ==============================

@@ -34,6 +34,8 @@ Run           Stage         WNS (ps)   TNS (ps)   Hold      Overflow  DRC    Cel
 ``full-4``    sign-off      +40.2      0          +5.3 ps   0         0      10,638 um2  53.6%
 ``eco-3``     sign-off      +40.6      0          +4.3 ps   0         0      10,638 um2  53.6%
 ``full-5``    sign-off      +40.6      0          +4.3 ps   0         0      10,638 um2  53.6%
+``eco-4`` A   ECO func      +42.6      0          +4.4 ps   --        0      --          --
+``eco-4`` B   sign-off      +24.7      0          +3.5 ps   --        1      --          --
 ============  ============  =========  =========  ========  ========  =====  ==========  =====
 
 Verification runs that decided something are listed in the following
@@ -64,3 +66,10 @@ the one miss of ``full-4``, is described in that run's record, and
 through the sign-off command, which passed. ``full-5`` is the whole run
 from a clean build that signs the block off, and ``release-1.0``
 applied the release bars to its build.
+
+``eco-4`` found why the ECO stage's incremental routing stopped on scan
+pins (DRT-1231), and ran the changed stage without its retry on two
+layouts built here: A at eight threads and B at four, B through the
+sign-off command's slack, electrical and routing checks. Its B row
+gives only those checks, and the routing violation there predates the
+ECO stage.

@@ -23,22 +23,23 @@ coefficient unit along the west edge down to its port.
 
 ## Status
 
-The block is **signed off**. The whole run `full-5` rebuilt the block
-with `make signoff` from an empty build folder in a fresh checkout of
-commit `2f3e97b`: every stage from synthesis through the ECO stage and
-the GDS, the sign-off command on every check with `--record`, the own
-scripts, the hand-off views and the picture. It gave `SIGNOFF PASS
-nosean_ctd: 28 passed; not applicable: frozen, antenna, rebuilt, levels,
-faults, record` (`runs/full-5.rst`), and every own script passed.
-`signoff/pending` is empty.
+Release 1.0 (tag `v1.0`) was signed off on run `full-5`, but it could not
+be rebuilt on another machine: the ECO stage's incremental routing
+stopped on a scan enable pin (DRT-1231) in each of its three retries.
+The cause is in `runs/eco-4.rst`. The router joins many scan-flop pins
+by an M2 wire over the pin's M2 strap, away from its access point, and
+the incremental router stops where one of its windows holds such a
+joint but no access point of the pin. Commit `07f61f9` changes the ECO
+stage to route again only the nets on changed cells and every net with
+such a joint near them, and removes the retry. The changed stage routed
+without a retry and with no router violation on two layouts built here
+(`eco-4`). On layout B the sign-off command's slack and electrical
+checks passed, and its routing check found one corner-spacing violation
+that the main detailed route had left and the ECO stage does not touch.
 
-Release 1.0 is the tag `v1.0`. The sign-off command with `--release` on
-the build of `full-5` gave `SIGNOFF PASS nosean_ctd: 29 passed; not
-applicable: frozen, antenna, rebuilt, levels, faults`, with every
-recorded figure within the record check's 2% of `runs/signoff.csv` (`runs/release-1.0.rst`).
-The tagged commit's RTL, constraints and flow stages are those of
-`2f3e97b`; it adds the records, the documents and a message of `make
-views`.
+The whole run `full-6` of commit `07f61f9` (`make signoff` from an empty
+build folder) is under way for release 1.0.1. Until it passes, the last
+signed-off result is that of `full-5` below, on release 1.0.
 
 The one miss of `full-4`, the slew of the `test_mode` select net of the
 clock multiplexers (321.7 ps against 320 ps), closed when the ECO
@@ -83,6 +84,23 @@ written and read back in the same run.
 | Register match with the RTL | proved | passes; 54 multiplier bits rest on random runs | full-5 |
 | Clock-domain crossings | every crossing listed | passes, 129 crossings | full-5 |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks pass, 6 N/A | full-5 |
+
+## Repeatability
+
+A stage is rebuilt only when the content of its inputs changes, and its
+result depends on the tool versions, the thread count (pinned at 8) and,
+up to now, on memory addresses. Synthesis gives the same netlist on every
+machine and thread count tried. The floorplan of `v1.0` and of `07f61f9`
+takes each lane's two assembly register files in the order of their
+object handles, so the two swap places from run to run, even on one
+machine at eight threads. Placement also depends on the thread count.
+Layouts therefore differ between rebuilds, and the sign-off result must
+not rest on an exact repeat. `make fingerprints`, which `make signoff`
+runs also when the layout stops short, writes
+`build/nosean_ctd/fingerprints.txt`: cells, area, HPWL, wire length,
+vias, worst func setup and hold, and hashes of the netlist and of the
+DEF without its date, for every stage. Each whole run's record gives it,
+so that a rebuild elsewhere shows the first stage that differs.
 
 ## Layout of the repository
 
@@ -129,7 +147,9 @@ back once, after `make signoff` or a sign-off run and the own checks,
 `make scan-chains` the chain description in `handoff/`, `make bumps` the
 feed points in `signoff/nosean_ctd.bumps.toml`, and `make picture` the
 layout picture. `make signoff` rebuilds everything from a clean build
-folder, runs `signoff run signoff/nosean_ctd.toml --record`, the own
-checks, the views and the picture. The own checks alone are `make own-checks`, and
+folder, writes the stage fingerprints, runs `signoff run
+signoff/nosean_ctd.toml --record`, the own checks, the views and the
+picture. `make fingerprints` writes the fingerprints of the stages built
+so far. The own checks alone are `make own-checks`, and
 `make own-checks-negative` shows each failing on a bad input. The test
 cases are regenerated with `python3 tests/gen_cases.py`.
