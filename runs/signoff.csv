@@ -2,17 +2,17 @@ name,figure,value
 nosean_ctd,bench_tokens_per_kcycle,1981
 nosean_ctd,bench_window_end_ns,31540
 nosean_ctd,bench_window_start_ns,4330
-nosean_ctd,cell_area_um2,10638
+nosean_ctd,cell_area_um2,10672.3
 nosean_ctd,core_area_um2,44259.7
 nosean_ctd,die_area_um2,45416.8
 nosean_ctd,die_aspect,1.6
-nosean_ctd,excepted_endpoints,578
+nosean_ctd,excepted_endpoints,582
 nosean_ctd,exceptions,18
-nosean_ctd,hold_slack_ns,0.004333
+nosean_ctd,hold_slack_ns,0.00503
 nosean_ctd,max_delays_ns,18.75
 nosean_ctd,period_ns,1.25
-nosean_ctd,power_mw,91.0624
-nosean_ctd,setup_slack_ns,0.040623
+nosean_ctd,power_mw,91.0205
+nosean_ctd,setup_slack_ns,0.027374
 nosean_ctd,synth_cells,60570
 nosean_ctd,timed_endpoints,41963
-nosean_ctd,wire_length_um,594544
+nosean_ctd,wire_length_um,591977

@@ -38,8 +38,11 @@ checks passed, and its routing check found one corner-spacing violation
 that the main detailed route had left and the ECO stage does not touch.
 
 The whole run `full-6` of commit `07f61f9` (`make signoff` from an empty
-build folder) is under way for release 1.0.1. Until it passes, the last
-signed-off result is that of `full-5` below, on release 1.0.
+build folder, eight threads) gave `SIGNOFF PASS nosean_ctd: 28 passed;
+not applicable: frozen, antenna, rebuilt, levels, faults, record`
+(`runs/full-6.rst`), with both ECO steps routed at the first attempt.
+Its own scripts, views and picture, and the release bars for release
+1.0.1, follow. The table below still gives `full-5`, on release 1.0.
 
 The one miss of `full-4`, the slew of the `test_mode` select net of the
 clock multiplexers (321.7 ps against 320 ps), closed when the ECO
