@@ -133,20 +133,20 @@ the same rail at each of those places.
 The IR limit is 3% of the supply per rail at 1.25 times the power of
 the sustained workload, and of a shift pattern toggling half the scan
 flops. The block's own drop, from the bumps to the cells, is given in
-the following table for run ``full-5`` (shift from the project's own
+the following table for run ``full-6`` (shift from the project's own
 script on the same build).
 
 ======  ===================================  =========  =========  ============
 Mode    Power                                VDD        VSS        Limit
 ======  ===================================  =========  =========  ============
-func    91.1 mW, sustained workload          1.39%      1.44%      2.4% at 1.0 x
-shift   16.9 mW, 1.25 x half the flops       1.55%      1.60%      3% at 1.25 x
+func    91.0 mW, sustained workload          1.40%      1.64%      2.4% at 1.0 x
+shift   16.9 mW, 1.25 x half the flops       1.55%      1.51%      3% at 1.25 x
 ======  ===================================  =========  =========  ============
 
 The analysis takes the bumps as ideal sources, so the drop of the
 package and the bumps themselves is not included. At 1.25 times the
-workload power the block's own drop in func is 1.80% (VSS), which leaves
-1.2% of the supply for the package and bumps within the 3% limit. The
+workload power the block's own drop in func is 2.05% (VSS), which leaves
+0.95% of the supply for the package and bumps within the 3% limit. The
 chip must keep its share within that.
 
 7 Pin order
@@ -203,7 +203,7 @@ west    ``scan_out``        72     M4     60.204 to 12.492
 ``make views`` builds the hand-off views from the final database into
 ``build/nosean_ctd/handoff`` and reads each back once with the tool that
 consumes it. The following table lists them. Each was made and read back
-in run ``full-5``, the signed-off build.
+in run ``full-6``, the signed-off build of release 1.0.1.
 
 ===========================================  ==========================================================
 File                                         Contents
@@ -255,7 +255,32 @@ requirements where it departs from them.
 * The block has 60,570 cells after synthesis against the planned
   47,000, and 72 scan chains of 178 or 179 flops against the planned 32,
   since 12,868 scan flops do not fit 32 chains of 200.
-* Hold slack inside the block is small at FF: +4.3 ps in func and
-  +5.8 ps in shift in run ``full-5``. That is all the margin the block
+* Hold slack inside the block is small: +5.0 ps in func at FF and
+  +5.4 ps in shift at SS in run ``full-6``. That is all the margin the block
   leaves for a difference between its timing alone and the chip's flat
   timing of it.
+
+10 Releases
+===========
+
+The following table lists the releases. Each was built by ``make
+signoff`` from an empty build folder at the commit given, and passed the
+sign-off command's release bars on that build.
+
+=======  ==========  ===========  ======  ===================================================
+Release  Tag         Built from   Run     Change from the release before
+=======  ==========  ===========  ======  ===================================================
+1.0      ``v1.0``    ``2f3e97b``  full-5  first release
+1.0.1    ``v1.0.1``  ``07f61f9``  full-6  The ECO stage routes again only the nets on changed
+                                          cells and the nets joined to a pin away from its
+                                          access points near them, with no retry, so that a
+                                          rebuild on another layout no longer stops on
+                                          DRT-1231. RTL, constraints, pins and outline are
+                                          unchanged.
+=======  ==========  ===========  ======  ===================================================
+
+The layout of 1.0.1 differs from that of 1.0, since the floorplan and
+placement differ between runs (README, Repeatability). The views and
+figures of Sections 6 and 8 and the hold margins of Section 9 are those
+of 1.0.1.
+

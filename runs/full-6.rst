@@ -21,6 +21,8 @@ detailed route                                54
 ECO func, shift                               67
 final database, GDS, chains, feed points      8
 fingerprints                                  7
+sign-off command                              38
+own scripts, views, picture                   47
 ============================================  ===============
 
 Both ECO steps routed at the first attempt, with no violation at the
@@ -87,3 +89,43 @@ The sign-off command with ``--record`` took 38 minutes at eight threads:
 
 ``runs/signoff.csv`` and the chain description ``handoff/nosean_ctd.scan``
 are this run's files.
+
+3 Own scripts and views
+=======================
+
+Every own script passed on this build in the same run:
+
+.. code-block:: text
+
+   check_floorplan: PASS
+   scan_shift: PASS (72 chains, 12868 flops, 362 shifts per group)
+   xcheck netlist: PASS (6095 core and 759 APB cycles without an unknown control output, 997 coefficient beats)
+   PASS slvt_share       0.2 % of 72652 cells are SLVT (at most 35 %)
+   PASS hold_area        6461 hold cells, 471.0 um2, 4.41 % of 10672.3 um2 cell area (under 10 %)
+   metrics: PASS on /var/cache/nosean_rel/nosean_ctd/6_final.odb
+   ir_shift: PASS (VDD 1.545 % of 0.700 V, 10.81 mV at FILLER_497_1570; VSS 1.512 % of 0.700 V, 10.58 mV at FILLER_498_1564; ... analysed at 1.25 times (16.929 mW))
+
+The hand-off views were written and read back; the timing readback
+agrees with sign-off within 0.4 ps:
+
+.. code-block:: text
+
+   timing func ss: setup WNS 27.4 ps (sign-off 27.4), TNS 0.0, 0 violators; hold WNS 21.3 ps (sign-off 21.3), TNS 0.0, 0 violators
+   timing func ff: setup WNS 329.8 ps (sign-off 330.0), TNS 0.0, 0 violators; hold WNS 5.0 ps (sign-off 5.0), TNS 0.0, 0 violators
+
+The picture ``runs/layout.png`` is this run's. The following table
+compares the worst slack with ``full-5``.
+
+============  ====================  ====================
+Mode, corner  full-5 setup / hold   full-6 setup / hold
+============  ====================  ====================
+func, SS      +40.6 / +29.4 ps      +27.4 / +21.3 ps
+func, TT      +223.1 / +16.3 ps     +256.8 / +10.7 ps
+func, FF      +294.6 / +4.3 ps      +330.0 / +5.0 ps
+shift, SS     +229.7 / +5.4 ps      +224.7 / +5.4 ps
+shift, TT     +424.0 / +16.8 ps     +400.2 / +15.0 ps
+shift, FF     +534.5 / +5.8 ps      +498.9 / +6.8 ps
+============  ====================  ====================
+
+Setup at SS is 13 ps lower than in ``full-5``, on a different layout:
+the func step's input already read +27.5 ps, against +40.1 ps there.

@@ -36,6 +36,7 @@ Run           Stage         WNS (ps)   TNS (ps)   Hold      Overflow  DRC    Cel
 ``full-5``    sign-off      +40.6      0          +4.3 ps   0         0      10,638 um2  53.6%
 ``eco-4`` A   ECO func      +42.6      0          +4.4 ps   --        0      --          --
 ``eco-4`` B   sign-off      +24.7      0          +3.5 ps   --        1      --          --
+``full-6``    sign-off      +27.4      0          +5.0 ps   0         0      10,672 um2  53.7%
 ============  ============  =========  =========  ========  ========  =====  ==========  =====
 
 Verification runs that decided something are listed in the following
@@ -72,4 +73,6 @@ pins (DRT-1231), and ran the changed stage without its retry on two
 layouts built here: A at eight threads and B at four, B through the
 sign-off command's slack, electrical and routing checks. Its B row
 gives only those checks, and the routing violation there predates the
-ECO stage.
+ECO stage. ``full-6`` is the whole run from a clean build of the
+changed ECO stage that signs the block off again, and ``release-1.0.1``
+applied the release bars to its build.

@@ -11,7 +11,7 @@ configuration and status. The block is implemented flat in ASAP7 at
 
 ![Final layout](runs/layout.png)
 
-The picture shows the final layout of run `full-5`. Each SRAM is outlined
+The picture shows the final layout of run `full-6`. Each SRAM is outlined
 and named by its role, the standard-cell area is shaded by unit (lane 0
 dark, lane 1 light), and the pin groups are marked on the south and west
 edges. The macros follow the specification's rows: each lane's
@@ -23,26 +23,32 @@ coefficient unit along the west edge down to its port.
 
 ## Status
 
-Release 1.0 (tag `v1.0`) was signed off on run `full-5`, but it could not
-be rebuilt on another machine: the ECO stage's incremental routing
-stopped on a scan enable pin (DRT-1231) in each of its three retries.
-The cause is in `runs/eco-4.rst`. The router joins many scan-flop pins
-by an M2 wire over the pin's M2 strap, away from its access point, and
-the incremental router stops where one of its windows holds such a
-joint but no access point of the pin. Commit `07f61f9` changes the ECO
-stage to route again only the nets on changed cells and every net with
-such a joint near them, and removes the retry. The changed stage routed
-without a retry and with no router violation on two layouts built here
-(`eco-4`). On layout B the sign-off command's slack and electrical
-checks passed, and its routing check found one corner-spacing violation
-that the main detailed route had left and the ECO stage does not touch.
+The block is **signed off**, and release 1.0.1 is the tag `v1.0.1`. The
+whole run `full-6` rebuilt the block with `make signoff` from an empty
+build folder in a fresh checkout of commit `07f61f9`, at eight threads:
+every stage, both ECO steps routed at the first attempt, the sign-off
+command with `--record`, the own scripts, the views and the picture. It
+gave `SIGNOFF PASS nosean_ctd: 28 passed; not applicable: frozen,
+antenna, rebuilt, levels, faults, record` (`runs/full-6.rst`), and every
+own script passed. The sign-off command with `--release` on that build
+gave `SIGNOFF PASS nosean_ctd: 29 passed; not applicable: frozen,
+antenna, rebuilt, levels, faults` (`runs/release-1.0.1.rst`).
+`signoff/pending` is empty.
 
-The whole run `full-6` of commit `07f61f9` (`make signoff` from an empty
-build folder, eight threads) gave `SIGNOFF PASS nosean_ctd: 28 passed;
-not applicable: frozen, antenna, rebuilt, levels, faults, record`
-(`runs/full-6.rst`), with both ECO steps routed at the first attempt.
-Its own scripts, views and picture, and the release bars for release
-1.0.1, follow. The table below still gives `full-5`, on release 1.0.
+Release 1.0 (tag `v1.0`, run `full-5`) could not be rebuilt on another
+machine: the ECO stage's incremental routing stopped on a scan enable
+pin (DRT-1231) in each of its three retries. The cause is in
+`runs/eco-4.rst`. The router joins many scan-flop pins by an M2 wire over
+the pin's M2 strap, away from its access point, and the incremental
+router stops where one of its windows holds such a joint but no access
+point of the pin. From commit `07f61f9` the ECO stage routes again only
+the nets on changed cells and every net with such a joint near them, and
+has no retry. The changed stage routed without a retry and with no
+router violation on three layouts built here (`eco-4` A and B, and
+`full-6`). On layout B the sign-off command's slack and electrical checks
+passed, and its routing check found one corner-spacing violation that
+the main detailed route had left, which the router's own count missed
+and the ECO stage does not touch. That violation is open for layout B.
 
 The one miss of `full-4`, the slew of the `test_mode` select net of the
 clock multiplexers (321.7 ps against 320 ps), closed when the ECO
@@ -59,34 +65,33 @@ typical-only models, the distribution precision is 9 bits, `GROUPS` is
 at most 5, and the block has 60,570 cells against the planned 47,000.
 
 The following table gives the targets against the measured results.
-Figures of `full-5` come from commit `2f3e97b`, and the own scripts ran
-on that build in the same run. The hand-off views of that build were
-written and read back in the same run.
+Figures of `full-6` come from commit `07f61f9`, and the own scripts ran
+on that build in the same run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS with OCV | 800 MHz, WNS >= 0 | +40.6 ps | full-5 |
-| Hold, func, at SS and FF | >= 0 | +29.4 ps SS, +4.3 ps FF | full-5 |
-| Hold, shift, at SS and FF | >= 0 | +5.4 ps SS, +5.8 ps FF | full-5 |
-| Data slew and capacitance | Liberty limits | 301.1 ps at SS (limit 320); 15.95 fF at FF (limit 23.04) | full-5 |
-| Clock pin slew at TT | <= 60 ps | 35.0 ps | full-5 |
-| Port register skew | 5% of the period | 37.1 ps on core_clk at SS (limit 62.5) | full-5 |
-| Sustained throughput | >= 1,900 tokens per 1,000 cycles | 1,981 | full-5 |
-| Bench runs | pass | 12 runs pass on RTL; gate simulation of both netlists from 4 starts | full-5 |
-| Line and branch coverage | >= 90% | 99.8%, 99.7% | full-5 |
-| Mutants caught | 85% of 30, 70% of 20 | 28 of 30, 19 of 20 | full-5 |
-| Cells | about 47,000 planned | 60,570 synthesized at GROUPS = 4 | full-5 |
-| Outline | 1.6:1 at 52% utilization | die 269.568 x 168.480 um, 52.16% placed | full-5 |
-| SLVT share | <= 35% of cells | 0.2% of 72,161 cells | own scripts, full-5 |
-| Hold buffers | < 10% of cell area | 4.08% (5,947 cells, 433.5 um2) | own scripts, full-5 |
-| Scan | chains of <= 200 in 4 equal groups | 72 chains of 178 to 179, 12,868 flops | own scripts, full-5 |
-| Scan shift simulation, final netlist | passes | passes, 72 chains, four phases | own scripts, full-5 |
-| Static IR in shift | <= 3% per rail at 1.25 x power | 1.55% VDD, 1.60% VSS at 16.9 mW | own scripts, full-5 |
-| Static IR in func | <= 2.4% at 1.0 x power (sign-off) | 1.39% VDD, 1.44% VSS at 91.1 mW | full-5 |
-| Routing, DRC, LVS | no violation | 0 router violations, DRC and LVS pass | full-5 |
-| Register match with the RTL | proved | passes; 54 multiplier bits rest on random runs | full-5 |
-| Clock-domain crossings | every crossing listed | passes, 129 crossings | full-5 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks pass, 6 N/A | full-5 |
+| Core clock, setup at SS with OCV | 800 MHz, WNS >= 0 | +27.4 ps | full-6 |
+| Hold, func, at SS and FF | >= 0 | +21.3 ps SS, +5.0 ps FF | full-6 |
+| Hold, shift, at SS and FF | >= 0 | +5.4 ps SS, +6.8 ps FF | full-6 |
+| Data slew and capacitance | Liberty limits | 297.2 ps at SS (limit 320); 19.26 fF at FF (limit 23.04) | full-6 |
+| Clock pin slew at TT | <= 60 ps | 33.8 ps | full-6 |
+| Port register skew | 5% of the period | 38.4 ps on core_clk at SS (limit 62.5) | full-6 |
+| Sustained throughput | >= 1,900 tokens per 1,000 cycles | 1,981 | full-6 |
+| Bench runs | pass | 12 runs pass on RTL; gate simulation of both netlists from 4 starts | full-6 |
+| Line and branch coverage | >= 90% | 99.8%, 99.7% | full-6 |
+| Mutants caught | 85% of 30, 70% of 20 | 28 of 30, 19 of 20 | full-6 |
+| Cells | about 47,000 planned | 60,570 synthesized at GROUPS = 4 | full-6 |
+| Outline | 1.6:1 at 52% utilization | die 269.568 x 168.480 um, 52.15% placed | full-6 |
+| SLVT share | <= 35% of cells | 0.2% of 72,652 cells | own scripts, full-6 |
+| Hold buffers | < 10% of cell area | 4.41% (6,461 cells, 471.0 um2) | own scripts, full-6 |
+| Scan | chains of <= 200 in 4 equal groups | 72 chains of 178 to 179, 12,868 flops | own scripts, full-6 |
+| Scan shift simulation, final netlist | passes | passes, 72 chains, four phases | own scripts, full-6 |
+| Static IR in shift | <= 3% per rail at 1.25 x power | 1.55% VDD, 1.51% VSS at 16.9 mW | own scripts, full-6 |
+| Static IR in func | <= 2.4% at 1.0 x power (sign-off) | 1.40% VDD, 1.64% VSS at 91.0 mW | full-6 |
+| Routing, DRC, LVS | no violation | 0 router violations, DRC and LVS pass | full-6 |
+| Register match with the RTL | proved | passes; 54 multiplier bits rest on random runs | full-6 |
+| Clock-domain crossings | every crossing listed | passes, 129 crossings | full-6 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks pass, 6 N/A | full-6 |
 
 ## Repeatability
 
