@@ -136,4 +136,8 @@ C12     A rebuild of release 1.0 on another machine stopped     high      The EC
         pin in each of three retries. The existing wire                   point of that pin near a net routed again. The neighbour rip-up   ``full-6``
         joins the pin's M2 strap in a router window that                  and the retry are removed.
         holds no access point of the pin.
+C13     The two assembly register files of each lane swap       low       The floorplan orders them, and the clock step orders its SRAM     stage fingerprints of
+        places from run to run, even at one commit and one                taps, by instance name.                                           ``eco-4`` and ``full-6``;
+        thread count: they are taken in the order of their                                                                                  no whole run of the fix yet
+        object handles, which follows memory addresses.
 ======  ======================================================  ========  ================================================================  ==============================

@@ -335,7 +335,7 @@ proc choose_tap {group x y delay} {
 
 set tap_master [[ord::get_db] findMaster $tap_cell]
 set index 0
-foreach inst [lsort [dict keys $sram_pins]] {
+foreach inst [sort_by_name [dict keys $sram_pins]] {
     set pins  [dict get $sram_pins $inst]
     set group [group_of [lindex $pins 0 1]]
     lassign [[lindex $pins 0 0] getAvgXY] found x y

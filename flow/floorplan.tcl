@@ -169,7 +169,7 @@ set back_gap      [expr {$halo + 2 * $site_width}]
 # end (east) with the top row beside it.
 set row3_top   [expr {$row3_y + $side_depth}]
 set upright3_y [expr {$row3_top - $upright_depth}]
-set assembly0  [lsort [dict get $macros {u_lane0 assembly}]]
+set assembly0  [sort_by_name [dict get $macros {u_lane0 assembly}]]
 place_sram [dict get $macros {u_lane0 orders}] $west $row3_y R270
 set asm1_x [expr {$west - $channel_width - $file_width}]
 place_sram [lindex $assembly0 1] $asm1_x $upright3_y MY
@@ -181,7 +181,7 @@ place_sram [dict get $macros {u_lane0 top_row}] [expr {$map0_x - $channel_width 
 # Lane 1 memories, mirrored: context map at the west with the top row
 # beside it, orders at the east over coef1 with the assembly files
 # beyond it in the east strip.
-set assembly1 [lsort [dict get $macros {u_lane1 assembly}]]
+set assembly1 [sort_by_name [dict get $macros {u_lane1 assembly}]]
 place_sram [dict get $macros {u_lane1 context_map}] $west $row6_y R270
 set top1_x [expr {$west + $map_length + $channel_width}]
 place_sram [dict get $macros {u_lane1 top_row}] $top1_x $row6_y MY

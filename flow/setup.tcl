@@ -228,6 +228,16 @@ proc timing_setup {sdc} {
 }
 
 # --------------------------------------------------------------
+# Ordering
+# --------------------------------------------------------------
+
+# Objects in the order of their names. A handle sorts by its memory
+# address, which changes from run to run.
+proc sort_by_name {objects} {
+    return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $objects]
+}
+
+# --------------------------------------------------------------
 # SRAM roles
 # --------------------------------------------------------------
 

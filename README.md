@@ -97,11 +97,13 @@ on that build in the same run.
 
 A stage is rebuilt only when the content of its inputs changes, and its
 result depends on the tool versions, the thread count (pinned at 8) and,
-up to now, on memory addresses. Synthesis gives the same netlist on every
-machine and thread count tried. The floorplan of `v1.0` and of `07f61f9`
-takes each lane's two assembly register files in the order of their
-object handles, so the two swap places from run to run, even on one
-machine at eight threads. Placement also depends on the thread count.
+in releases 1.0 and 1.0.1, on memory addresses. Synthesis gives the same
+netlist on every machine and thread count tried. The floorplan of `v1.0`
+and `v1.0.1` takes each lane's two assembly register files in the order
+of their object handles, so the two swap places from run to run, even on
+one machine at eight threads. Later commits order them, and the clock
+step's SRAM taps, by name; no whole run has been made of that change
+yet. Placement also depends on the thread count.
 Layouts therefore differ between rebuilds, and the sign-off result must
 not rest on an exact repeat. `make fingerprints`, which `make signoff`
 runs also when the layout stops short, writes
