@@ -23,7 +23,14 @@ set_disable_timing -from A1 -to Y [get_cells {u_clkrst.u_apb_mux*.u_mux}]
 # Clocks
 # --------------------------------------------------------------
 
-create_clock -name core_clk -period 1250 [get_ports clk]
+# The layout is built for the 900 MHz grade. The 800 MHz sign-off reads
+# the same file with CORE_PERIOD_PS set to 1250.
+set core_period 1111
+if {[info exists ::env(CORE_PERIOD_PS)]} {
+    set core_period $::env(CORE_PERIOD_PS)
+}
+
+create_clock -name core_clk -period $core_period [get_ports clk]
 set_clock_uncertainty -setup 38 [get_clocks core_clk]
 set_clock_uncertainty -hold  10 [get_clocks core_clk]
 
@@ -128,9 +135,9 @@ set_false_path -hold -from [get_ports apb_presetn]
 # or a word held stable under a synchronized handshake, so its delay
 # is bounded to one core period to keep a held word settled before
 # its qualifier arrives.
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
 # As above, from the APB side into the core.
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk]
 # Hold between asynchronous clocks has no meaning, and the bounds
 # above keep the setup side checked.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]

@@ -32,4 +32,4 @@ detailed_route \
 # run for the record and is expected to find nothing.
 check_antennas -report_file $report_dir/antenna.rpt
 
-write_db $build_dir/5_route.odb
+write_db $build_dir/5_2_route.odb

@@ -13,7 +13,7 @@ set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set lib_dir      $platform_dir/lib/NLDM
 set lef_dir      $platform_dir/lef
 
-set build_dir  $root_dir/build/$design
+set build_dir  $root_dir/build/$design-g900
 set report_dir $build_dir/reports
 if {[info exists ::env(BUILD_DIR)]} {
     set build_dir  [file normalize $::env(BUILD_DIR)]

@@ -37,8 +37,10 @@ step model python3 model/ctd_model.py --selftest
 step cases python3 tests/gen_cases.py --check tests/cases/*
 
 # Constraints and taps of the placed database
-step early signoff run signoff/nosean_ctd.toml --early build/nosean_ctd/3_1_global.odb \
+step early signoff run signoff/nosean_ctd.toml --early build/nosean_ctd-g900/3_1_global.odb \
     --out build/signoff/ci_early
+step early-g900 signoff run signoff/nosean_ctd-g900.toml --early build/nosean_ctd-g900/3_1_global.odb \
+    --out build/signoff/ci_early_g900
 
 # Floorplan and scan targets of the legalized placement and the flow settings
 step floorplan make check-floorplan

@@ -5,13 +5,13 @@
 # Included by the top Makefile. Each check prints one verdict line and
 # fails the target when it fails or cannot run.
 
-OWN_DB        ?= build/nosean_ctd/6_final.odb
-OWN_NETLIST   ?= build/nosean_ctd/6_final.v
-OWN_PLACED_DB ?= build/nosean_ctd/3_place.odb
-OWN_SYNTH     ?= build/nosean_ctd/1_synth.v
+OWN_DB        ?= build/nosean_ctd-g900/6_final.odb
+OWN_NETLIST   ?= build/nosean_ctd-g900/6_final.v
+OWN_PLACED_DB ?= build/nosean_ctd-g900/3_place.odb
+OWN_SYNTH     ?= build/nosean_ctd-g900/1_synth.v
 OWN_CHAINS    ?= handoff/nosean_ctd.scan
 OWN_BUMPS     ?= signoff/nosean_ctd.bumps.toml
-OWN_SPEF      ?= build/nosean_ctd/6_final.spef
+OWN_SPEF      ?= build/nosean_ctd-g900/6_final.spef
 OWN_WORK      ?= build/owncheck
 OWN_THREADS   ?= 4
 

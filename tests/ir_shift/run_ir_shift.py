@@ -53,7 +53,7 @@ def read_feeds(path):
 
 def main():
     parser = argparse.ArgumentParser(description="Static IR drop in scan shift")
-    parser.add_argument("--odb", default=os.path.join(ROOT, "build/nosean_ctd/6_final.odb"))
+    parser.add_argument("--odb", default=os.path.join(ROOT, "build/nosean_ctd-g900/6_final.odb"))
     parser.add_argument("--bumps", default=os.path.join(ROOT, "signoff/nosean_ctd.bumps.toml"))
     parser.add_argument("--spef", help="extracted parasitics of the database")
     parser.add_argument("--work", default=os.path.join(ROOT, "build/owncheck/ir_shift"))

@@ -231,7 +231,7 @@ def simulate(netlist, chains, work, timeout):
 
 def main():
     parser = argparse.ArgumentParser(description="Scan shift simulation through every chain")
-    parser.add_argument("--odb", default=os.path.join(ROOT, "build/nosean_ctd/6_final.odb"),
+    parser.add_argument("--odb", default=os.path.join(ROOT, "build/nosean_ctd-g900/6_final.odb"),
                         help="database to write the netlist from")
     parser.add_argument("--netlist", help="netlist to simulate instead of writing one")
     parser.add_argument("--chains", default=os.path.join(ROOT, "handoff/nosean_ctd.scan"),
