@@ -33,7 +33,8 @@ PLACE_INPUTS     := $(BUILD)/3_2_scan.odb flow/setup.tcl flow/place.tcl constrai
 CTS_INPUTS       := $(BUILD)/3_place.odb flow/setup.tcl flow/cts.tcl constraints/func.sdc
 SHIFT_INPUTS     := $(BUILD)/4_1_cts.odb flow/setup.tcl flow/shift_hold.tcl constraints/shift.sdc
 GRT_INPUTS       := $(BUILD)/4_cts.odb flow/setup.tcl flow/global_route.tcl constraints/func.sdc
-ROUTE_INPUTS     := $(BUILD)/5_1_grt.odb flow/setup.tcl flow/route.tcl flow/route_check.tcl constraints/func.sdc
+ROUTE_INPUTS     := $(BUILD)/5_1_grt.odb flow/setup.tcl flow/route.tcl constraints/func.sdc
+CHECK_INPUTS     := $(BUILD)/5_2_route.odb flow/setup.tcl flow/route_check.tcl
 ECO_FUNC_INPUTS  := $(BUILD)/5_route.odb flow/setup.tcl flow/extract.tcl flow/eco.tcl constraints/func.sdc
 ECO_SHIFT_INPUTS := $(BUILD)/5_3_eco_func.odb flow/setup.tcl flow/extract.tcl flow/eco.tcl constraints/shift.sdc
 FINAL_INPUTS     := $(BUILD)/5_4_eco.odb flow/setup.tcl flow/final.tcl constraints/func.sdc
@@ -103,6 +104,9 @@ $(BUILD)/grt.sha256: $(GRT_INPUTS) FORCE
 $(BUILD)/route.sha256: $(ROUTE_INPUTS) FORCE
 	$(call checksum,$(ROUTE_INPUTS))
 
+$(BUILD)/route_check.sha256: $(CHECK_INPUTS) FORCE
+	$(call checksum,$(CHECK_INPUTS))
+
 $(BUILD)/eco_func.sha256: $(ECO_FUNC_INPUTS) FORCE
 	$(call checksum,$(ECO_FUNC_INPUTS))
 
@@ -149,10 +153,12 @@ $(BUILD)/4_cts.odb: $(BUILD)/shift.sha256
 $(BUILD)/5_1_grt.odb: $(BUILD)/grt.sha256
 	$(OPENROAD) -log $(BUILD)/5_1_grt.log flow/global_route.tcl > /dev/null
 
+$(BUILD)/5_2_route.odb: $(BUILD)/route.sha256
+	$(OPENROAD) -log $(BUILD)/5_2_route.log flow/route.tcl > /dev/null
+
 # The router's own check on the whole die passes the routed database
 # on only when it finds no violation.
-$(BUILD)/5_route.odb: $(BUILD)/route.sha256
-	$(OPENROAD) -log $(BUILD)/5_2_route.log flow/route.tcl > /dev/null
+$(BUILD)/5_route.odb: $(BUILD)/route_check.sha256
 	CHECK_IN=$(BUILD)/5_2_route.odb CHECK_OUT=$@ CHECK_NAME=route \
 	    $(OPENROAD) -log $(BUILD)/5_2_route_check.log flow/route_check.tcl > /dev/null
 

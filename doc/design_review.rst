@@ -140,4 +140,7 @@ C13     The two assembly register files of each lane swap       low       The fl
         places from run to run, even at one commit and one                taps, by instance name.                                           ``eco-4`` and ``full-6``;
         thread count: they are taken in the order of their                                                                                  no whole run of the fix yet
         object handles, which follows memory addresses.
+C14     On one layout the detailed route left an M3 corner-    medium    After detailed routing the route stage runs the router's check    run ``route-3`` (layout B
+        spacing violation that the router's last count gave               again on the whole die on three gcell grids and stops on any      of ``eco-4``)
+        as zero; only the sign-off routing check found it.                marker that all three report.
 ======  ======================================================  ========  ================================================================  ==============================

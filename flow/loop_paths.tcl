@@ -39,11 +39,13 @@ set out [open $report_dir/loop_paths_$stage.rpt w]
 # --------------------------------------------------------------
 
 # The first class whose start or end pattern matches takes the path.
+# Scan links are timed in func too, with the scan enable held at 0.
 # The four loop stages follow the cycles of the RTL: the context map
 # read and cluster select, the distribution read and symbol select,
 # the state multiply-add, and the renormalization and next context.
 set classes {
     ports          {^[^./]+$}                             {^[^./]+$}
+    scan_links     {$^}                                  {/SI$}
     apb            {^u_apb\.}                            {^u_apb\.}
     crossings      {^u_cdc\.}                            {^u_cdc\.}
     multiply_add   {$^}                                  {^u_lane\d\.u_rans\.s4_product}
@@ -174,6 +176,24 @@ if {$swapped ne {}} {
 set after [lindex [find_timing_paths -path_delay max -to [get_pins $endpoint] -group_path_count 1] 0]
 puts $out [format "Same endpoint with %d cells of the path in SLVT: slack %.1f ps, arrival %.1f ps" \
     [llength $swapped] [sta::time_sta_ui [$after slack]] [sta::time_sta_ui [$after data_arrival_time]]]
+
+# Then every logic cell in the fan-in cone of that lane's product
+regexp {^(u_lane\d)\.} $endpoint -> lane
+set cone [get_fanin -flat -to [get_pins $lane.u_rans.s4_product*/D] -only_cells]
+set cone_swapped 0
+foreach inst $cone {
+    set master [get_property [get_lib_cells -of_objects $inst] name]
+    if {[regexp {^(DFF|SDF|ICG|DHL|DLL)} $master]} continue
+    if {![regexp {^(.+)_ASAP7_75t_(L|R)$} $master -> base vt]} continue
+    set twin [get_lib_cells -quiet */${base}_ASAP7_75t_SL]
+    if {$twin eq ""} continue
+    replace_cell $inst [get_full_name $twin]
+    incr cone_swapped
+}
+parasitics
+set after [lindex [find_timing_paths -path_delay max -to [get_pins $endpoint] -group_path_count 1] 0]
+puts $out [format "Same endpoint with %d logic cells of the %s product cone in SLVT: slack %.1f ps, arrival %.1f ps" \
+    $cone_swapped $lane [sta::time_sta_ui [$after slack]] [sta::time_sta_ui [$after data_arrival_time]]]
 close $out
 
 puts [exec cat $report_dir/loop_paths_$stage.rpt | head -70]

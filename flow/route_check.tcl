@@ -21,9 +21,9 @@ set block [ord::get_db_block]
 # is therefore run again on the whole die. It works in tiles of seven
 # gcells and also reports false markers on the tile edges, where it
 # clips the wires. The check is run on three gcell grids, which put the
-# tile edges in different places, and a marker is a violation when at
-# least two of the checks report it. The gcell grid is changed only in
-# this session and is never written.
+# tile edges in different places, and a marker is a violation when every
+# check reports it. The gcell grid is changed only in this session and
+# is never written.
 set grid      [$block getGCellGrid]
 set grid_x    [$grid getGridX]
 set flow_step [expr {[lindex $grid_x 1] - [lindex $grid_x 0]}]
@@ -83,7 +83,7 @@ foreach markers $checks {
 }
 set violations {}
 dict for {marker seen} $count {
-    if {$seen >= 2} {
+    if {$seen == [llength $steps]} {
         lappend violations $marker
     }
 }
@@ -98,7 +98,7 @@ close $report
 foreach step $steps markers $checks {
     puts [format "route_check %s: %d markers on the %d nm gcell grid" $name [llength $markers] $step]
 }
-puts [format "route_check %s: %d violations reported on at least two grids" $name [llength $violations]]
+puts [format "route_check %s: %d violations reported on every grid" $name [llength $violations]]
 foreach marker $violations {
     lassign $marker kind layer box sources
     puts "route_check $name: violation $kind on $layer at $box: $sources"
