@@ -285,16 +285,21 @@ CHECKS := check-floorplan own-scan-shift own-xcheck own-metrics own-ir-shift
 
 # From a clean build to GDS, the chain description, the bump feed
 # points and the stage fingerprints, which are written also when the
-# layout stops short. Then the sign-off command, which records its
-# figures in runs/signoff.csv, every project check, the hand-off views
-# and the layout picture, all run even when one fails.
+# layout stops short. Then the sign-off command for each grade on the
+# one layout, each recording its figures in runs/signoff.csv, every
+# project check, the hand-off views and the layout picture, all run
+# even when one fails.
+GRADES := $(DESIGN)-g900 $(DESIGN)
+
 signoff:
 	$(MAKE) clean
 	status=0; \
 	$(MAKE) gds scan-chains bumps || status=1; \
 	$(MAKE) fingerprints || status=1; \
 	[ $$status = 0 ] || exit 1; \
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) --record || status=1; \
+	for grade in $(GRADES); do \
+	    signoff run signoff/$$grade.toml -j $(THREADS) --record --out build/signoff/$$grade || status=1; \
+	done; \
 	for check in $(CHECKS); do $(MAKE) $$check || status=1; done; \
 	$(MAKE) views picture || status=1; \
 	exit $$status

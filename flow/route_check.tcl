@@ -107,4 +107,6 @@ if {[llength $violations]} {
     error "route_check: $name has [llength $violations] routing violations, see $report_dir/${name}_drc.rpt"
 }
 
+# The copy keeps the input's date, so it is dated now for make
 file copy -force $input $output
+file mtime $output [clock seconds]
