@@ -37,7 +37,12 @@ Run           Stage         WNS (ps)   TNS (ps)   Hold      Overflow  DRC    Cel
 ``eco-4`` A   ECO func      +42.6      0          +4.4 ps   --        0      --          --
 ``eco-4`` B   sign-off      +24.7      0          +3.5 ps   --        1      --          --
 ``full-6``    sign-off      +27.4      0          +5.0 ps   0         0      10,672 um2  53.7%
+``place-7``   placement     -71.3      -508       --        --        --     --          52.3%
+``full-7``    detail route  +8.7       0          -3.1 ps   0         0      --          --
 ============  ============  =========  =========  ========  ========  =====  ==========  =====
+
+From ``place-7`` on, the runs build the 900 MHz grade, and their slack
+is read at a 1,111 ps core clock.
 
 Verification runs that decided something are listed in the following
 table.
@@ -57,6 +62,11 @@ Run             Check                                   Result
                 synthesis and RTL attempts              open
 ``rtl-2``       sign-off register match, equal          passes on the floorplan database;
                 registers kept apart                    54 points on random runs
+``route-3``     router's check on the whole die,        1 violation on all three gcell
+                layout B of ``eco-4``                   grids, the one sign-off found
+``repeat-1``    two builds of ``15d52f7`` side by       identical fingerprints through
+                side, and at four and eight threads     detailed routing; threads equal
+                                                        through global routing
 ==============  ======================================  =====================================
 
 Records of single problems that the runs above met are ``slew-1`` (the
@@ -76,3 +86,9 @@ gives only those checks, and the routing violation there predates the
 ECO stage. ``full-6`` is the whole run from a clean build of the
 changed ECO stage that signs the block off again, and ``release-1.0.1``
 applied the release bars to its build.
+
+``place-7`` placed the frozen netlist at 1,111 ps and classed the worst
+paths for the 900 MHz grade. ``full-7`` is its first attempt with the
+flow of 1.0.1, built stage by stage through detailed routing. Its ECO
+stage was lost when the machine stopped, and ``full-8`` runs the same
+attempt whole.

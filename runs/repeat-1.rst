@@ -59,3 +59,26 @@ floorplan's (design review C13).
 
 No build of ``15d52f7`` or later has been made on a second machine, so
 the repeat across machines is expected from this cause, not shown.
+
+3 Thread count
+==============
+
+The 900 MHz layout of ``place-7`` was built at eight threads, and a
+second checkout of the same flow at four threads, from empty build
+folders on one machine. The placed, clock tree and global-routed
+databases of the two are identical byte for byte:
+
+.. code-block:: text
+
+   3_place.odb   8201494c3a63cdb53d2e71cbed45ce1b   both
+   4_cts.odb     6ad5f270d61db9c7495d0254c66aafec   both
+   5_1_grt.odb   df8a243cc17809c87e8790bbac083231   both
+
+The first pass of detailed routing also ended with the same count at
+both thread counts (26,116 violations). The four-thread route was
+stopped in its second pass, when it, the eight-thread ECO stage and the
+rerun of ``route-3`` together ran out of memory, so whether detailed
+routing depends on the thread count is not shown here. Layouts A and B
+of ``eco-4`` had differed already at the floorplan, through the handle
+order, so their difference in placement was not a thread-count effect
+as it was first read.
