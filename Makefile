@@ -5,7 +5,8 @@
 DESIGN   := nosean_ctd
 BUILD    := build/$(DESIGN)-g900
 
-# Thread count is pinned, since placement and routing depend on it.
+# Thread count is pinned, so that a stage repeats exactly. The router
+# has not been shown to be independent of it.
 export THREADS := 8
 export TMPDIR  := /tmp
 
@@ -15,10 +16,18 @@ STA      := sta -no_init -exit -threads $(THREADS)
 
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-# The sign-off run's output and the own shift IR check's folder, from
-# which the hand-off views take their figures and IR reports
-export SIGNOFF_OUT ?= build/signoff/$(DESIGN)
-IR_SHIFT_OUT       ?= build/owncheck/ir_shift
+# Speed grades, each a sign-off configuration of the one layout, with
+# its own sign-off output from which the hand-off views take their
+# figures and IR reports. The first grade's output serves the views
+# that do not depend on the core clock.
+GRADES       := $(DESIGN)-g900 $(DESIGN)
+SIGNOFF_DIR  := build/signoff
+export SIGNOFF_OUT := $(SIGNOFF_DIR)/$(firstword $(GRADES))
+IR_SHIFT_OUT ?= build/owncheck/ir_shift
+
+# Core clock period of a grade, from its configuration's func mode
+grade_period = $(shell python3 -c "import tomllib; modes = tomllib.load(open('signoff/$(1).toml', 'rb'))['mode']; \
+                   print([mode for mode in modes if mode['name'] == 'func'][0]['vars']['CORE_PERIOD_PS'])")
 
 # --------------------------------------------------------------
 # Stage inputs
@@ -42,8 +51,8 @@ GDS_INPUTS       := $(BUILD)/6_final.odb flow/stream_gds.py
 VIEWS_INPUTS     := $(BUILD)/6_final.odb $(BUILD)/6_final.gds $(BUILD)/6_final.def $(BUILD)/6_final.v \
                     $(BUILD)/6_final.spef flow/setup.tcl flow/views.tcl flow/readback.tcl flow/readback_gds.py \
                     constraints/func.sdc constraints/shift.sdc constraints/pin_order.cfg \
-                    handoff/$(DESIGN).scan $(SIGNOFF_OUT)/report.json $(SIGNOFF_OUT)/ir/VDD.log \
-                    $(SIGNOFF_OUT)/ir/VSS.log $(IR_SHIFT_OUT)/ir_shift.log
+                    handoff/$(DESIGN).scan $(IR_SHIFT_OUT)/ir_shift.log $(foreach grade,$(GRADES),signoff/$(grade).toml \
+                    $(SIGNOFF_DIR)/$(grade)/report.json $(SIGNOFF_DIR)/$(grade)/ir/VDD.log $(SIGNOFF_DIR)/$(grade)/ir/VSS.log)
 
 .PHONY: all synth floorplan global scan place cts grt route eco final gds views scan-chains bumps picture \
         report clock-report signoff check-floorplan ci-flow ci clean fingerprints FORCE
@@ -188,8 +197,32 @@ $(BUILD)/6_final.gds: $(BUILD)/gds.sha256
 # of its own, and each view read back once by its consumer. Every
 # readback appends to readback.part, which becomes readback.txt only
 # when all have passed. ASAP7 has one set of extraction rules here, so
-# one SPEF serves every corner and is named so.
+# one SPEF serves every corner and is named so. The func SDC, Liberty,
+# timing and IR reports depend on the core clock and lie in a folder
+# per grade.
 HANDOFF := $(BUILD)/handoff
+
+define grade_views
+	mkdir -p $(HANDOFF)/$(1)
+	cp $(SIGNOFF_DIR)/$(1)/ir/VDD.log $(HANDOFF)/$(1)/$(DESIGN)_func_ir_VDD.log
+	cp $(SIGNOFF_DIR)/$(1)/ir/VSS.log $(HANDOFF)/$(1)/$(DESIGN)_func_ir_VSS.log
+	GRADE=$(1) READBACK=ir $(STA) flow/readback.tcl > $(BUILD)/readback_ir_$(1).log
+
+	GRADE=$(1) CORE_PERIOD_PS=$(call grade_period,$(1)) VIEW=sdc MODE=func \
+	    $(OPENROAD) -log $(BUILD)/views_sdc_func_$(1).log flow/views.tcl > /dev/null
+	GRADE=$(1) VIEW=lib MODE=func CORNER=ss $(OPENROAD) -log $(BUILD)/views_lib_func_ss_$(1).log flow/views.tcl > /dev/null
+	GRADE=$(1) VIEW=lib MODE=func CORNER=tt $(OPENROAD) -log $(BUILD)/views_lib_func_tt_$(1).log flow/views.tcl > /dev/null
+	GRADE=$(1) VIEW=lib MODE=func CORNER=ff $(OPENROAD) -log $(BUILD)/views_lib_func_ff_$(1).log flow/views.tcl > /dev/null
+	GRADE=$(1) READBACK=lib $(STA) flow/readback.tcl > $(BUILD)/readback_lib_$(1).log
+
+	GRADE=$(1) SIGNOFF_OUT=$(SIGNOFF_DIR)/$(1) READBACK=timing MODE=func CORNER=ss \
+	    $(STA) flow/readback.tcl > $(BUILD)/readback_func_ss_$(1).log
+	GRADE=$(1) SIGNOFF_OUT=$(SIGNOFF_DIR)/$(1) READBACK=timing MODE=func CORNER=tt \
+	    $(STA) flow/readback.tcl > $(BUILD)/readback_func_tt_$(1).log
+	GRADE=$(1) SIGNOFF_OUT=$(SIGNOFF_DIR)/$(1) READBACK=timing MODE=func CORNER=ff \
+	    $(STA) flow/readback.tcl > $(BUILD)/readback_func_ff_$(1).log
+
+endef
 
 $(HANDOFF)/readback.txt: $(BUILD)/views.sha256
 	rm -rf $(HANDOFF)
@@ -199,35 +232,24 @@ $(HANDOFF)/readback.txt: $(BUILD)/views.sha256
 	cp $(BUILD)/6_final.spef         $(HANDOFF)/$(DESIGN)_all_corners.spef
 	cp handoff/$(DESIGN).scan        $(HANDOFF)/$(DESIGN).scan
 	cp constraints/pin_order.cfg     $(HANDOFF)/pin_order.cfg
-	cp $(SIGNOFF_OUT)/ir/VDD.log     $(HANDOFF)/$(DESIGN)_func_ir_VDD.log
-	cp $(SIGNOFF_OUT)/ir/VSS.log     $(HANDOFF)/$(DESIGN)_func_ir_VSS.log
 	cp $(IR_SHIFT_OUT)/ir_shift.log  $(HANDOFF)/$(DESIGN)_shift_ir.log
 
 	klayout -zz -r flow/readback_gds.py -rd gds_file=$(HANDOFF)/$(DESIGN).gds -rd def_file=$(BUILD)/6_final.def \
 	    -rd signoff_report=$(SIGNOFF_OUT)/report.json -rd design=$(DESIGN) -rd summary=$(HANDOFF)/readback.part \
 	    > $(BUILD)/readback_gds.log
-	READBACK=ir $(STA) flow/readback.tcl > $(BUILD)/readback_ir.log
 
 	VIEW=abstract $(OPENROAD) -log $(BUILD)/views_abstract.log flow/views.tcl > /dev/null
 	READBACK=lef  $(OPENROAD) -log $(BUILD)/readback_lef.log   flow/readback.tcl > /dev/null
 
-	VIEW=sdc MODE=func  $(OPENROAD) -log $(BUILD)/views_sdc_func.log  flow/views.tcl > /dev/null
 	VIEW=sdc MODE=shift $(OPENROAD) -log $(BUILD)/views_sdc_shift.log flow/views.tcl > /dev/null
-
-	VIEW=lib MODE=func  CORNER=ss $(OPENROAD) -log $(BUILD)/views_lib_func_ss.log  flow/views.tcl > /dev/null
-	VIEW=lib MODE=func  CORNER=tt $(OPENROAD) -log $(BUILD)/views_lib_func_tt.log  flow/views.tcl > /dev/null
-	VIEW=lib MODE=func  CORNER=ff $(OPENROAD) -log $(BUILD)/views_lib_func_ff.log  flow/views.tcl > /dev/null
 	VIEW=lib MODE=shift CORNER=ss $(OPENROAD) -log $(BUILD)/views_lib_shift_ss.log flow/views.tcl > /dev/null
 	VIEW=lib MODE=shift CORNER=tt $(OPENROAD) -log $(BUILD)/views_lib_shift_tt.log flow/views.tcl > /dev/null
 	VIEW=lib MODE=shift CORNER=ff $(OPENROAD) -log $(BUILD)/views_lib_shift_ff.log flow/views.tcl > /dev/null
-	READBACK=lib $(STA) flow/readback.tcl > $(BUILD)/readback_lib.log
-
-	READBACK=timing MODE=func  CORNER=ss $(STA) flow/readback.tcl > $(BUILD)/readback_func_ss.log
-	READBACK=timing MODE=func  CORNER=tt $(STA) flow/readback.tcl > $(BUILD)/readback_func_tt.log
-	READBACK=timing MODE=func  CORNER=ff $(STA) flow/readback.tcl > $(BUILD)/readback_func_ff.log
 	READBACK=timing MODE=shift CORNER=ss $(STA) flow/readback.tcl > $(BUILD)/readback_shift_ss.log
 	READBACK=timing MODE=shift CORNER=tt $(STA) flow/readback.tcl > $(BUILD)/readback_shift_tt.log
 	READBACK=timing MODE=shift CORNER=ff $(STA) flow/readback.tcl > $(BUILD)/readback_shift_ff.log
+
+	$(foreach grade,$(GRADES),$(call grade_views,$(grade)))
 	mv $(HANDOFF)/readback.part $@
 
 # Cells, wire, vias, worst func slack and hashes of each stage's
@@ -289,8 +311,6 @@ CHECKS := check-floorplan own-scan-shift own-xcheck own-metrics own-ir-shift
 # one layout, each recording its figures in runs/signoff.csv, every
 # project check, the hand-off views and the layout picture, all run
 # even when one fails.
-GRADES := $(DESIGN)-g900 $(DESIGN)
-
 signoff:
 	$(MAKE) clean
 	status=0; \
@@ -298,7 +318,7 @@ signoff:
 	$(MAKE) fingerprints || status=1; \
 	[ $$status = 0 ] || exit 1; \
 	for grade in $(GRADES); do \
-	    signoff run signoff/$$grade.toml -j $(THREADS) --record --out build/signoff/$$grade || status=1; \
+	    signoff run signoff/$$grade.toml -j $(THREADS) --record --out $(SIGNOFF_DIR)/$$grade || status=1; \
 	done; \
 	for check in $(CHECKS); do $(MAKE) $$check || status=1; done; \
 	$(MAKE) views picture || status=1; \

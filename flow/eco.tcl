@@ -65,7 +65,12 @@ if {$mode eq "func"} {
     set_case_analysis 0 [get_ports {scan_en test_mode}]
     repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_gate_cloning
 }
-repair_timing -hold -hold_margin 5 -max_buffer_percent 2
+
+# Hold repair keeps 50 ps of setup slack. This session times new wires
+# by wire load and the ports from one reference register for both
+# corners, and in full-8 a hold buffer on coef0_ready, for a miss that
+# sign-off does not see, cost 49 ps of setup at SS.
+repair_timing -hold -hold_margin 5 -setup_margin 50 -max_buffer_percent 2
 
 # New and resized cells keep one site clear on each side, so that
 # none abuts a flop and covers the access point of its scan pins.

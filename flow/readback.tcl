@@ -11,6 +11,22 @@ source [file join [file dirname [info script]] setup.tcl]
 set readback    $::env(READBACK)
 set handoff_dir $build_dir/handoff
 
+# Func views lie in a folder per grade, named with the views
+proc mode_dir {mode} {
+    global handoff_dir
+    if {$mode eq "func"} {
+        return $handoff_dir/$::env(GRADE)
+    }
+    return $handoff_dir
+}
+
+proc mode_label {mode} {
+    if {$mode eq "func"} {
+        return "$::env(GRADE) func"
+    }
+    return $mode
+}
+
 # The kit's TT Liberty, named as its SS
 set cell_libs(tt) [string map {_SS_ _TT_} $cell_libs(ss)]
 
@@ -225,14 +241,14 @@ if {$readback eq "lib"} {
 
     set pin_edges [pin_order_edges]
     foreach mode {func shift} {
-        set sdc_text [read_file $handoff_dir/${design}_$mode.sdc]
+        set sdc_text [read_file [mode_dir $mode]/${design}_$mode.sdc]
         set clock_ports [lsort [lmap {line port} [regexp -all -inline -line {^create_clock .*\[get_ports \{(\S+)\}\]$} $sdc_text] {
             set port
         }]]
         set previous ""
         foreach corner {ss tt ff} {
             set library ${design}_${mode}_$corner
-            read_liberty $handoff_dir/$library.lib
+            read_liberty [mode_dir $mode]/$library.lib
             set cell [[sta::find_liberty $library] find_liberty_cell $design]
             if {$cell eq "NULL"} {
                 fail "lib $mode $corner: no cell $design"
@@ -303,9 +319,9 @@ if {$readback eq "lib"} {
             dict set clock_to_output $mode $corner [format %.1f $worst]
         }
         note [format "lib %s: %d ports, clocks %s; %d setup, %d hold, %d clock-to-output arcs at each corner" \
-            $mode [llength $ports] [join $clock_ports ", "] \
+            [mode_label $mode] [llength $ports] [join $clock_ports ", "] \
             [dict get $arcs setup] [dict get $arcs hold] [dict get $arcs "Reg Clk to Q"]]
-        note [format "lib %s: worst clock-to-output %s ps SS, %s TT, %s FF" $mode \
+        note [format "lib %s: worst clock-to-output %s ps SS, %s TT, %s FF" [mode_label $mode] \
             {*}[dict values [dict get $clock_to_output $mode]]]
     }
     exit
@@ -318,8 +334,8 @@ if {$readback eq "lib"} {
 # Each rail's drop as the copied report states it
 if {$readback eq "ir"} {
     foreach {mode rail path} [list \
-        func  VDD $handoff_dir/${design}_func_ir_VDD.log \
-        func  VSS $handoff_dir/${design}_func_ir_VSS.log \
+        func  VDD [mode_dir func]/${design}_func_ir_VDD.log \
+        func  VSS [mode_dir func]/${design}_func_ir_VSS.log \
         shift VDD $handoff_dir/${design}_shift_ir.log \
         shift VSS $handoff_dir/${design}_shift_ir.log] {
         set drops {}
@@ -336,7 +352,7 @@ if {$readback eq "ir"} {
         if {![dict exists $drops $rail volts] || ![dict exists $drops $rail percent]} {
             fail "ir $mode $rail: no drop in [file tail $path]"
         }
-        note [format "ir %s %s: %.2f mV, %s %% (%s)" $mode $rail \
+        note [format "ir %s %s: %.2f mV, %s %% (%s)" [mode_label $mode] $rail \
             [expr {[dict get $drops $rail volts] * 1000}] [dict get $drops $rail percent] [file tail $path]]
     }
     if {![regexp -line {^IR RESULT (PASS|FAIL)$} [read_file $handoff_dir/${design}_shift_ir.log] -> verdict]} {
@@ -352,7 +368,7 @@ if {$readback eq "ir"} {
 
 set mode   $::env(MODE)
 set corner $::env(CORNER)
-set label  "$mode $corner"
+set label  "[mode_label $mode] $corner"
 
 foreach lib [concat $cell_libs($corner) $macro_libs] {
     read_liberty $lib
@@ -398,7 +414,7 @@ if {$loaded_unannotated} {
 }
 
 # The SDC alone, without the sign-off helper
-set sdc_file $handoff_dir/${design}_$mode.sdc
+set sdc_file [mode_dir $mode]/${design}_$mode.sdc
 if {[regexp -line {^(source .*|.*(/opt/signoff|at_mean_arrival).*)$} [read_file $sdc_file] line]} {
     fail "sdc $mode: needs more than itself: $line"
 }
@@ -430,7 +446,7 @@ proc summary {side} {
 lassign [summary max] setup_wns setup_tns setup_violators
 lassign [summary min] hold_wns hold_tns hold_violators
 
-set report_file $handoff_dir/${design}_${mode}_${corner}_timing.rpt
+set report_file [mode_dir $mode]/${design}_${mode}_${corner}_timing.rpt
 set report [open $report_file w]
 puts $report "Timing of $design in $mode at [string toupper $corner], from the hand-off netlist, SPEF and SDC (ps)"
 puts $report ""

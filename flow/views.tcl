@@ -11,6 +11,13 @@ set view $::env(VIEW)
 set handoff_dir $build_dir/handoff
 file mkdir $handoff_dir
 
+# Func views depend on the core clock and lie in a folder per grade
+set mode_dir $handoff_dir
+if {[info exists ::env(MODE)] && $::env(MODE) eq "func"} {
+    set mode_dir $handoff_dir/$::env(GRADE)
+    file mkdir $mode_dir
+}
+
 # The kit's TT Liberty, named as its SS
 set cell_libs(tt) [string map {_SS_ _TT_} $cell_libs(ss)]
 
@@ -74,15 +81,15 @@ if {$view eq "sdc"} {
         read_spef -corner $corner $build_dir/6_final.spef
     }
     timing_setup $root_dir/constraints/$mode.sdc
-    write_sdc -no_timestamp $handoff_dir/${design}_$mode.sdc
+    write_sdc -no_timestamp $mode_dir/${design}_$mode.sdc
 
     # write_sdc names a cell once in each corner's library, and a
     # session with one corner would miss the others. The library is
     # widened to any and the copies dropped.
-    set source [open $handoff_dir/${design}_$mode.sdc]
+    set source [open $mode_dir/${design}_$mode.sdc]
     set lines [split [string trimright [read $source] \n] \n]
     close $source
-    set sdc [open $handoff_dir/${design}_$mode.sdc w]
+    set sdc [open $mode_dir/${design}_$mode.sdc w]
     set written {}
     foreach line $lines {
         if {[regsub -all {get_lib_cells \{[^/\{\}]+/} $line "get_lib_cells \{*/" line]} {
@@ -92,7 +99,7 @@ if {$view eq "sdc"} {
         puts $sdc $line
     }
     close $sdc
-    puts "views: $handoff_dir/${design}_$mode.sdc"
+    puts "views: $mode_dir/${design}_$mode.sdc"
     exit
 }
 
@@ -112,7 +119,7 @@ read_spef $build_dir/6_final.spef
 # inner pin, so the shift phase clocks are left out and test_clk runs
 # through the phase gates. Each arc then holds its group's latency, and
 # the top times it at the group's edge of test_clk.
-set source [open $handoff_dir/${design}_$mode.sdc]
+set source [open $mode_dir/${design}_$mode.sdc]
 set lines [split [read $source] \n]
 close $source
 set generated [lmap {line name} [regexp -all -inline -line {^create_generated_clock -name (\S+) } [join $lines \n]] {
@@ -135,7 +142,7 @@ close $model_file
 timing_setup $model_sdc
 file delete $model_sdc
 
-set model $handoff_dir/${design}_${mode}_$corner.lib
+set model $mode_dir/${design}_${mode}_$corner.lib
 write_timing_model -library_name ${design}_${mode}_$corner -cell_name $design $model
 
 # write_timing_model gives the supply ports as signal inputs. They are
