@@ -39,6 +39,8 @@ Run           Stage         WNS (ps)   TNS (ps)   Hold      Overflow  DRC    Cel
 ``full-6``    sign-off      +27.4      0          +5.0 ps   0         0      10,672 um2  53.7%
 ``place-7``   placement     -71.3      -508       --        --        --     --          52.3%
 ``full-7``    detail route  +8.7       0          -3.1 ps   0         0      --          --
+``place-8``   global route  -20.6      -20.6      +8.2 ps   --        --     --          --
+``full-8``    sign-off      -19.8      --         +4.3 ps   0         0      10,842 um2  --
 ============  ============  =========  =========  ========  ========  =====  ==========  =====
 
 From ``place-7`` on, the runs build the 900 MHz grade, and their slack
@@ -91,4 +93,6 @@ applied the release bars to its build.
 paths for the 900 MHz grade. ``full-7`` is its first attempt with the
 flow of 1.0.1, built stage by stage through detailed routing. Its ECO
 stage was lost when the machine stopped, and ``full-8`` runs the same
-attempt whole.
+attempt whole. Its ECO stage buffered a ready port for a hold miss that
+only a session with both corners shows, and it missed 900 MHz by
+19.8 ps. ``place-8`` tried fences for the loops and was not taken.
