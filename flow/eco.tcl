@@ -66,11 +66,15 @@ if {$mode eq "func"} {
     repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_gate_cloning
 }
 
-# Hold repair keeps 50 ps of setup slack. This session times new wires
-# by wire load and the ports from one reference register for both
-# corners, and in full-8 a hold buffer on coef0_ready, for a miss that
-# sign-off does not see, cost 49 ps of setup at SS.
-repair_timing -hold -hold_margin 5 -setup_margin 50 -max_buffer_percent 2
+# Port budgets count from the register nearest the mean clock arrival.
+# With both corners loaded this session picks one register for both,
+# and at FF it arrives earlier than the one that sign-off picks with FF
+# alone, so ports show hold misses that sign-off does not see. In full-8
+# repair buffered coef0_ready for one and lost 42 ps of setup at SS.
+# Hold from the ports is left to sign-off here, as this session cannot
+# time it.
+set_false_path -hold -from [all_inputs -no_clocks]
+repair_timing -hold -hold_margin 5 -max_buffer_percent 2
 
 # New and resized cells keep one site clear on each side, so that
 # none abuts a flop and covers the access point of its scan pins.
