@@ -71,9 +71,11 @@ if {$mode eq "func"} {
 # and at FF it arrives earlier than the one that sign-off picks with FF
 # alone, so ports show hold misses that sign-off does not see. In full-8
 # repair buffered coef0_ready for one and lost 42 ps of setup at SS.
-# Hold from the ports is left to sign-off here, as this session cannot
-# time it.
-set_false_path -hold -from [all_inputs -no_clocks]
+# Hold from the ports is left to sign-off here in func, as this session
+# cannot time it. In shift the scan inputs need this repair (eco-5).
+if {$mode eq "func"} {
+    set_false_path -hold -from [all_inputs -no_clocks]
+}
 repair_timing -hold -hold_margin 5 -max_buffer_percent 2
 
 # New and resized cells keep one site clear on each side, so that
