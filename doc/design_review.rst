@@ -136,11 +136,18 @@ C12     A rebuild of release 1.0 on another machine stopped     high      The EC
         pin in each of three retries. The existing wire                   point of that pin near a net routed again. The neighbour rip-up   ``full-6``
         joins the pin's M2 strap in a router window that                  and the retry are removed.
         holds no access point of the pin.
-C13     The two assembly register files of each lane swap       low       The floorplan orders them, and the clock step orders its SRAM     stage fingerprints of
-        places from run to run, even at one commit and one                taps, by instance name.                                           ``eco-4`` and ``full-6``;
-        thread count: they are taken in the order of their                                                                                  no whole run of the fix yet
+C13     The two assembly register files of each lane swap       low       The floorplan orders them, and the clock step orders its SRAM     runs ``repeat-1`` (one
+        places from run to run, even at one commit and one                taps, by instance name.                                           machine) and ``full-8``
+        thread count: they are taken in the order of their                                                                                  (a second machine)
         object handles, which follows memory addresses.
 C14     On one layout the detailed route left an M3 corner-    medium    After detailed routing the route stage runs the router's check    run ``route-3`` (layout B
-        spacing violation that the router's last count gave               again on the whole die on three gcell grids and stops on any      of ``eco-4``)
+        spacing violation that the router's last count gave               again on the whole die on three gcell grids and stops on any      of ``eco-4``); ``full-8``
         as zero; only the sign-off routing check found it.                marker that all three report.
+C15     The layout is signed off at two core clocks, but the    low       The func SDC, Liberty, timing and IR views are written and        no run yet
+        func views were written at one, and their readback                read back in a folder per grade, each against that grade's
+        compared them with one grade's sign-off figures.                  sign-off run.
+C16     At 900 MHz the ECO stage buffered coef0_ready for a     high      The ECO stage's hold repair excludes hold paths from the input    runs ``full-8``, ``eco-5``
+        hold miss seen only with SS and FF in one session,                ports in func, which sign-off times at each corner alone. A setup
+        whose port reference register differs from sign-off's            margin on hold repair did not keep the buffer off.
+        at FF; the port paths lost 41.6 ps of setup.
 ======  ======================================================  ========  ================================================================  ==============================

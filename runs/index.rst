@@ -41,6 +41,8 @@ Run           Stage         WNS (ps)   TNS (ps)   Hold      Overflow  DRC    Cel
 ``full-7``    detail route  +8.7       0          -3.1 ps   0         0      --          --
 ``place-8``   global route  -20.6      -20.6      +8.2 ps   --        --     --          --
 ``full-8``    sign-off      -19.8      --         +4.3 ps   0         0      10,842 um2  --
+``eco-5`` 2   sign-off      -1.7       --         +4.4 ps   --        --     --          --
+``eco-5`` 3   sign-off      +8.6       0          -10.9 ps  0         0      10,691 um2  --
 ============  ============  =========  =========  ========  ========  =====  ==========  =====
 
 From ``place-7`` on, the runs build the 900 MHz grade, and their slack
@@ -96,3 +98,8 @@ stage was lost when the machine stopped, and ``full-8`` runs the same
 attempt whole. Its ECO stage buffered a ready port for a hold miss that
 only a session with both corners shows, and it missed 900 MHz by
 19.8 ps. ``place-8`` tried fences for the loops and was not taken.
+
+``eco-5`` ran two changes of the ECO stage on a copy of ``full-8``'s
+routed database. The second met 900 MHz in func and missed shift hold
+on three scan input paths, which the func-only form of the change
+addresses.

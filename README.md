@@ -6,12 +6,13 @@ entropy tables and hands AC group sections to two decode lanes. Each lane
 interleaves the rANS streams of four groups through a four-cycle token
 loop and issues up to one token per cycle, and drains decoded varblocks on
 its own 64-bit coefficient port. An APB slave on its own clock holds
-configuration and status. The block is implemented flat in ASAP7 at
-800 MHz, with 13 SRAMs and full scan in four staggered shift groups.
+configuration and status. The block is implemented flat in ASAP7, with
+13 SRAMs and full scan in four staggered shift groups. It is signed off at
+800 MHz, and a 900 MHz grade is being closed on the same RTL.
 
 ![Final layout](runs/layout.png)
 
-The picture shows the final layout of run `full-6`. Each SRAM is outlined
+The picture shows the final layout of run `full-6` (800 MHz). Each SRAM is outlined
 and named by its role, the standard-cell area is shaded by unit (lane 0
 dark, lane 1 light), and the pin groups are marked on the south and west
 edges. The macros follow the specification's rows: each lane's
@@ -23,50 +24,67 @@ coefficient unit along the west edge down to its port.
 
 ## Status
 
-The block is **signed off**, and release 1.0.1 is the tag `v1.0.1`. The
-whole run `full-6` rebuilt the block with `make signoff` from an empty
-build folder in a fresh checkout of commit `07f61f9`, at eight threads:
-every stage, both ECO steps routed at the first attempt, the sign-off
-command with `--record`, the own scripts, the views and the picture. It
-gave `SIGNOFF PASS nosean_ctd: 28 passed; not applicable: frozen,
-antenna, rebuilt, levels, faults, record` (`runs/full-6.rst`), and every
-own script passed. The sign-off command with `--release` on that build
-gave `SIGNOFF PASS nosean_ctd: 29 passed; not applicable: frozen,
-antenna, rebuilt, levels, faults` (`runs/release-1.0.1.rst`).
-`signoff/pending` is empty.
+Release 1.0.1 (tag `v1.0.1`) is **signed off at 800 MHz**. The whole run
+`full-6` rebuilt it with `make signoff` from an empty build folder at
+commit `07f61f9` and gave `SIGNOFF PASS nosean_ctd: 28 passed; not
+applicable: frozen, antenna, rebuilt, levels, faults, record`, and the
+sign-off command with `--release` gave `SIGNOFF PASS nosean_ctd: 29
+passed` (`runs/full-6.rst`, `runs/release-1.0.1.rst`). Every own script
+passed. Its table is below.
 
-Release 1.0 (tag `v1.0`, run `full-5`) could not be rebuilt on another
-machine: the ECO stage's incremental routing stopped on a scan enable
-pin (DRT-1231) in each of its three retries. The cause is in
-`runs/eco-4.rst`. The router joins many scan-flop pins by an M2 wire over
-the pin's M2 strap, away from its access point, and the incremental
-router stops where one of its windows holds such a joint but no access
-point of the pin. From commit `07f61f9` the ECO stage routes again only
-the nets on changed cells and every net with such a joint near them, and
-has no retry. The changed stage routed without a retry and with no
-router violation on three layouts built here (`eco-4` A and B, and
-`full-6`). On layout B the sign-off command's slack and electrical checks
-passed, and its routing check found one corner-spacing violation that
-the main detailed route had left, which the router's own count missed
-and the ECO stage does not touch. That violation is open for layout B.
+The work on `main` is a 900 MHz grade, to be released as 1.1: one layout,
+built with the core clock at 1,111 ps, signed off at 900 MHz
+(`signoff/nosean_ctd-g900.toml`) and at 800 MHz (`signoff/nosean_ctd.toml`)
+on the same database. `constraints/func.sdc` takes the period from
+`CORE_PERIOD_PS` (1,111 ps unless set), and each configuration sets it
+for its func mode. The RTL, the outline, the pins and `shift.sdc` are
+those of 1.0.1. **The 900 MHz grade is not signed off, and release 1.1
+has not been made.** The attempts so far, each with its record:
 
-The one miss of `full-4`, the slew of the `test_mode` select net of the
-clock multiplexers (321.7 ps against 320 ps), closed when the ECO
-stage's func repair lifted the case analysis of `scan_en` and
-`test_mode` as placement does (commit `d25c2e9`, run `eco-3`): the
-worst data slew at SS is now 301.1 ps. The RTL is frozen at `GROUPS` =
-4, and the outline is fixed at 52% utilization (specification, Section
-8.1). Two RTL changes followed the freeze, each removing a register bit
-that holds no information, for the register match (`runs/rtl-1.rst`).
+| Attempt | Change | Setup at SS, 900 MHz (sign-off) | Record |
+|---|---|---|---|
+| 1 | flow of 1.0.1 at 1,111 ps | -19.8 ps, `coef0_ready` paths | `runs/full-8.rst` |
+| 2 | ECO hold repair with a 50 ps setup margin | -1.7 ps, same paths | `runs/eco-5.rst` |
+| 3 | ECO hold repair leaves port hold to sign-off | +8.6 ps; shift hold -10.9 ps on scan inputs | `runs/eco-5.rst` |
 
-What stays open is outside the sign-off command's checks and is listed
-under Section 9 of the integration notes: the SRAM views are
-typical-only models, the distribution precision is 9 bits, `GROUPS` is
-at most 5, and the block has 60,570 cells against the planned 47,000.
+Attempt 1 ran whole from an empty build folder (`full-8`, commit
+`764cf3f`). Its ECO stage, with both corners loaded, saw a hold miss on
+`coef0_ready` that sign-off, one corner at a time, does not see, and
+the buffer it inserted cost the port paths 41.6 ps. Attempts 2 and 3
+change only the ECO stage and were run on a copy of `full-8`'s routed
+database, since every stage before it repeats byte for byte. Fences
+that held each lane's loop between its distribution table and its
+memory row made the loops longer (`runs/place-8.rst`, -20.6 ps at global
+route against +9.5 ps) and were not taken. Commit `f85e003` keeps
+attempt 3's change in func only, so that the shift step repairs the
+scan inputs again; its run had not finished when this was written. The
+whole run of that flow from an empty build folder, its four-thread twin
+through the ECO stage, the views of both grades (written per grade
+from `fb33304`, not yet run) and the release are the next work.
 
-The following table gives the targets against the measured results.
-Figures of `full-6` come from commit `07f61f9`, and the own scripts ran
-on that build in the same run.
+Two changes to the flow precede the grade's first attempt:
+
+- The route stage ends with the router's own check on the whole die
+  (`flow/route_check.tcl`) and fails on any violation, so no later stage
+  builds on it. On layout B of `eco-4` the main detailed route had left an
+  M3 corner-spacing violation that the router counted as zero, which only
+  the sign-off routing check found. The check runs on three gcell grids,
+  since a single run also reports false markers on its tile edges, and on
+  layout B it finds that violation and nothing else (`runs/route-3.rst`,
+  design review C14). Why the router's count missed that violation was
+  not found: layout B's database was lost before the rerun of its route
+  had shown the pass that made it.
+- The name-ordered floorplan and clock taps (`15d52f7`, design review C13)
+  had their first runs: see Repeatability below (`runs/repeat-1.rst`).
+
+What stays open beyond the grade is outside the sign-off command's checks
+and is listed under Section 9 of the integration notes: the SRAM views
+are typical-only models, the distribution precision is 9 bits, `GROUPS`
+is at most 5, and the block has 60,570 cells against the planned 47,000.
+
+The following table gives the targets of release 1.0.1 against the
+results of `full-6`, commit `07f61f9`, at 800 MHz. The own scripts ran on
+that build in the same run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -96,21 +114,30 @@ on that build in the same run.
 ## Repeatability
 
 A stage is rebuilt only when the content of its inputs changes, and its
-result depends on the tool versions, the thread count (pinned at 8) and,
-in releases 1.0 and 1.0.1, on memory addresses. Synthesis gives the same
-netlist on every machine and thread count tried. The floorplan of `v1.0`
-and `v1.0.1` takes each lane's two assembly register files in the order
-of their object handles, so the two swap places from run to run, even on
-one machine at eight threads. Later commits order them, and the clock
-step's SRAM taps, by name; no whole run has been made of that change
-yet. Placement also depends on the thread count.
-Layouts therefore differ between rebuilds, and the sign-off result must
-not rest on an exact repeat. `make fingerprints`, which `make signoff`
-runs also when the layout stops short, writes
-`build/nosean_ctd/fingerprints.txt`: cells, area, HPWL, wire length,
-vias, worst func setup and hold, and hashes of the netlist and of the
-DEF without its date, for every stage. Each whole run's record gives it,
-so that a rebuild elsewhere shows the first stage that differs.
+result depends on the tool versions and the thread count, which is pinned
+at 8. From commit `15d52f7` the floorplan and the clock step's SRAM taps
+take the SRAMs in the order of their names. Before it, both followed the
+SRAMs' object handles, that is memory addresses, so the assembly register
+files could swap places and the taps take other names from run to run.
+
+Two fresh checkouts of `15d52f7`, built side by side on one machine at
+eight threads, gave identical fingerprints, netlist and DEF hashes
+included, at every stage through detailed routing (`runs/repeat-1.rst`).
+The whole run `full-8`, of the same flow on a second machine of the same
+kind, gave byte-identical placed, clock-tree and global-routed databases
+to those of the first machine, and the same detailed route (593,839 um of
+wire, 845,628 vias, the same route check markers) and ECO input. The
+flow therefore repeats exactly on one machine and across machines of one
+kind at eight threads. Before `15d52f7`, the rebuild of release 1.0.1
+elsewhere and layout A here first differed at the clock step, only in
+the taps' names, and detailed routing, which follows net names, then
+parted (845,399 against 844,978 vias). Builds at four and eight threads
+gave byte-identical databases through global routing; detailed routing
+at four threads is compared in `runs/full-8.rst`.
+`make fingerprints`, which `make signoff` runs
+also when the layout stops short, writes
+`build/nosean_ctd-g900/fingerprints.txt`, and each whole run's record
+gives it.
 
 ## Layout of the repository
 
@@ -144,22 +171,26 @@ The test command, which CI runs through `.ci/run`, is:
 
 It runs the flow through global placement with its constraint and supply
 checks, the sign-off function checks (lock, design, bench, coverage,
-mutants), the model self-test and the case check, the early sign-off run on
-the placed database, and the floorplan check.
+mutants), the model self-test and the case check, the early sign-off runs of
+both grades on the placed database, and the floorplan check.
 
 The flow runs stage by stage: `make synth`, `floorplan`, `global`, `scan`,
 `place`, `cts`, `grt`, `route`, `eco`, `final` and `gds`. Each stage saves
-a database under `build/nosean_ctd/` and is rebuilt only when the content
+a database under `build/nosean_ctd-g900/` and is rebuilt only when the content
 of its inputs changes. `make views` writes the hand-off views (GDS, LEF, Liberty
 of each mode at SS, TT and FF, netlist, SPEF, the SDC of each mode and the
-timing and IR reports) into `build/nosean_ctd/handoff` and reads each
-back once, after `make signoff` or a sign-off run and the own checks,
-`make scan-chains` the chain description in `handoff/`, `make bumps` the
-feed points in `signoff/nosean_ctd.bumps.toml`, and `make picture` the
-layout picture. `make signoff` rebuilds everything from a clean build
-folder, writes the stage fingerprints, runs `signoff run
-signoff/nosean_ctd.toml --record`, the own checks, the views and the
-picture. `make fingerprints` writes the fingerprints of the stages built
-so far. The own checks alone are `make own-checks`, and
-`make own-checks-negative` shows each failing on a bad input. The test
+timing and IR reports) into `build/nosean_ctd-g900/handoff` and reads each
+back once, after `make signoff` or the sign-off runs of both grades and
+the own checks. The func SDC, Liberty, timing and IR reports depend on the
+core clock and lie in a folder per grade (`handoff/nosean_ctd-g900/` and
+`handoff/nosean_ctd/` there). `make scan-chains` writes the chain
+description in `handoff/`, `make bumps` the feed points in
+`signoff/nosean_ctd.bumps.toml`, and `make picture` the layout picture.
+`make signoff` rebuilds everything from a clean build folder, writes the
+stage fingerprints, runs `signoff run --record` with
+`signoff/nosean_ctd-g900.toml` and then `signoff/nosean_ctd.toml` on the
+one layout, the own checks, the views and the picture. `make fingerprints`
+writes the fingerprints of the stages built so far. The own checks alone
+are `make own-checks`, and `make own-checks-negative` shows each failing
+on a bad input. The test
 cases are regenerated with `python3 tests/gen_cases.py`.
