@@ -140,14 +140,14 @@ C13     The two assembly register files of each lane swap       low       The fl
         places from run to run, even at one commit and one                taps, by instance name.                                           machine) and ``full-8``
         thread count: they are taken in the order of their                                                                                  (a second machine)
         object handles, which follows memory addresses.
-C14     On one layout the detailed route left an M3 corner-    medium    After detailed routing the route stage runs the router's check    run ``route-3`` (layout B
+C14     On one layout the detailed route left an M3 corner-     medium    After detailed routing the route stage runs the router's check    run ``route-3`` (layout B
         spacing violation that the router's last count gave               again on the whole die on three gcell grids and stops on any      of ``eco-4``); ``full-8``
         as zero; only the sign-off routing check found it.                marker that all three report.
-C15     The layout is signed off at two core clocks, but the    low       The func SDC, Liberty, timing and IR views are written and        no run yet
+C15     The layout is signed off at two core clocks, but the    low       The func SDC, Liberty, timing and IR views are written and        run ``full-9``
         func views were written at one, and their readback                read back in a folder per grade, each against that grade's
         compared them with one grade's sign-off figures.                  sign-off run.
-C16     At 900 MHz the ECO stage buffered coef0_ready for a     high      The ECO stage's hold repair excludes hold paths from the input    runs ``full-8``, ``eco-5``
-        hold miss seen only with SS and FF in one session,                ports in func, which sign-off times at each corner alone. A setup
-        whose port reference register differs from sign-off's            margin on hold repair did not keep the buffer off.
+C16     At 900 MHz the ECO stage buffered coef0_ready for a     high      The ECO stage's hold repair excludes hold paths from the input    runs ``full-8``, ``eco-5``,
+        hold miss seen only with SS and FF in one session,                ports in func, which sign-off times at each corner alone. A       ``full-9``
+        whose port reference register differs from sign-off's             setup margin on hold repair did not keep the buffer off.
         at FF; the port paths lost 41.6 ps of setup.
 ======  ======================================================  ========  ================================================================  ==============================

@@ -17,12 +17,17 @@ interface specification and the design by the specification.
 ========
 
 The three clocks are asynchronous to one another and need no phase
-relation at the boundary, as the following table gives.
+relation at the boundary, as the following table gives. Release 1.1 is
+one layout signed off in two speed grades: ``nosean_ctd-g900`` allows a
+core clock of up to 900 MHz (1,111 ps) and ``nosean_ctd`` up to
+800 MHz (1,250 ps), each with the port budgets of Section 4, which do
+not scale with the period. The Liberty and SDC views of each grade are
+in a folder of their own (Section 8).
 
 ==============  ===========  =============  ======  ==================================================
 Port            SDC name     Frequency      Mode    Source and conditions
 ==============  ===========  =============  ======  ==================================================
-``clk``         core_clk     800 MHz        func    core clock; stopped, or held low, in shift
+``clk``         core_clk     up to 900 MHz  func    core clock; stopped, or held low, in shift
 ``apb_pclk``    apb_clk      up to 100 MHz  func    APB clock of the system bus; stopped in shift
 ``test_clk``    test_clk     400 MHz        shift   tester clock; held low in func
 ==============  ===========  =============  ======  ==================================================
@@ -133,21 +138,24 @@ the same rail at each of those places.
 The IR limit is 3% of the supply per rail at 1.25 times the power of
 the sustained workload, and of a shift pattern toggling half the scan
 flops. The block's own drop, from the bumps to the cells, is given in
-the following table for run ``full-6`` (shift from the project's own
-script on the same build).
+the following table for run ``full-9`` (func from the sign-off runs of
+both grades, shift from the project's own script on the same build).
 
-======  ===================================  =========  =========  ============
+======  ===================================  ======     ======     =============
 Mode    Power                                VDD        VSS        Limit
-======  ===================================  =========  =========  ============
-func    91.0 mW, sustained workload          1.40%      1.64%      2.4% at 1.0 x
-shift   16.9 mW, 1.25 x half the flops       1.55%      1.51%      3% at 1.25 x
-======  ===================================  =========  =========  ============
+======  ===================================  ======     ======     =============
+func    100.1 mW, sustained workload,        1.53%      1.58%      2.4% at 1.0 x
+        900 MHz
+func    91.1 mW, sustained workload,         1.39%      1.43%      2.4% at 1.0 x
+        800 MHz
+shift   17.9 mW, 1.25 x half the flops       1.72%      1.81%      3% at 1.25 x
+======  ===================================  ======     ======     =============
 
 The analysis takes the bumps as ideal sources, so the drop of the
 package and the bumps themselves is not included. At 1.25 times the
-workload power the block's own drop in func is 2.05% (VSS), which leaves
-0.95% of the supply for the package and bumps within the 3% limit. The
-chip must keep its share within that.
+900 MHz workload power the block's own drop in func is about 1.97%
+(VSS), which leaves 1.0% of the supply for the package and bumps within
+the 3% limit. The chip must keep its share within that.
 
 7 Pin order
 ===========
@@ -201,9 +209,14 @@ west    ``scan_out``        72     M4     60.204 to 12.492
 =======
 
 ``make views`` builds the hand-off views from the final database into
-``build/nosean_ctd/handoff`` and reads each back once with the tool that
-consumes it. The following table lists them. Each was made and read back
-in run ``full-6``, the signed-off build of release 1.0.1.
+``build/nosean_ctd-g900/handoff`` and reads each back once with the tool
+that consumes it. The following table lists them. The views that depend
+on the core clock (the func SDC, the func Liberty and timing reports,
+and the func IR reports) are written for each grade, in the folders
+``nosean_ctd-g900/`` (900 MHz) and ``nosean_ctd/`` (800 MHz) there, and
+each is read back against that grade's sign-off run. Each Liberty view
+is written in a session with its one corner loaded. Each view was made
+and read back in run ``full-9``, the signed-off build of release 1.1.
 
 ===========================================  ==========================================================
 File                                         Contents
@@ -255,8 +268,8 @@ requirements where it departs from them.
 * The block has 60,570 cells after synthesis against the planned
   47,000, and 72 scan chains of 178 or 179 flops against the planned 32,
   since 12,868 scan flops do not fit 32 chains of 200.
-* Hold slack inside the block is small: +5.0 ps in func at FF and
-  +5.4 ps in shift at SS in run ``full-6``. That is all the margin the block
+* Hold slack inside the block is small: +4.0 ps in func at FF and
+  +4.2 ps in shift at SS in run ``full-9``. That is all the margin the block
   leaves for a difference between its timing alone and the chip's flat
   timing of it.
 
@@ -277,10 +290,20 @@ Release  Tag         Built from   Run     Change from the release before
                                           rebuild on another layout no longer stops on
                                           DRT-1231. RTL, constraints, pins and outline are
                                           unchanged.
+1.1      ``v1.1``    ``7560de1``  full-9  A 900 MHz grade on one new layout, built with the
+                                          core clock at 1,111 ps and signed off at 900 and
+                                          800 MHz. The func SDC takes its period from each
+                                          grade's configuration. The route stage fails on
+                                          any violation of the router's own check on the
+                                          whole die. The ECO stage's func hold repair leaves
+                                          input-port hold to sign-off. The floorplan and
+                                          the clock taps take the SRAMs in name order. The
+                                          func views are written per grade. RTL, shift
+                                          constraints, pins and outline are unchanged.
 =======  ==========  ===========  ======  ===================================================
 
 The layout of 1.0.1 differs from that of 1.0, since the floorplan and
-placement differ between runs (README, Repeatability). The views and
-figures of Sections 6 and 8 and the hold margins of Section 9 are those
-of 1.0.1.
+placement differ between runs, and that of 1.1 from both (README,
+Repeatability). The views and figures of Sections 6 and 8 and the hold
+margins of Section 9 are those of 1.1.
 

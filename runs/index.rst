@@ -43,6 +43,7 @@ Run           Stage         WNS (ps)   TNS (ps)   Hold      Overflow  DRC    Cel
 ``full-8``    sign-off      -19.8      --         +4.3 ps   0         0      10,842 um2  --
 ``eco-5`` 2   sign-off      -1.7       --         +4.4 ps   --        --     --          --
 ``eco-5`` 3   sign-off      +8.6       0          -10.9 ps  0         0      10,691 um2  --
+``full-9``    sign-off      +8.6       0          +4.0 ps   0         0      10,692 um2  53.8%
 ============  ============  =========  =========  ========  ========  =====  ==========  =====
 
 From ``place-7`` on, the runs build the 900 MHz grade, and their slack
@@ -103,3 +104,8 @@ only a session with both corners shows, and it missed 900 MHz by
 routed database. The second met 900 MHz in func and missed shift hold
 on three scan input paths, which the func-only form of the change
 addresses.
+
+``full-9`` is the whole run from a clean build of that func-only form,
+with its four-thread twin through the ECO stage (byte-identical). It
+signs the one layout off at 900 MHz and at 800 MHz, and
+``release-1.1`` applied the release bars of both grades to its build.
