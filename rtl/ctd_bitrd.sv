@@ -7,6 +7,7 @@ module ctd_bitrd #(
 ) (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
 
   input  logic               start_valid,
   input  logic [2:0]         start_slot,

@@ -4,6 +4,7 @@
 
 module ctd_cdc (
   input  logic        core_clk,
+  input  logic        scan_en,
   input  logic        core_rst_n,
   input  logic        apb_clk,
   input  logic        apb_rst_n,

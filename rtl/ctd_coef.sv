@@ -7,6 +7,7 @@ module ctd_coef #(
   input  logic         clk,
   input  logic         rst_n,
   input  logic         test_mode,
+  input  logic         scan_en,
   input  logic [7:0]   pass_id,
   // verilator lint_off SYMRSVDWORD
   input  logic         abort,
@@ -462,6 +463,7 @@ module ctd_coef #(
     .WIDTH (EVENT_BITS)
   ) u_queue (
     .clk        (clk),
+    .scan_en    (scan_en),
     .rst_n      (rst_n),
     .flush      (abort),
     .push       (push),
@@ -896,6 +898,7 @@ module ctd_coef #(
 
   ctd_coef_out u_out (
     .clk           (clk),
+    .scan_en       (scan_en),
     .rst_n         (rst_n),
     .push_valid    (read_valid),
     .push_header   (read_header),

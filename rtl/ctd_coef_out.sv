@@ -4,6 +4,7 @@
 module ctd_coef_out (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        push_valid,
   input  logic        push_header,
   input  logic        push_last,

@@ -8,6 +8,7 @@ module ctd_ctx #(
   input  logic                   clk,
   input  logic                   rst_n,
   input  logic                   test_mode,
+  input  logic                   scan_en,
 
   input  logic                   start_valid,
   input  logic [2:0]             start_slot,

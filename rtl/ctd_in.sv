@@ -7,6 +7,7 @@ module ctd_in #(
   input  logic                    clk,
   input  logic                    rst_n,
   input  logic                    test_mode,
+  input  logic                    scan_en,
   input  logic                    sec_valid,
   output logic                    sec_ready,
   input  logic [127:0]            sec_data,
@@ -492,6 +493,7 @@ module ctd_in #(
   for (genvar i = 0; i < SLOTS; i++) begin : g_slot
     ctd_in_slot u_slot (
       .clk            (clk),
+      .scan_en        (scan_en),
       .rst_n          (rst_n),
       .abort          (abort_now),
       .start_load     (start_accept_now & head_select[i]),

@@ -4,6 +4,7 @@
 module ctd_in_slot (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         abort,
 
   // Group starts

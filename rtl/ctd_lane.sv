@@ -8,6 +8,7 @@ module ctd_lane #(
   input  logic               clk,
   input  logic               rst_n,
   input  logic               test_mode,
+  input  logic               scan_en,
   input  logic               halt,
   input  logic [7:0]         pass_id,
   // verilator lint_off SYMRSVDWORD
@@ -441,6 +442,7 @@ module ctd_lane #(
     .GROUPS (GROUPS)
   ) u_bitrd (
     .clk            (clk),
+    .scan_en        (scan_en),
     .rst_n          (rst_n),
     .start_valid    (start_valid),
     .start_slot     (start_slot),
@@ -478,6 +480,7 @@ module ctd_lane #(
   ) u_rans (
     .clk           (clk),
     .test_mode     (test_mode),
+    .scan_en       (scan_en),
     .table_write   (table_valid_q && table_memory_q == 2'd0),
     .table_address (table_address_q),
     .table_data    (table_data_q[38:0]),
@@ -505,6 +508,7 @@ module ctd_lane #(
     .clk                 (clk),
     .rst_n               (rst_n),
     .test_mode           (test_mode),
+    .scan_en             (scan_en),
     .start_valid         (start_valid),
     .start_slot          (start_slot),
     .start_blocks        (start_blocks),
@@ -605,6 +609,7 @@ module ctd_lane #(
     .clk           (clk),
     .rst_n         (rst_n),
     .test_mode     (test_mode),
+    .scan_en       (scan_en),
     .pass_id       (pass_id),
     .abort         (abort_late),
     .open_valid    (event_open),

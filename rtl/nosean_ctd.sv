@@ -109,6 +109,7 @@ module nosean_ctd #(
     .clk              (core_clk_group[2]),
     .rst_n            (core_rst_n),
     .test_mode        (test_mode),
+    .scan_en          (scan_en),
     .sec_valid        (sec_valid),
     .sec_ready        (sec_ready),
     .sec_data         (sec_data),
@@ -160,6 +161,7 @@ module nosean_ctd #(
     .clk           (core_clk_group[0]),
     .rst_n         (core_rst_n),
     .test_mode     (test_mode),
+    .scan_en       (scan_en),
     .halt          (core_halt),
     .pass_id       (pass_id),
     .abort         (abort),
@@ -199,6 +201,7 @@ module nosean_ctd #(
     .clk           (core_clk_group[1]),
     .rst_n         (core_rst_n),
     .test_mode     (test_mode),
+    .scan_en       (scan_en),
     .halt          (core_halt),
     .pass_id       (pass_id),
     .abort         (abort),
@@ -253,6 +256,7 @@ module nosean_ctd #(
 
   ctd_cdc u_cdc (
     .core_clk                (core_clk_group[3]),
+    .scan_en                 (scan_en),
     .core_rst_n              (core_rst_n),
     .apb_clk                 (apb_clk_group[0]),
     .apb_rst_n               (apb_rst_n),
