@@ -78,18 +78,27 @@ detailed_placement
 
 # The tree builder would give the SRAMs a macro tree of their own,
 # clocked well before the registers. Their pins wait off the nets and
-# are tapped into their group's register tree once it is built.
+# are tapped into their group's register tree once it is built. Where
+# a clock gate drives the pin, the gate's clock pin waits instead.
 set sram_pins {}
+set sram_gates 0
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        set driver [$net getFirstOutput]
+        if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+            set iterm [[$driver getInst] findITerm CLK]
+            set net   [$iterm getNet]
+            incr sram_gates
+        }
         if {$net eq "NULL" || ![string match *clk_group* [$net getName]]} continue
         dict lappend sram_pins $inst [list $iterm $net]
         $iterm disconnect
     }
 }
-puts "clock roots: [dict size $sram_pins] SRAMs held off the group trees"
+puts "clock roots: [dict size $sram_pins] SRAMs held off the group trees, $sram_gates of their pins behind a gate"
 
 # --------------------------------------------------------------
 # Trees
@@ -233,6 +242,7 @@ estimate_parasitics -placement
 set sram_advance    29.0
 set tap_cell        BUFx12f_ASAP7_75t_$flop_vt
 set tap_delay       20.0
+set gate_delay      25.0
 set wire_delay      0.10
 set near_distance   30.0
 
@@ -246,6 +256,16 @@ proc arrival_ps {pin corner} {
 }
 
 # Output pins of the root and every tree buffer below it.
+# The SRAM pin that a tap load clocks, through its gate if it has one
+proc macro_clock_pin {pin} {
+    set inst [$pin instance]
+    if {![string match ICG* [[$inst cell] name]]} {
+        return $pin
+    }
+    set output [get_pins -of_objects $inst -filter "direction == output"]
+    return [lindex [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"] 0]
+}
+
 proc tree_drivers {root} {
     set drivers [list $root]
     set queue   [list $root]
@@ -349,9 +369,13 @@ foreach inst [sort_by_name [dict keys $sram_pins]] {
     $tap setLocation $x $y
     $tap setPlacementStatus PLACED
 
-    lassign [choose_tap $group $x $y $tap_delay] net time
+    set delay $tap_delay
+    if {[string match ICG* [[[[lindex $pins 0 0] getInst] getMaster] getName]]} {
+        set delay [expr {$tap_delay + $gate_delay}]
+    }
+    lassign [choose_tap $group $x $y $delay] net time
     [$tap findITerm A] connect $net
-    dict set taps $inst [list $tap $group $x $y $time $tap_delay]
+    dict set taps $inst [list $tap $group $x $y $time $delay]
     incr index
 }
 detailed_placement
@@ -369,7 +393,7 @@ for {set round 0} {$round <= $rounds} {incr round} {
     dict for {inst tap_info} $taps {
         set tap     [lindex $tap_info 0]
         set loads   [get_pins -of_objects [get_nets -of_objects [get_pins [$tap getName]/Y]] -filter "direction == input"]
-        set arrival [arrival_ps [lindex $loads 0] ff]
+        set arrival [arrival_ps [macro_clock_pin [lindex $loads 0]] ff]
         set error   [expr {$arrival - $target}]
         dict set errors $inst [list $arrival $error]
         set worst [expr {max($worst, abs($error))}]

@@ -57,8 +57,29 @@ foreach inst [$block getInsts] {
 }
 set flop_count [llength $flops]
 
+# A clock gate between a group net and its sinks, or NULL
+proc clock_gate_of {net} {
+    global domain_of
+    if {$net eq "NULL" || [dict exists $domain_of [$net getName]]} {
+        return NULL
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+        return NULL
+    }
+    return [$driver getInst]
+}
+
+# Registers behind a clock gate are dealt out with it, so each gate
+# drives flops of one shift group and its clock pin is the one moved.
+set gated [dict create]
 foreach inst $flops {
     set clock_net [[$inst findITerm CLK] getNet]
+    set gate [clock_gate_of $clock_net]
+    if {$gate ne "NULL"} {
+        dict lappend gated [$gate getName] $inst
+        set clock_net [[$gate findITerm CLK] getNet]
+    }
     if {$clock_net eq "NULL" || ![dict exists $domain_of [$clock_net getName]]} {
         error "scan stitch: [$inst getName] is not clocked from a group multiplexer"
     }
@@ -80,11 +101,18 @@ foreach inst $flops {
     dict set paired $name 1
     dict set paired [$second getName] 1
 }
+dict for {gate members} $gated {
+    lappend items $members
+    foreach inst $members {
+        dict set paired [$inst getName] 1
+    }
+}
 foreach inst $flops {
     if {![dict exists $paired [$inst getName]]} {
         lappend items [list $inst]
     }
 }
+puts "scan stitch: [dict size $gated] clock gates with [llength [concat {*}[dict values $gated]]] flops behind them"
 
 # --------------------------------------------------------------
 # Shift groups
@@ -127,15 +155,27 @@ set cells   [expr {1 << $hilbert_order}]
 
 set keyed {}
 foreach item $items {
-    lassign [centre [lindex $item 0]] x y
+    set x 0.0
+    set y 0.0
+    foreach inst $item {
+        lassign [centre $inst] inst_x inst_y
+        set x [expr {$x + $inst_x / [llength $item]}]
+        set y [expr {$y + $inst_y / [llength $item]}]
+    }
     set column [expr {min($cells - 1, int(($x - $core_x0) / $core_dx * $cells))}]
     set row    [expr {min($cells - 1, int(($y - $core_y0) / $core_dy * $cells))}]
     lappend keyed [list [hilbert_index $hilbert_order $column $row] $x $y $item]
 }
 set keyed [lsort -integer -index 0 [lsort -real -index 1 $keyed]]
 
+# A group may take one gate's registers beyond its even share, so the
+# last items along the curve always find room.
+set largest 1
+foreach item $items {
+    set largest [expr {max($largest, [llength $item])}]
+}
 for {set group 0} {$group < $groups} {incr group} {
-    set room($group) [expr {$flop_count / $groups + ($group < $flop_count % $groups)}]
+    set room($group) [expr {$flop_count / $groups + ($group < $flop_count % $groups) + $largest - 1}]
     set members($group) {}
 }
 
@@ -165,6 +205,10 @@ for {set group 0} {$group < $groups} {incr group} {
     foreach entry $members($group) {
         foreach inst [lindex $entry 3] {
             set iterm  [$inst findITerm CLK]
+            set gate   [clock_gate_of [$iterm getNet]]
+            if {$gate ne "NULL"} {
+                set iterm [$gate findITerm CLK]
+            }
             set target $group_net($flop_domain([$inst getName]),$group)
             if {[$iterm getNet] ne $target} {
                 $iterm disconnect
@@ -193,6 +237,10 @@ foreach entry $srams {
     set inst  [lindex $entry 3]
     set group [expr {$index % $groups}]
     foreach iterm [$inst getITerms] {
+        set gate [clock_gate_of [$iterm getNet]]
+        if {$gate ne "NULL"} {
+            set iterm [$gate findITerm CLK]
+        }
         set net [$iterm getNet]
         if {$net eq "NULL" || ![dict exists $domain_of [$net getName]]} continue
         if {$net ne $group_net(core,$group)} {
@@ -326,6 +374,24 @@ proc end_on_core_flop {ordered} {
         return [concat [lreplace $ordered $index $index] [list $inst]]
     }
     error "scan stitch: a chain holds no flop that may drive scan_out"
+}
+
+# Chains may split a gate's registers, which all shift on the group's
+# phase, so every flop is an entry of its own here, a synchronizer pair
+# excepted.
+for {set group 0} {$group < $groups} {incr group} {
+    set entries {}
+    foreach entry $members($group) {
+        set item [lindex $entry 3]
+        if {[clock_gate_of [[[lindex $item 0] findITerm CLK] getNet]] eq "NULL"} {
+            lappend entries $entry
+            continue
+        }
+        foreach inst $item {
+            lappend entries [list [lindex $entry 0] {*}[centre $inst] [list $inst]]
+        }
+    }
+    set members($group) $entries
 }
 
 set chain_flops {}

@@ -220,6 +220,21 @@ proc load_design {{database ""} {corner_list ""}} {
 proc timing_setup {sdc} {
     global dont_use_cells platform_dir
     read_sdc $sdc
+
+    # OpenSTA passes no clock edge through a clock gate whose test enable
+    # is held at 1, so in shift the registers behind the gates would go
+    # untimed here. The flow times every gate as if its test enable were
+    # low, which gives the same clock arrival, and leaves out the gate's
+    # enable check, which the open gate does not have in shift. The shift
+    # phase gates are real gates in shift and keep both. Sign-off reads
+    # the SDC alone.
+    if {[file tail $sdc] eq "shift.sdc"} {
+        foreach gate [get_cells -quiet -filter "ref_name =~ ICG*" *] {
+            if {[string match u_clkrst.* [get_full_name $gate]]} continue
+            set_case_analysis 0 [get_pins -of_objects $gate -filter "direction == input && name == SE"]
+            set_false_path -to [get_pins -of_objects $gate -filter "direction == input && name == ENA"]
+        }
+    }
     source $platform_dir/setRC.tcl
     # Clock nets are estimated on M5 (19 ohm/um) rather than at the
     # platform's 51 ohm/um, since the trees route on M4 to M7.
@@ -310,7 +325,8 @@ proc scan_flops {block} {
 # --------------------------------------------------------------
 
 # The group multiplexer at the root of a clock net's tree, as its
-# domain and group (core2, apb0), found up through the tree buffers.
+# domain and group (core2, apb0), found up through the tree buffers
+# and clock gates.
 # Empty for a net that no group multiplexer drives.
 proc clock_root {net} {
     global clock_root_cache
@@ -326,6 +342,8 @@ proc clock_root {net} {
             set root $domain$group
         } elseif {[string match BUF* [[$inst getMaster] getName]]} {
             set root [clock_root [[$inst findITerm A] getNet]]
+        } elseif {[string match ICG* [[$inst getMaster] getName]]} {
+            set root [clock_root [[$inst findITerm CLK] getNet]]
         }
     }
     set clock_root_cache($name) $root

@@ -17,15 +17,33 @@ module ctd_sram_128x64_2p (
   logic macro_ren;
   logic macro_wen;
 
-  // idle in scan shift
+  // idle in scan shift, clocks stopped
   assign macro_ren = ren & ~test_mode;
   assign macro_wen = wen & ~test_mode;
 
-  // One clock on both ports, so a read and a write of one word in the
-  // same cycle return the old word.
+  // Port clocks
+  logic read_clk;
+  logic write_clk;
+
+  ctd_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (macro_ren),
+    .test_enable (1'b0),
+    .gated_clk   (read_clk)
+  );
+
+  ctd_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (macro_wen),
+    .test_enable (1'b0),
+    .gated_clk   (write_clk)
+  );
+
+  // Both port clocks are gated from one clock, so a read and a write of
+  // one word in the same cycle return the old word.
   fakeregfile_128x64 u_macro (
-    .rclk      (clk),
-    .wclk      (clk),
+    .rclk      (read_clk),
+    .wclk      (write_clk),
     .ren_in    (macro_ren),
     .raddr_in  (raddr),
     .rdata_out (rdata),
