@@ -15,21 +15,12 @@ module ctd_sram_2048x39 (
   logic macro_ce;
   logic macro_we;
 
-  // idle in scan shift, clock stopped
+  // idle in scan shift
   assign macro_ce = ce & ~test_mode;
   assign macro_we = we & ~test_mode;
 
-  logic macro_clk;
-
-  ctd_clock_gate u_gate (
-    .clk         (clk),
-    .enable      (macro_ce),
-    .test_enable (1'b0),
-    .gated_clk   (macro_clk)
-  );
-
   fakeram7_2048x39 u_macro (
-    .clk     (macro_clk),
+    .clk     (clk),
     .ce_in   (macro_ce),
     .we_in   (macro_we),
     .addr_in (addr),
