@@ -180,17 +180,24 @@ module ctd_cdc (
   // Held data, read by the APB side two APB edges after the request
   // toggles at the earliest, so its path needs a maximum delay of one APB
   // period.
-  always_ff @(posedge core_clk) begin
-    if (core_snapshot_take) begin
-      core_snapshot_idle         <= core_idle_reg;
-      core_snapshot_tables_ready <= core_tables_ready_reg;
-      core_snapshot_pass_id      <= core_pass_id_reg;
-      core_snapshot_events       <= core_sticky;
-      core_snapshot_tokens0      <= core_tokens0;
-      core_snapshot_tokens1      <= core_tokens1;
-      core_snapshot_blocks       <= core_blocks;
-      core_snapshot_clear_ack    <= core_clear_ack;
-    end
+  logic        core_snapshot_clk;
+
+  ctd_clock_gate u_snapshot_gate (
+    .clk         (core_clk),
+    .enable      (core_snapshot_take),
+    .test_enable (scan_en),
+    .gated_clk   (core_snapshot_clk)
+  );
+
+  always_ff @(posedge core_snapshot_clk) begin
+    core_snapshot_idle         <= core_idle_reg;
+    core_snapshot_tables_ready <= core_tables_ready_reg;
+    core_snapshot_pass_id      <= core_pass_id_reg;
+    core_snapshot_events       <= core_sticky;
+    core_snapshot_tokens0      <= core_tokens0;
+    core_snapshot_tokens1      <= core_tokens1;
+    core_snapshot_blocks       <= core_blocks;
+    core_snapshot_clear_ack    <= core_clear_ack;
   end
 
   // ==============================================================

@@ -424,12 +424,21 @@ module ctd_in #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic  lane_data_clk;
+
+  ctd_clock_gate u_lane_data_gate (
+    .clk         (clk),
+    .enable      (table_write_first | table_write_second | desc_pass_now),
+    .test_enable (scan_en),
+    .gated_clk   (lane_data_clk)
+  );
+
+  always_ff @(posedge lane_data_clk) begin
     if (table_write_first) begin
       lane_data_q <= (table_mem_q == 2'd1) ? beat_q : {64'd0, beat_q[63:0]};
     end else if (table_write_second) begin
       lane_data_q <= {64'd0, beat_q[127:64]};
-    end else if (desc_pass_now) begin
+    end else begin
       lane_data_q <= beat_q;
     end
   end
@@ -580,7 +589,16 @@ module ctd_in #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic  start_clk;
+
+  ctd_clock_gate u_start_gate (
+    .clk         (clk),
+    .enable      (start_any != 2'b00),
+    .test_enable (scan_en),
+    .gated_clk   (start_clk)
+  );
+
+  always_ff @(posedge start_clk) begin
     for (int lane = 0; lane < 2; lane++) begin
       if (start_any[lane]) begin
         start_slot_q[lane]   <= start_pick_slot[lane];
@@ -742,10 +760,17 @@ module ctd_in #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (fetch_valid_q) begin
-      word_data_q <= buffer_read_data;
-    end
+  logic  word_data_clk;
+
+  ctd_clock_gate u_word_data_gate (
+    .clk         (clk),
+    .enable      (fetch_valid_q),
+    .test_enable (scan_en),
+    .gated_clk   (word_data_clk)
+  );
+
+  always_ff @(posedge word_data_clk) begin
+    word_data_q <= buffer_read_data;
   end
 
   assign word_grant = word_grant_q;

@@ -5,7 +5,9 @@ module ctd_in_slot (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
+  // verilator lint_off SYMRSVDWORD
   input  logic         abort,
+  // verilator lint_on SYMRSVDWORD
 
   // Group starts
   input  logic         start_load,
@@ -95,12 +97,19 @@ module ctd_in_slot (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (start_load) begin
-      next_bits   <= start_bits;
-      next_blocks <= start_blocks;
-      next_group  <= start_group;
-    end
+  logic  next_clk;
+
+  ctd_clock_gate u_next_gate (
+    .clk         (clk),
+    .enable      (start_load),
+    .test_enable (scan_en),
+    .gated_clk   (next_clk)
+  );
+
+  always_ff @(posedge next_clk) begin
+    next_bits   <= start_bits;
+    next_blocks <= start_blocks;
+    next_group  <= start_group;
   end
 
   // ============================================================

@@ -75,12 +75,19 @@ module ctd_lane #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (tab_valid) begin
-      table_memory_q  <= tab_mem;
-      table_address_q <= tab_addr;
-      table_data_q    <= tab_data;
-    end
+  logic  table_clk;
+
+  ctd_clock_gate u_table_gate (
+    .clk         (clk),
+    .enable      (tab_valid),
+    .test_enable (scan_en),
+    .gated_clk   (table_clk)
+  );
+
+  always_ff @(posedge table_clk) begin
+    table_memory_q  <= tab_mem;
+    table_address_q <= tab_addr;
+    table_data_q    <= tab_data;
   end
 
   // ============================================================
@@ -313,7 +320,22 @@ module ctd_lane #(
       end else if (issue_valid && issue_grant[slot] && issue_count) begin
         blocks_left[slot] <= blocks_left[slot] - 12'd1;
       end
-      if (start_valid && start_slot == 3'(slot)) begin
+    end
+  end
+
+  // Group ids, one gate for every slot
+  logic  group_id_clk;
+
+  ctd_clock_gate u_group_id_gate (
+    .clk         (clk),
+    .enable      (start_valid),
+    .test_enable (scan_en),
+    .gated_clk   (group_id_clk)
+  );
+
+  always_ff @(posedge group_id_clk) begin
+    for (int slot = 0; slot < GROUPS; slot++) begin
+      if (start_slot == 3'(slot)) begin
         group_id[slot] <= start_group;
       end
     end
