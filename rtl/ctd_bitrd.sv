@@ -120,17 +120,13 @@ module ctd_bitrd #(
       take_token = s4_valid && s4_slot == 3'(slot);
 
       if (!rst_n) begin
-        read_pointer[slot]   <= '0;
-        write_word[slot]     <= 1'b0;
-        fill[slot]           <= '0;
-        bits_left[slot]      <= '0;
-        bits_to_arrive[slot] <= '0;
+        read_pointer[slot] <= '0;
+        fill[slot]         <= '0;
+        bits_left[slot]    <= '0;
       end else if (start_valid && start_slot == 3'(slot)) begin
-        read_pointer[slot]   <= '0;
-        write_word[slot]     <= 1'b0;
-        fill[slot]           <= '0;
-        bits_left[slot]      <= start_bits;
-        bits_to_arrive[slot] <= start_bits;
+        read_pointer[slot] <= '0;
+        fill[slot]         <= '0;
+        bits_left[slot]    <= start_bits;
       end else begin
         if (take_load) begin
           read_pointer[slot] <= 7'd32;
@@ -143,23 +139,57 @@ module ctd_bitrd #(
           fill[slot] <= (take_load ? load_fill_after : (take_token ? fill_after : fill[slot]))
                       + (arrive ? REFILL_LEVEL : 8'd0);
         end
-        if (arrive) begin
-          write_word[slot]     <= ~write_word[slot];
-          bits_to_arrive[slot] <= remaining_after;
-        end
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int slot = 0; slot < GROUPS; slot++) begin
-      if (word_valid && word_slot == 3'(slot) && slot_live[slot]) begin
-        if (write_word[slot]) begin
-          window_high[slot] <= word_data;
-        end else begin
-          window_low[slot] <= word_data;
-        end
+  // Arrival counts and window words, gated per slot
+  logic [GROUPS-1:0]  arrive_clk;
+  logic [GROUPS-1:0]  low_clk;
+  logic [GROUPS-1:0]  high_clk;
+
+  for (genvar slot = 0; slot < GROUPS; slot++) begin : g_slot
+    ctd_clock_gate u_arrive_gate (
+      .clk         (clk),
+      .enable      (!rst_n || (start_valid && start_slot == 3'(slot))
+                    || (word_valid && word_slot == 3'(slot) && slot_live[slot])),
+      .test_enable (scan_en),
+      .gated_clk   (arrive_clk[slot])
+    );
+
+    ctd_clock_gate u_low_gate (
+      .clk         (clk),
+      .enable      (word_valid && word_slot == 3'(slot) && slot_live[slot] && !write_word[slot]),
+      .test_enable (scan_en),
+      .gated_clk   (low_clk[slot])
+    );
+
+    ctd_clock_gate u_high_gate (
+      .clk         (clk),
+      .enable      (word_valid && word_slot == 3'(slot) && slot_live[slot] && write_word[slot]),
+      .test_enable (scan_en),
+      .gated_clk   (high_clk[slot])
+    );
+
+    always_ff @(posedge arrive_clk[slot]) begin
+      if (!rst_n) begin
+        write_word[slot]     <= 1'b0;
+        bits_to_arrive[slot] <= '0;
+      end else if (start_valid && start_slot == 3'(slot)) begin
+        write_word[slot]     <= 1'b0;
+        bits_to_arrive[slot] <= start_bits;
+      end else begin
+        write_word[slot]     <= ~write_word[slot];
+        bits_to_arrive[slot] <= remaining_after;
       end
+    end
+
+    always_ff @(posedge low_clk[slot]) begin
+      window_low[slot] <= word_data;
+    end
+
+    always_ff @(posedge high_clk[slot]) begin
+      window_high[slot] <= word_data;
     end
   end
 

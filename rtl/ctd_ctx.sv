@@ -185,20 +185,17 @@ module ctd_ctx #(
       last_of_beat = (queue_index[slot] == 2'd3) || (blocks_to_take[slot] == 12'd1);
 
       if (!rst_n || slot_clear[slot]) begin
-        queue_head[slot]     <= 1'b0;
-        queue_count[slot]    <= '0;
-        queue_index[slot]    <= '0;
-        blocks_to_take[slot] <= '0;
-        desc_taken[slot]     <= 1'b0;
+        queue_head[slot]  <= 1'b0;
+        queue_count[slot] <= '0;
+        queue_index[slot] <= '0;
+        desc_taken[slot]  <= 1'b0;
       end else begin
         desc_taken[slot] <= take[slot] & last_of_beat;
         if (start_valid && start_slot == 3'(slot)) begin
-          queue_head[slot]     <= 1'b0;
-          queue_index[slot]    <= '0;
-          blocks_to_take[slot] <= start_blocks;
+          queue_head[slot]  <= 1'b0;
+          queue_index[slot] <= '0;
         end else if (take[slot]) begin
-          blocks_to_take[slot] <= blocks_to_take[slot] - 12'd1;
-          queue_index[slot]    <= last_of_beat ? 2'd0 : queue_index[slot] + 2'd1;
+          queue_index[slot] <= last_of_beat ? 2'd0 : queue_index[slot] + 2'd1;
           if (last_of_beat) begin
             queue_head[slot] <= ~queue_head[slot];
           end
@@ -214,13 +211,22 @@ module ctd_ctx #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int slot = 0; slot < GROUPS; slot++) begin
-      logic  tail;
-      tail = queue_head[slot] ^ queue_count[slot][0];
-      if (desc_valid && desc_slot == 3'(slot)) begin
+  // Queue entries, a gate per slot and beat
+  logic [GROUPS-1:0][BEATS-1:0]  queue_clk;
+
+  for (genvar slot = 0; slot < GROUPS; slot++) begin : g_queue
+    for (genvar beat = 0; beat < BEATS; beat++) begin : g_beat
+      ctd_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (desc_valid && desc_slot == 3'(slot)
+                      && (queue_head[slot] ^ queue_count[slot][0]) == 1'(beat)),
+        .test_enable (scan_en),
+        .gated_clk   (queue_clk[slot][beat])
+      );
+
+      always_ff @(posedge queue_clk[slot][beat]) begin
         for (int index = 0; index < 4; index++) begin
-          queue_entry[slot][tail][index] <= desc_data[32 * index +: 17];
+          queue_entry[slot][beat][index] <= desc_data[32 * index +: 17];
         end
       end
     end
@@ -314,18 +320,70 @@ module ctd_ctx #(
 
   always_ff @(posedge clk) begin
     for (int slot = 0; slot < GROUPS; slot++) begin
+      if (s4_commit && s4_slot == 3'(slot)) begin
+        coefficient_context[slot] <= s4_context;
+      end
+    end
+  end
+
+  // Descriptors and block counts, gated per slot
+  // The issue grant and the take come late in the cycle, so these gates
+  // open on register terms that each of those loads implies, and the
+  // loads keep their own conditions.
+  logic [GROUPS-1:0]  block_clk;
+  logic [GROUPS-1:0]  take_clk;
+
+  for (genvar slot = 0; slot < GROUPS; slot++) begin : g_descriptor
+    ctd_clock_gate u_block_gate (
+      .clk         (clk),
+      .enable      (count_state[slot] == COUNT_READY
+                    && (s4_hot[slot] ? !s4_next_coefficient : !next_coefficient[slot])),
+      .test_enable (scan_en),
+      .gated_clk   (block_clk[slot])
+    );
+
+    ctd_clock_gate u_take_gate (
+      .clk         (clk),
+      .enable      (!rst_n || slot_clear[slot] || (start_valid && start_slot == 3'(slot))
+                    || (slot_live[slot] && count_state[slot] == COUNT_EMPTY
+                        && !count_in_flight[slot] && !write_pending[slot])),
+      .test_enable (scan_en),
+      .gated_clk   (take_clk[slot])
+    );
+
+    always_ff @(posedge block_clk[slot]) begin
       if (issue_valid && issue_grant[slot] && issue_count) begin
         block_descriptor[slot] <= count_descriptor[slot];
       end
-      if (engine_form && engine_slot == 3'(slot)) begin
-        count_context[slot] <= {engine_set, count_local[7:0]};
+    end
+
+    always_ff @(posedge take_clk[slot]) begin
+      if (!rst_n || slot_clear[slot]) begin
+        blocks_to_take[slot] <= '0;
+      end else if (start_valid && start_slot == 3'(slot)) begin
+        blocks_to_take[slot] <= start_blocks;
+      end else if (take[slot]) begin
+        blocks_to_take[slot] <= blocks_to_take[slot] - 12'd1;
       end
       if (take[slot]) begin
         count_descriptor[slot] <= queue_front[slot];
       end
-      if (s4_commit && s4_slot == 3'(slot)) begin
-        coefficient_context[slot] <= s4_context;
-      end
+    end
+  end
+
+  // Count writes, one gate for every slot
+  // The commit settles late, so the gate opens on every count token in cycle 4.
+  logic  write_clk;
+
+  ctd_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (s4_valid && s4_count),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    for (int slot = 0; slot < GROUPS; slot++) begin
       if (s4_commit && s4_count && s4_slot == 3'(slot)) begin
         write_count[slot] <= s4_value;
       end
@@ -593,6 +651,24 @@ module ctd_ctx #(
 
   assign count_local    = (prediction < 8'd8) ? 9'(prediction) : 9'd4 + 9'(prediction >> 1);
   assign engine_form    = (engine_state == ENGINE_FORM) && !engine_cancel;
+
+  // Count contexts, one gate for every slot
+  logic  form_clk;
+
+  ctd_clock_gate u_form_gate (
+    .clk         (clk),
+    .enable      (engine_state == ENGINE_FORM),
+    .test_enable (scan_en),
+    .gated_clk   (form_clk)
+  );
+
+  always_ff @(posedge form_clk) begin
+    for (int slot = 0; slot < GROUPS; slot++) begin
+      if (engine_form && engine_slot == 3'(slot)) begin
+        count_context[slot] <= {engine_set, count_local[7:0]};
+      end
+    end
+  end
 
   // ============================================================
   // Issue: context map address
