@@ -89,16 +89,14 @@ foreach corner {ss ff} {
 puts $out ""
 puts $out "SRAM clock latency in ps, and its advance on the core register mean."
 puts $out ""
-puts $out [format "%-44s %-5s %8s %8s %8s %8s" SRAM tree "ss" "advance" "ff" "advance"]
+puts $out [format "%-50s %-5s %8s %8s %8s %8s" "SRAM clock pin" tree "ss" "advance" "ff" "advance"]
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
-    set line [format "%-44s" [$inst getName]]
-    set first 1
     foreach iterm [$inst getITerms] {
-        if {[[$iterm getMTerm] getName] ni {clk rclk}} continue
+        if {[[$iterm getMTerm] getName] ni {clk rclk wclk}} continue
         set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
         set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
-        append line [format " %-5s" [sink_group $pin]]
+        set line [format "%-50s %-5s" "[$inst getName]/[[$iterm getMTerm] getName]" [sink_group $pin]]
         foreach corner {ss ff} {
             if {![dict exists $times core_clk $corner]} {
                 append line [format " %8s %8s" -- --]
@@ -107,8 +105,8 @@ foreach inst [$block getInsts] {
             set time [expr {[dict get $times core_clk $corner] * 1e12}]
             append line [format " %8.1f %8.1f" $time [expr {$mean_of($corner,core_clk) - $time}]]
         }
+        puts $out $line
     }
-    puts $out $line
 }
 
 # --------------------------------------------------------------
@@ -146,6 +144,64 @@ foreach corner {ss ff} {
         }
         puts $out $line
     }
+}
+
+# --------------------------------------------------------------
+# Clock cells and levels
+# --------------------------------------------------------------
+
+# Cells from a register's clock pin up to its group multiplexer
+proc clock_levels {net} {
+    global level_cache
+    if {[info exists level_cache([$net getName])]} {
+        return $level_cache([$net getName])
+    }
+    set levels {0 0}
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL"} {
+        set inst   [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match BUF* $master]} {
+            lassign [clock_levels [[$inst findITerm A] getNet]] buffers gates
+            set levels [list [expr {$buffers + 1}] $gates]
+        } elseif {[string match ICG* $master] && ![string match u_clkrst.* [$inst getName]]} {
+            lassign [clock_levels [[$inst findITerm CLK] getNet]] buffers gates
+            set levels [list $buffers [expr {$gates + 1}]]
+        }
+    }
+    set level_cache([$net getName]) $levels
+    return $levels
+}
+
+set clock_cells [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(BUF|INV|ICG)} $master -> kind]} continue
+    set output [$inst findITerm [expr {$kind eq "ICG" ? "GCLK" : "Y"}]]
+    if {[$output getNet] eq "NULL" || [clock_root [$output getNet]] eq ""} continue
+    dict incr clock_cells $master
+}
+puts $out ""
+puts $out "Cells on the group clock trees."
+puts $out ""
+foreach master [lsort [dict keys $clock_cells]] {
+    set count [dict get $clock_cells $master]
+    puts $out [format "%-28s %6d" $master $count]
+}
+
+set level_counts [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL"} continue
+    lassign [clock_levels $net] buffers gates
+    dict incr level_counts "$buffers buffers, $gates gates"
+}
+puts $out ""
+puts $out "Scan flops by the clock cells between their clock pin and the group multiplexer."
+puts $out ""
+foreach key [lsort -dictionary [dict keys $level_counts]] {
+    puts $out [format "%-24s %6d" $key [dict get $level_counts $key]]
 }
 
 close $out

@@ -89,7 +89,12 @@ foreach inst [$block getInsts] {
         if {$net eq "NULL"} continue
         set driver [$net getFirstOutput]
         if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
-            set iterm [[$driver getInst] findITerm CLK]
+            # The gate drives 25 fF of pin, so it goes beside the pin, and
+            # the tap then beside the gate.
+            set gate [$driver getInst]
+            lassign [$iterm getAvgXY] found x y
+            $gate setLocation $x $y
+            set iterm [$gate findITerm CLK]
             set net   [$iterm getNet]
             incr sram_gates
         }
@@ -99,6 +104,7 @@ foreach inst [$block getInsts] {
     }
 }
 puts "clock roots: [dict size $sram_pins] SRAMs held off the group trees, $sram_gates of their pins behind a gate"
+detailed_placement
 
 # --------------------------------------------------------------
 # Trees

@@ -164,18 +164,17 @@ foreach item $items {
     }
     set column [expr {min($cells - 1, int(($x - $core_x0) / $core_dx * $cells))}]
     set row    [expr {min($cells - 1, int(($y - $core_y0) / $core_dy * $cells))}]
-    lappend keyed [list [hilbert_index $hilbert_order $column $row] $x $y $item]
+    set is_gated [expr {[clock_gate_of [[[lindex $item 0] findITerm CLK] getNet]] ne "NULL"}]
+    lappend keyed [list [hilbert_index $hilbert_order $column $row] $x $y $item $is_gated]
 }
 set keyed [lsort -integer -index 0 [lsort -real -index 1 $keyed]]
 
-# A group may take one gate's registers beyond its even share, so the
-# last items along the curve always find room.
-set largest 1
-foreach item $items {
-    set largest [expr {max($largest, [llength $item])}]
-}
+# Gated items go first, each a run of its own, and the single flops then
+# fill every group to its even share.
+set keyed [lsort -integer -decreasing -index 4 $keyed]
+
 for {set group 0} {$group < $groups} {incr group} {
-    set room($group) [expr {$flop_count / $groups + ($group < $flop_count % $groups) + $largest - 1}]
+    set room($group) [expr {$flop_count / $groups + ($group < $flop_count % $groups)}]
     set members($group) {}
 }
 
