@@ -263,8 +263,8 @@ if {![file exists $placed_db]} {
 # Group of each flop, from its clock pin back to a phase gate
 # --------------------------------------------------------------
 
-# Through the clock tree to the group multiplexer, then from its shift
-# input back to the phase gate. A copy of a phase gate (made by the tree
+# Through the clock tree and clock gates to the group multiplexer, then
+# from its shift input back to the phase gate. A copy of a phase gate (made by the tree
 # or repair steps) still gives the group, but it fails the check, because
 # the shift constraints create the group clock on the named gate alone.
 array set net_group {}
@@ -291,6 +291,8 @@ proc net_group {net} {
             set group [net_group [[$inst findITerm A1] getNet]]
         } elseif {[buffer_kind $inst] ne ""} {
             set group [net_group [[$inst findITerm A] getNet]]
+        } elseif {[string match ICG* [[$inst getMaster] getName]]} {
+            set group [net_group [[$inst findITerm CLK] getNet]]
         }
     }
     set net_group($net) $group
