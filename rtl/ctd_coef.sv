@@ -206,9 +206,19 @@ module ctd_coef #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Open clock, for the slot and handle tables
+  logic open_clk;
+
+  ctd_clock_gate u_open_gate (
+    .clk         (clk),
+    .enable      (open_fire),
+    .test_enable (scan_en),
+    .gated_clk   (open_clk)
+  );
+
+  always_ff @(posedge open_clk) begin
     for (int s = 0; s < GROUPS; s++) begin
-      if (open_fire && in_open_slot == 3'(s)) begin
+      if (in_open_slot == 3'(s)) begin
         latest_handle[s] <= alloc_handle;
         latest_size[s]   <= in_open_desc[11:10];
       end
@@ -287,17 +297,32 @@ module ctd_coef #(
   end
 
   // Header fields
-  always_ff @(posedge clk) begin
-    if (open_fire) begin
-      table_desc[alloc_handle]  <= in_open_desc;
-      table_nz[alloc_handle]    <= in_open_nz;
-      table_group[alloc_handle] <= in_open_group;
-      table_slot[alloc_handle]  <= in_open_slot;
-    end
+  always_ff @(posedge open_clk) begin
+    table_desc[alloc_handle]  <= in_open_desc;
+    table_nz[alloc_handle]    <= in_open_nz;
+    table_group[alloc_handle] <= in_open_group;
+    table_slot[alloc_handle]  <= in_open_slot;
   end
 
   // Band map
-  always_ff @(posedge clk) begin
+  logic map_valid_clk;
+  logic claim_clk;
+
+  ctd_clock_gate u_map_valid_gate (
+    .clk         (clk),
+    .enable      (!rst_n || open_fire || claim_fire),
+    .test_enable (scan_en),
+    .gated_clk   (map_valid_clk)
+  );
+
+  ctd_clock_gate u_claim_gate (
+    .clk         (clk),
+    .enable      (claim_fire),
+    .test_enable (scan_en),
+    .gated_clk   (claim_clk)
+  );
+
+  always_ff @(posedge map_valid_clk) begin
     for (int h = 0; h < HANDLES; h++) begin
       if (!rst_n) begin
         map_valid[h] <= '0;
@@ -309,10 +334,8 @@ module ctd_coef #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (claim_fire) begin
-      map_band[resolve_event.control.handle][resolve_event.band_slot] <= claim_band;
-    end
+  always_ff @(posedge claim_clk) begin
+    map_band[resolve_event.control.handle][resolve_event.band_slot] <= claim_band;
   end
 
   // ============================================================
@@ -592,10 +615,8 @@ module ctd_coef #(
   end
 
   // Band owner
-  always_ff @(posedge clk) begin
-    if (claim_fire) begin
-      band_owner[claim_band] <= resolve_event.control.handle;
-    end
+  always_ff @(posedge claim_clk) begin
+    band_owner[claim_band] <= resolve_event.control.handle;
   end
 
   // ============================================================
@@ -736,10 +757,17 @@ module ctd_coef #(
   logic [4:0]           drain_count_next;
   logic                 drain_pop;
 
-  always_ff @(posedge clk) begin
-    if (complete_fire) begin
-      drain_entry[drain_write_pointer] <= {commit_cut, commit_handle};
-    end
+  logic drain_entry_clk;
+
+  ctd_clock_gate u_drain_entry_gate (
+    .clk         (clk),
+    .enable      (complete_fire),
+    .test_enable (scan_en),
+    .gated_clk   (drain_entry_clk)
+  );
+
+  always_ff @(posedge drain_entry_clk) begin
+    drain_entry[drain_write_pointer] <= {commit_cut, commit_handle};
   end
 
   assign drain_count_next = drain_count + 5'(complete_fire) - 5'(drain_pop);
@@ -827,26 +855,33 @@ module ctd_coef #(
   end
 
   // Header and band map copy
-  always_ff @(posedge clk) begin
-    if (fetch_valid) begin
-      drain_header <= {8'd0,
-                       pass_id,
-                       table_group[fetch_handle],
-                       2'd0,
-                       fetch_cut,
-                       table_slot[fetch_handle],
-                       table_nz[fetch_handle],
-                       table_desc[fetch_handle]};
-      // A varblock's last beat ends a band, so only that band is held
-      case (table_desc[fetch_handle][11:10])
-        2'd0:    drain_last_band <= 2'd0;
-        2'd3:    drain_last_band <= 2'd3;
-        default: drain_last_band <= 2'd1;
-      endcase
-      drain_map_valid <= map_valid[fetch_handle];
-      for (int i = 0; i < 4; i++) begin
-        drain_map_band[i] <= map_band[fetch_handle][i];
-      end
+  logic fetch_clk;
+
+  ctd_clock_gate u_fetch_gate (
+    .clk         (clk),
+    .enable      (fetch_valid),
+    .test_enable (scan_en),
+    .gated_clk   (fetch_clk)
+  );
+
+  always_ff @(posedge fetch_clk) begin
+    drain_header <= {8'd0,
+                     pass_id,
+                     table_group[fetch_handle],
+                     2'd0,
+                     fetch_cut,
+                     table_slot[fetch_handle],
+                     table_nz[fetch_handle],
+                     table_desc[fetch_handle]};
+    // A varblock's last beat ends a band, so only that band is held
+    case (table_desc[fetch_handle][11:10])
+      2'd0:    drain_last_band <= 2'd0;
+      2'd3:    drain_last_band <= 2'd3;
+      default: drain_last_band <= 2'd1;
+    endcase
+    drain_map_valid <= map_valid[fetch_handle];
+    for (int i = 0; i < 4; i++) begin
+      drain_map_band[i] <= map_band[fetch_handle][i];
     end
   end
 

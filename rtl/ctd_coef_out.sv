@@ -68,8 +68,18 @@ module ctd_coef_out (
     end
   end
 
-  // Store
-  always_ff @(posedge clk) begin
+  // Store. The gate opens on every push and push_to_store still
+  // selects the load, to keep coef_ready off the gate's enable.
+  logic store_clk;
+
+  ctd_clock_gate u_store_gate (
+    .clk         (clk),
+    .enable      (push_valid),
+    .test_enable (scan_en),
+    .gated_clk   (store_clk)
+  );
+
+  always_ff @(posedge store_clk) begin
     if (push_to_store) begin
       store[store_write] <= {push_header, push_last, push_data};
     end
