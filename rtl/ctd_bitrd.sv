@@ -149,6 +149,11 @@ module ctd_bitrd #(
   logic [GROUPS-1:0]  high_clk;
 
   for (genvar slot = 0; slot < GROUPS; slot++) begin : g_slot
+    logic         word_select;
+    logic [23:0]  arrival_count;
+    logic [63:0]  low_word;
+    logic [63:0]  high_word;
+
     ctd_clock_gate u_arrive_gate (
       .clk         (clk),
       .enable      (!rst_n || (start_valid && start_slot == 3'(slot))
@@ -173,24 +178,29 @@ module ctd_bitrd #(
 
     always_ff @(posedge arrive_clk[slot]) begin
       if (!rst_n) begin
-        write_word[slot]     <= 1'b0;
-        bits_to_arrive[slot] <= '0;
+        word_select   <= 1'b0;
+        arrival_count <= '0;
       end else if (start_valid && start_slot == 3'(slot)) begin
-        write_word[slot]     <= 1'b0;
-        bits_to_arrive[slot] <= start_bits;
+        word_select   <= 1'b0;
+        arrival_count <= start_bits;
       end else begin
-        write_word[slot]     <= ~write_word[slot];
-        bits_to_arrive[slot] <= remaining_after;
+        word_select   <= ~word_select;
+        arrival_count <= remaining_after;
       end
     end
 
     always_ff @(posedge low_clk[slot]) begin
-      window_low[slot] <= word_data;
+      low_word <= word_data;
     end
 
     always_ff @(posedge high_clk[slot]) begin
-      window_high[slot] <= word_data;
+      high_word <= word_data;
     end
+
+    assign write_word[slot]     = word_select;
+    assign bits_to_arrive[slot] = arrival_count;
+    assign window_low[slot]     = low_word;
+    assign window_high[slot]    = high_word;
   end
 
   // ============================================================

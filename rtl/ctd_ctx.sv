@@ -216,6 +216,8 @@ module ctd_ctx #(
 
   for (genvar slot = 0; slot < GROUPS; slot++) begin : g_queue
     for (genvar beat = 0; beat < BEATS; beat++) begin : g_beat
+      logic [16:0]  beat_entry [4];
+
       ctd_clock_gate u_gate (
         .clk         (clk),
         .enable      (desc_valid && desc_slot == 3'(slot)
@@ -226,9 +228,11 @@ module ctd_ctx #(
 
       always_ff @(posedge queue_clk[slot][beat]) begin
         for (int index = 0; index < 4; index++) begin
-          queue_entry[slot][beat][index] <= desc_data[32 * index +: 17];
+          beat_entry[index] <= desc_data[32 * index +: 17];
         end
       end
+
+      assign queue_entry[slot][beat] = beat_entry;
     end
   end
 
@@ -334,6 +338,10 @@ module ctd_ctx #(
   logic [GROUPS-1:0]  take_clk;
 
   for (genvar slot = 0; slot < GROUPS; slot++) begin : g_descriptor
+    logic [16:0]  block_desc;
+    logic [11:0]  blocks_left;
+    logic [16:0]  count_desc;
+
     ctd_clock_gate u_block_gate (
       .clk         (clk),
       .enable      (count_state[slot] == COUNT_READY
@@ -353,22 +361,26 @@ module ctd_ctx #(
 
     always_ff @(posedge block_clk[slot]) begin
       if (issue_valid && issue_grant[slot] && issue_count) begin
-        block_descriptor[slot] <= count_descriptor[slot];
+        block_desc <= count_descriptor[slot];
       end
     end
 
     always_ff @(posedge take_clk[slot]) begin
       if (!rst_n || slot_clear[slot]) begin
-        blocks_to_take[slot] <= '0;
+        blocks_left <= '0;
       end else if (start_valid && start_slot == 3'(slot)) begin
-        blocks_to_take[slot] <= start_blocks;
+        blocks_left <= start_blocks;
       end else if (take[slot]) begin
-        blocks_to_take[slot] <= blocks_to_take[slot] - 12'd1;
+        blocks_left <= blocks_left - 12'd1;
       end
       if (take[slot]) begin
-        count_descriptor[slot] <= queue_front[slot];
+        count_desc <= queue_front[slot];
       end
     end
+
+    assign block_descriptor[slot] = block_desc;
+    assign blocks_to_take[slot]   = blocks_left;
+    assign count_descriptor[slot] = count_desc;
   end
 
   // Count writes, one gate for every slot
