@@ -40,6 +40,15 @@ Liberty views carry, to its own clock latency at the pin.
 ``test_mode`` is static. It is changed only while every clock is
 stopped.
 
+From release 1.2 the core clock is gated inside the block. Of the 12,868
+scan flops, 6,834 are clocked through 88 clock gates by their load
+enables, and the two clock pins of each 128x64 register file through a
+gate by its read or write enable. The gates need nothing at the
+boundary. ``scan_en`` is the test enable of every register gate, so in
+shift all of them are open, and the register files' clocks stop while
+``test_mode`` is 1. The Liberty views carry the clock arrival through the
+gates.
+
 3 Resets
 ========
 

@@ -384,6 +384,42 @@ synchronously, because ASAP7's scan flops have no asynchronous reset. In
 test mode the synchronized resets are held inactive. A third synchronizer
 brings the core reset into the APB domain for ``STATUS`` and ``EVENTS``.
 
+Registers that load in few cycles are clocked through clock gates
+(``ctd_clock_gate``, an integrated clock gate whose enable is latched
+while the clock is low). Each gate serves one group of registers with
+one enable, and the enable is a register or a short function of
+registers, so that it meets setup at the gate's earlier clock. The
+following table lists the gates of the core domain.
+
+===================  =====  ======  =================================================
+Unit                 Gates  Flops   Groups
+===================  =====  ======  =================================================
+``ctd_in``           11     716     lane data, fetched words, start registers, and
+                                    each slot's next-group registers
+``ctd_lane``, each   2      205     table write registers, group identifiers
+``ctd_bitrd``, each  12     612     each slot's two window words and arrival count
+``ctd_ctx``, each    18     804     each slot's descriptor queue beats, block and
+                                    count descriptors, count contexts, count writes
+``ctd_coef``, each   6      1,382   handle tables, band claims, band map flags,
+                                    drain entries, drain header, output store
+``ctd_cdc``          1      112     core-side status snapshot
+===================  =====  ======  =================================================
+
+In all, 88 gates clock 6,834 of the 12,868 scan flops. The token loop's
+registers, the port registers, the counters and the clock-crossing
+handshake registers are clocked without a gate. Every gate's test enable
+is ``scan_en``, so in shift each gate is open and its registers shift on
+their group's phase. A gate and all the registers behind it belong to
+one shift group. In capture (``test_mode`` at 1, ``scan_en`` at 0) the
+functional enables act as in func.
+
+The two clock pins of each 128x64 register file are gated in its wrapper,
+``rclk`` by the read enable and ``wclk`` by the write enable. Both enables
+are held inactive while ``test_mode`` is 1 and the test enable of these
+gates is tied low, so the register files' clocks stop in shift. The
+orders, context maps and distribution tables are read in almost every
+cycle and keep free-running clocks.
+
 7 Memories
 ==========
 
@@ -403,7 +439,9 @@ assembly pool, two per lane    4      ``fakeregfile_128x64``    8.36 x 33.6    `
 =============================  =====  ========================  =============  ============
 
 Every wrapper holds its SRAM's enables inactive while ``test_mode`` is 1, so
-the SRAMs are idle in shift. The platform's model of ``fakeregfile_128x64``
+the SRAMs are idle in shift, and the register files' clocks are gated by
+their port enables (Section 6). A register file's read data therefore
+holds its last read word until the next read. The platform's model of ``fakeregfile_128x64``
 has the wrong ports, and its fakeram models OR each write into the old
 word, so the project keeps its own models of all four macros in
 ``rtl/models``. A read gives its data in the next cycle. On the two-port
@@ -531,7 +569,8 @@ timed against ``core_clk`` in func.
 
 The scan step swaps each flop for its scan twin after the floorplan, puts
 flops into groups of equal count and stitches each chain by location after
-global placement. ASAP7's scan flop has only an inverting output, so
+global placement. The registers behind one clock gate go to one group
+together, and the gate's clock pin moves to that group's clock. ASAP7's scan flop has only an inverting output, so
 chains invert, and the chain description records each chain's length and
 inversion. In shift the functional paths are cut by ``scan_en``, the SRAMs
 are idle and every chain toggles.
