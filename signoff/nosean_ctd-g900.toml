@@ -38,3 +38,19 @@ sdc  = ["constraints/shift.sdc"]
 [[goal]]
 figure = "period_ns"
 max    = 1.111
+
+# --------------------------------------------------------------
+# Power
+# --------------------------------------------------------------
+
+# Release 1.2 takes 20% off release 1.1's power on the sustained
+# workload, and the registers' own share is bounded apart from the
+# macros'.
+[[goal]]
+figure = "power_mw"
+max    = 80.0
+
+[[goal]]
+figure = "clock_sequential_power_mw"
+value  = "clock_power_mw + sequential_power_mw"
+max    = 20.0

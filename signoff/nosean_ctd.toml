@@ -29,3 +29,13 @@ vars = { CORE_PERIOD_PS = "1250" }
 [[mode]]
 name = "shift"
 sdc  = ["constraints/shift.sdc"]
+
+# --------------------------------------------------------------
+# Power
+# --------------------------------------------------------------
+
+# Release 1.2 takes 20% off release 1.1's power on the sustained
+# workload.
+[[goal]]
+figure = "power_mw"
+max    = 73.0
