@@ -101,9 +101,9 @@ foreach inst $flops {
     dict set paired $name 1
     dict set paired [$second getName] 1
 }
-dict for {gate members} $gated {
-    lappend items $members
-    foreach inst $members {
+dict for {gate gate_flops} $gated {
+    lappend items $gate_flops
+    foreach inst $gate_flops {
         dict set paired [$inst getName] 1
     }
 }
