@@ -291,14 +291,6 @@ proc tree_drivers {root} {
     return $drivers
 }
 
-set register_sum 0.0
-set registers    0
-dict for {pin corners} [dict get [::clock_arrival::latencies $macro_masters] core_clk] {
-    set register_sum [expr {$register_sum + [dict get $corners ff] * 1e12}]
-    incr registers
-}
-set target [expr {$register_sum / $registers - $sram_advance}]
-puts [format "SRAM taps: register mean %.1f ps at FF, SRAM target %.1f ps" [expr {$register_sum / $registers}] $target]
 
 # Candidate tap nets of each group tree, with the FF arrival at their
 # driver and the places of their pins.
@@ -310,9 +302,7 @@ proc group_of {net} {
 }
 
 set candidates [dict create]
-dict for {inst pins} $sram_pins {
-    set group [group_of [lindex $pins 0 1]]
-    if {[dict exists $candidates $group]} continue
+for {set group 0} {$group < 4} {incr group} {
     set nets {}
     foreach driver [tree_drivers [get_pins u_clkrst.u_core_mux$group.u_mux/Y]] {
         set net  [[sta::sta_to_db_pin $driver] getNet]
@@ -358,6 +348,153 @@ proc choose_tap {group x y delay} {
     }
     return $best
 }
+
+# --------------------------------------------------------------
+# Register clock gates
+# --------------------------------------------------------------
+
+# The tree builder hangs each register gate on its group tree with less
+# delay ahead of it than its free registers get: in the first gated
+# layout the gated registers arrived 53 ps before the free ones at FF,
+# which gave 8,595 hold misses. Each gate's clock pin moves to the tree
+# net whose arrival brings the mean of its registers to the mean of the
+# free registers of its group, and the choice is refined from the
+# measured arrivals as for the SRAM taps.
+proc gate_registers {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst   [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match BUF* $master]} {
+            lappend found {*}[gate_registers [[$inst findITerm Y] getNet]]
+        } elseif {[string match SDF* $master]} {
+            lappend found [$inst getName]
+        }
+    }
+    return $found
+}
+
+proc register_arrivals {} {
+    global macro_masters
+    set arrivals [dict create]
+    dict for {pin corners} [dict get [::clock_arrival::latencies $macro_masters] core_clk] {
+        dict set arrivals [[[sta::sta_to_db_pin $pin] getInst] getName] [expr {[dict get $corners ff] * 1e12}]
+    }
+    return $arrivals
+}
+
+proc mean {values} {
+    return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+set gates     {}
+set gated_set [dict create]
+foreach inst [sort_by_name [$block getInsts]] {
+    if {![string match ICG* [[$inst getMaster] getName]] || [string match u_clkrst.* [$inst getName]]} continue
+    set registers [gate_registers [[$inst findITerm GCLK] getNet]]
+    if {![llength $registers]} continue
+    lappend gates [list $inst $registers]
+    foreach name $registers {
+        dict set gated_set $name 1
+    }
+}
+
+set gate_rounds 4
+set gate_best   [dict create]
+for {set round 0} {$round <= $gate_rounds} {incr round} {
+    set arrivals [register_arrivals]
+    set free [dict create]
+    dict for {name time} $arrivals {
+        if {[dict exists $gated_set $name]} continue
+        set root [clock_root [[[$block findInst $name] findITerm CLK] getNet]]
+        if {[regexp {^core(\d)$} $root -> group]} {
+            dict lappend free $group $time
+        }
+    }
+    set errors [dict create]
+    set worst  0.0
+    foreach gate $gates {
+        lassign $gate inst registers
+        set times {}
+        foreach name $registers {
+            if {[dict exists $arrivals $name]} {
+                lappend times [dict get $arrivals $name]
+            }
+        }
+        set group [group_of [[$inst findITerm CLK] getNet]]
+        set error [expr {[mean $times] - [mean [dict get $free $group]]}]
+        dict set errors [$inst getName] $error
+        set worst [expr {max($worst, abs($error))}]
+        set name [$inst getName]
+        if {![dict exists $gate_best $name] || abs($error) < abs([lindex [dict get $gate_best $name] 1])} {
+            dict set gate_best $name [list [[$inst findITerm CLK] getNet] $error]
+        }
+    }
+    puts [format "gate taps: round %d, %d gates, worst error %.1f ps at FF" $round [llength $gates] $worst]
+    if {$round == $gate_rounds || $worst <= 5.0} break
+
+    foreach gate $gates {
+        lassign $gate inst registers
+        set error [dict get $errors [$inst getName]]
+        if {abs($error) <= 5.0} continue
+        set input [$inst findITerm CLK]
+        set group [group_of [$input getNet]]
+        lassign [$input getAvgXY] found x y
+        set now ""
+        foreach candidate [dict get $candidates $group] {
+            lassign $candidate net time points
+            if {$net eq [$input getNet]} {
+                set now [expr {$time + $wire_delay * [distance_um $points $x $y]}]
+            }
+        }
+        if {$now eq ""} continue
+        set want [expr {$now - $error}]
+        set best ""
+        set best_score 1e9
+        foreach candidate [dict get $candidates $group] {
+            lassign $candidate net time points
+            set distance [distance_um $points $x $y]
+            set score    [expr {abs($time + $wire_delay * $distance - $want) + 0.5 * max(0.0, $distance - $near_distance)}]
+            if {$score < $best_score} {
+                set best_score $score
+                set best $net
+            }
+        }
+        if {$best ne [$input getNet]} {
+            $input disconnect
+            $input connect $best
+        }
+    }
+    estimate_parasitics -placement
+}
+
+set worst 0.0
+foreach gate $gates {
+    set inst [lindex $gate 0]
+    lassign [dict get $gate_best [$inst getName]] net error
+    set input [$inst findITerm CLK]
+    if {$net ne [$input getNet]} {
+        $input disconnect
+        $input connect $net
+    }
+    set worst [expr {max($worst, abs($error))}]
+}
+puts [format "gate taps: best nets kept, worst error %.1f ps at FF" $worst]
+estimate_parasitics -placement
+
+# --------------------------------------------------------------
+# SRAM taps
+# --------------------------------------------------------------
+
+set register_sum 0.0
+set registers    0
+dict for {pin corners} [dict get [::clock_arrival::latencies $macro_masters] core_clk] {
+    set register_sum [expr {$register_sum + [dict get $corners ff] * 1e12}]
+    incr registers
+}
+set target [expr {$register_sum / $registers - $sram_advance}]
+puts [format "SRAM taps: register mean %.1f ps at FF, SRAM target %.1f ps" [expr {$register_sum / $registers}] $target]
 
 set tap_master [[ord::get_db] findMaster $tap_cell]
 set index 0
