@@ -1,10 +1,11 @@
 #!/usr/bin/env python3
 # ==============================================================
-# enable_activity.py  Flop enable and SRAM port activity on the workload
+# enable_activity.py  Flop, clock gate and SRAM port activity
 # ==============================================================
 
 import argparse
 import collections
+import concurrent.futures
 import json
 import os
 import re
@@ -16,11 +17,19 @@ FLOP_TYPES = {"$dff", "$dffe", "$sdff", "$sdffe", "$sdffce", "$adff", "$adffe",
               "$aldff", "$aldffe", "$dffsr", "$dffsre"}
 SRAM_COUNT = 13
 BENCH_TOP  = "nosean_ctd_tb"
-WORKLOAD   = ["+verilator+seed+1", "+test=workload"]
+SEED       = "+verilator+seed+1"
+WORKLOAD   = ["+test=workload"]
 SHARE_BINS = [("0-5%", 0.05), ("5-10%", 0.10), ("10-25%", 0.25), ("25-50%", 0.50), ("50-100%", None)]
 TOP_GROUPS = 40
 OUTPUTS    = ["netlist.json", "netlist.v", "netlist_counters.sv", "workload.log",
               "enable_activity.tsv", "sram_activity.tsv"]
+
+# Register clock gates are the kit gates outside the clock and reset
+# unit and outside the SRAM wrappers.
+GATE_CELL  = "ICGx1_ASAP7_75t_R"
+CLOCK_UNIT = "u_clkrst"
+SCAN_PORT  = "scan_en"
+GATE_TABLE = "gate_runs.tsv"
 
 # The bench stamps window_time at the token reads that open and close
 # its window and counts its core cycles between the two stamps. The
@@ -531,14 +540,13 @@ def counter_block(netlist, groups, srams, clocks):
     return "\n".join(lines), len(counters)
 
 
-def write_bench_netlist(build, netlist, groups, srams, clocks, top):
+def write_bench_netlist(build, netlist, block, masters, top):
     with open(os.path.join(build, "netlist.v")) as stream:
         text = stream.read()
     modules = re.findall(r"^module\s+([\w$]+)", text, re.MULTILINE)
     if modules != [top]:
         fail(f"netlist.v holds modules {modules}, only {top} expected")
     # Counters inside the top module
-    block, counter_count = counter_block(netlist, groups, srams, clocks)
     position = text.rindex("endmodule")
     path = os.path.join(build, "netlist_counters.sv")
     with open(path, "w") as stream:
@@ -546,21 +554,20 @@ def write_bench_netlist(build, netlist, groups, srams, clocks, top):
 
     # Kit cell models
     used = {cell["type"] for cell in netlist.cells.values() if not cell["type"].startswith("$")}
-    masters = {sram["master"] for sram in srams}
     missing = used - masters - set(CELL_MODELS)
     if missing:
         fail(f"no simulation model for kit cells {sorted(missing)}")
     models = os.path.join(build, "cells.v")
     with open(models, "w") as stream:
         stream.write("\n".join(CELL_MODELS[name] for name in sorted(used - masters)))
-    return path, models, counter_count
+    return path, models
 
 
 # --------------------------------------------------------------
 # Simulation
 # --------------------------------------------------------------
 
-def simulate(root, build, netlist_path, models, period, threads):
+def compile_bench(root, build, netlist_path, models, threads):
     model_dir = os.path.join(root, "rtl", "models")
     sram_models = sorted(f"rtl/models/{name}" for name in os.listdir(model_dir) if name.endswith(".v"))
     objects = os.path.join(build, "obj")
@@ -568,14 +575,21 @@ def simulate(root, build, netlist_path, models, period, threads):
     command = ["verilator", *VERILATOR_OPTIONS, "--Mdir", objects, "--build", "-j", str(threads),
                "-MAKEFLAGS", "OPT_FAST=-O0", "-MAKEFLAGS", "OPT_GLOBAL=-O0",
                "tb/nosean_ctd_tb.sv", *sram_models, models, netlist_path]
-    compile_seconds = run(command, os.path.join(build, "verilator.log"), root, 3600)
+    seconds = run(command, os.path.join(build, "verilator.log"), root, 3600)
+    return os.path.join(objects, f"V{BENCH_TOP}"), seconds
 
-    # Workload
-    log = os.path.join(build, "workload.log")
-    binary = os.path.join(objects, f"V{BENCH_TOP}")
-    run_seconds = run([binary, *WORKLOAD, f"+period_ns={period}"], log, root, 1800)
+
+def run_bench(root, binary, plusargs, log):
+    seconds = run([binary, *plusargs], log, root, 1800)
     with open(log) as stream:
-        return stream.read(), compile_seconds, run_seconds
+        return stream.read(), seconds
+
+
+def simulate(root, build, netlist_path, models, period, threads):
+    binary, compile_seconds = compile_bench(root, build, netlist_path, models, threads)
+    log = os.path.join(build, "workload.log")
+    text, run_seconds = run_bench(root, binary, [SEED, *WORKLOAD, f"+period_ns={period}"], log)
+    return text, compile_seconds, run_seconds
 
 
 def read_counts(text, groups, counter_count, clocks, period):
@@ -726,6 +740,315 @@ def print_summary(ordered, removed, figures, register_table, sram_table):
 
 
 # --------------------------------------------------------------
+# Register clock gates
+# --------------------------------------------------------------
+
+def instance_path(name, cell):
+    return cell.get("attributes", {}).get("hdlname", name.replace(".", " ")).split()
+
+
+def register_gates(netlist, masters):
+    if CLOCK_UNIT not in netlist.instances:
+        fail(f"the netlist has no instance {CLOCK_UNIT}")
+    if SCAN_PORT not in netlist.ports:
+        fail(f"the netlist has no port {SCAN_PORT}")
+
+    # SRAM wrappers hold the macros
+    wrappers = set()
+    for name, cell in netlist.cells.items():
+        if cell["type"] in masters:
+            wrappers.add(".".join(instance_path(name, cell)[:-1]))
+
+    # Gates outside the clock unit and the wrappers
+    gates = []
+    clock_unit_gates = 0
+    sram_gates = 0
+    for name in sorted(netlist.cells):
+        cell = netlist.cells[name]
+        if cell["type"] != GATE_CELL:
+            continue
+        path = instance_path(name, cell)
+        outer = {".".join(path[:depth]) for depth in range(1, len(path))}
+        if CLOCK_UNIT in outer:
+            clock_unit_gates += 1
+        elif outer & wrappers:
+            sram_gates += 1
+        else:
+            gates.append({"instance": name, "cell": cell, "flops": []})
+    if not gates:
+        fail(f"no {GATE_CELL} outside {CLOCK_UNIT} and the SRAM wrappers")
+
+    # Loads of the gated clocks
+    by_output = {}
+    for gate in gates:
+        output = gate["cell"]["connections"]["GCLK"][0]
+        if isinstance(output, str):
+            fail(f"gate {gate['instance']} drives the constant {output}")
+        by_output[output] = gate
+    for name in sorted(netlist.cells):
+        cell = netlist.cells[name]
+        for port, direction in cell.get("port_directions", {}).items():
+            if direction != "input":
+                continue
+            for bit in cell["connections"][port]:
+                gate = by_output.get(bit)
+                if gate is None:
+                    continue
+                if cell["type"] not in FLOP_TYPES or port != "CLK":
+                    fail(f"gate {gate['instance']} drives pin {port} of {name} ({cell['type']}), "
+                         "which is no flop clock")
+                if cell["parameters"]["CLK_POLARITY"][-1] != "1":
+                    fail(f"flop {name} behind gate {gate['instance']} is clocked on the falling edge")
+                gate["flops"].append(name)
+    for bit in netlist.port_bits:
+        if bit in by_output:
+            fail(f"gate {by_output[bit]['instance']} drives the port {netlist.port_bits[bit][0]}")
+
+    # Enable, test enable, clock and flop outputs
+    for gate in gates:
+        where = f"gate {gate['instance']}"
+        connections = gate["cell"]["connections"]
+        if not gate["flops"]:
+            fail(f"{where} clocks no flop")
+        enable = connections["ENA"][0]
+        if isinstance(enable, str):
+            fail(f"the enable of {where} is the constant {enable}")
+        if enable not in netlist.driver and enable not in netlist.port_bits:
+            fail(f"the enable of {where} has no driver")
+        gate["enable"] = netlist.signal(enable, f"the enable of {where}")[0]
+        test_enable = connections["SE"][0]
+        if netlist.port_bits.get(test_enable, ("",))[0] != SCAN_PORT:
+            fail(f"the test enable of {where} is not {SCAN_PORT}")
+        clock = netlist.clock_of(connections["CLK"][0], where)
+        if clock != "clk":
+            fail(f"{where} is clocked by {clock}, not by clk")
+        gate["bits"] = []
+        for flop in gate["flops"]:
+            for bit in netlist.cells[flop]["connections"]["Q"]:
+                gate["bits"].append(netlist.signal(bit, f"flop {flop} behind {where}")[0])
+    return gates, clock_unit_gates, sram_gates
+
+
+def gate_counter_block(gates):
+    count = len(gates)
+    values = [bit for gate in gates for bit in gate["bits"]]
+    slices = []
+    low = 0
+    for gate in gates:
+        slices.append((low + len(gate["bits"]) - 1, low))
+        low += len(gate["bits"])
+
+    def concatenation(items):
+        rows = [", ".join(items[start:start + 4]) for start in range(0, len(items), 4)]
+        return "{\n    " + ",\n    ".join(rows) + "\n  }"
+
+    lines = [
+        "",
+        "  // ------------------------------------------------------------",
+        "  // Clock gate counters",
+        "  // ------------------------------------------------------------",
+        "",
+        "  int unsigned gate_cycles;",
+        "  int unsigned gate_scan_cycles;",
+        "  int unsigned gate_shift_edges;",
+        f"  int unsigned gate_enable [0:{count - 1}];",
+        f"  int unsigned gate_change [0:{count - 1}];",
+        f"  int unsigned gate_stray [0:{count - 1}];",
+        f"  logic [{count - 1}:0] gate_enabled;",
+        f"  logic [{len(values) - 1}:0] gate_before;",
+        "  logic gate_counted;",
+        "",
+        f"  wire [{count - 1}:0] gate_enable_now = " + concatenation([gate["enable"] for gate in reversed(gates)]) + ";",
+        "",
+        f"  wire [{len(values) - 1}:0] gate_now = " + concatenation(list(reversed(values))) + ";",
+        "",
+        "  initial begin",
+        "    gate_cycles = 0;",
+        "    gate_scan_cycles = 0;",
+        "    gate_shift_edges = 0;",
+        "    gate_counted = 1'b0;",
+        "    foreach (gate_enable[i]) gate_enable[i] = 0;",
+        "    foreach (gate_change[i]) gate_change[i] = 0;",
+        "    foreach (gate_stray[i]) gate_stray[i] = 0;",
+        "  end",
+        "",
+        "  // Enables and flops ahead of each clk edge",
+        "  always @(posedge clk) begin",
+        f"    gate_counted <= !{SCAN_PORT};",
+        "    gate_enabled <= gate_enable_now;",
+        "    gate_before <= gate_now;",
+        f"    if ({SCAN_PORT})",
+        "      gate_scan_cycles <= gate_scan_cycles + 1;",
+        "    else",
+        "      gate_cycles <= gate_cycles + 1;",
+    ]
+    for number in range(count):
+        lines.append(f"    if (!{SCAN_PORT} && gate_enable_now[{number}]) "
+                     f"gate_enable[{number}] <= gate_enable[{number}] + 1;")
+    lines += [
+        "  end",
+        "",
+        "  // The flops are compared at the falling edge after each rising edge.",
+        "  // Shift runs while clk is stopped low, so it falls outside every pair.",
+        "  always @(negedge clk) begin",
+        "    if (gate_counted) begin",
+    ]
+    for number, (high, low) in enumerate(slices):
+        lines += [
+            f"      if (gate_now[{high}:{low}] != gate_before[{high}:{low}]) begin",
+            f"        gate_change[{number}] <= gate_change[{number}] + 1;",
+            f"        if (!gate_enabled[{number}]) gate_stray[{number}] <= gate_stray[{number}] + 1;",
+            "      end",
+        ]
+    lines += [
+        "    end",
+        "  end",
+        "",
+        "  always @(posedge test_clk)",
+        f"    if ({SCAN_PORT}) gate_shift_edges <= gate_shift_edges + 1;",
+        "",
+        "  final begin",
+        '    $display("GATES cycles %0d %0d %0d", gate_cycles, gate_scan_cycles, gate_shift_edges);',
+        "    foreach (gate_enable[i])",
+        '      $display("GATES gate %0d %0d %0d %0d", i, gate_enable[i], gate_change[i], gate_stray[i]);',
+        "  end",
+        "",
+    ]
+    return "\n".join(lines)
+
+
+def read_gate_counts(text, gates, log):
+    if not re.search(r"^BENCH PASS$", text, re.MULTILINE):
+        fail(f"the bench did not print BENCH PASS with the netlist, see {log}")
+    cycles = re.search(r"^GATES cycles (\d+) (\d+) (\d+)$", text, re.MULTILINE)
+    rows = re.findall(r"^GATES gate (\d+) (\d+) (\d+) (\d+)$", text, re.MULTILINE)
+    if not cycles or sorted(int(row[0]) for row in rows) != list(range(len(gates))):
+        fail(f"counter lines are missing in {log}")
+    if int(cycles.group(1)) == 0:
+        fail(f"the counters saw no clk cycle with {SCAN_PORT} low, see {log}")
+    counts = {int(number): (int(enabled), int(changed), int(stray)) for number, enabled, changed, stray in rows}
+    return {
+        "cycles": int(cycles.group(1)),
+        "scan_cycles": int(cycles.group(2)),
+        "shift_edges": int(cycles.group(3)),
+        "counts": [counts[number] for number in range(len(gates))],
+    }
+
+
+def measure_gates(args, root, build, design, top, period, started):
+    table = os.path.abspath(args.gate_table or os.path.join(build, GATE_TABLE))
+    stale = [table, os.path.join(build, "cells.v")]
+    stale += [os.path.join(build, name) for name in os.listdir(build) if name.startswith("gate_")]
+    for path in stale:
+        if os.path.isfile(path):
+            os.remove(path)
+
+    tests = []
+    for plusarg in design["bench"]["plusargs"]:
+        match = re.fullmatch(r"\+test=(\w+)", plusarg)
+        if not match:
+            fail(f"bench plusarg {plusarg} is no +test=NAME")
+        tests.append(match.group(1))
+    if not tests:
+        fail("the design file lists no bench run")
+
+    # Netlist and gates
+    masters = set(design["macros"])
+    module, yosys_seconds = build_netlist(root, build, design, top, args.threads)
+    netlist = Netlist(module)
+    gates, clock_unit_gates, sram_gates = register_gates(netlist, masters)
+    if "test_clk" not in netlist.ports:
+        fail("the netlist has no port test_clk")
+
+    # One bench build, one simulation per run
+    netlist_path, models = write_bench_netlist(build, netlist, gate_counter_block(gates), masters, top)
+    binary, compile_seconds = compile_bench(root, build, netlist_path, models, args.threads)
+
+    runs_started = time.time()
+    results = {}
+    pool = concurrent.futures.ThreadPoolExecutor(max_workers=args.threads)
+    jobs = {}
+    for test in tests:
+        log = os.path.join(build, f"gate_{test}.log")
+        plusargs = [SEED, f"+test={test}", f"+period_ns={period}"]
+        jobs[pool.submit(run_bench, root, binary, plusargs, log)] = (test, log)
+    try:
+        for job in concurrent.futures.as_completed(jobs):
+            test, log = jobs[job]
+            text, seconds = job.result()
+            results[test] = read_gate_counts(text, gates, log)
+            results[test]["seconds"] = seconds
+    finally:
+        pool.shutdown(wait=False, cancel_futures=True)
+    runs_seconds = time.time() - runs_started
+
+    # Table
+    with open(table, "w") as stream:
+        header = ["gate", "flops"]
+        for test in tests:
+            header += [f"{test}_enable", f"{test}_change"]
+        stream.write("\t".join(header) + "\n")
+        for number, gate in enumerate(gates):
+            row = [gate["instance"], str(len(gate["bits"]))]
+            for test in tests:
+                enabled, changed, _ = results[test]["counts"][number]
+                row += [str(enabled), str(changed)]
+            stream.write("\t".join(row) + "\n")
+
+    # Summary
+    flops = sum(len(gate["bits"]) for gate in gates)
+    print(f"register gates   {len(gates)} clocking {flops} flops "
+          f"({sram_gates} SRAM port gates and {clock_unit_gates} in {CLOCK_UNIT} left out)")
+    print(f"runs             {len(tests)}, each over its whole simulation at +period_ns={period}")
+    print(f"counted          enable and flop change only in clk cycles with {SCAN_PORT} low")
+    print()
+
+    exercised = []
+    for number in range(len(gates)):
+        exercised.append([test for test in tests
+                          if results[test]["counts"][number][0] and results[test]["counts"][number][1]])
+    print(f"{'run':14s}  {'clk cycles':>10s}  {SCAN_PORT + ' high':>12s}  {'shift edges':>11s}  {'gates exercised':>15s}")
+    for test in tests:
+        result = results[test]
+        count = sum(1 for runs in exercised if test in runs)
+        print(f"{test:14s}  {result['cycles']:10d}  {result['scan_cycles']:12d}  {result['shift_edges']:11d}  {count:15d}")
+    print(f"{SCAN_PORT} high counts clk cycles left out, shift edges count test_clk edges with {SCAN_PORT} high")
+    print()
+
+    width = max(len(gate["instance"]) for gate in gates)
+    print(f"{'gate':{width}s}  {'flops':>5s}  {'runs':>4s}  exercised in")
+    for number, gate in enumerate(gates):
+        runs = exercised[number]
+        names = "all" if len(runs) == len(tests) else " ".join(runs) or "none"
+        print(f"{gate['instance']:{width}s}  {len(gate['bits']):5d}  {len(runs):4d}  {names}")
+    print()
+
+    idle = [number for number in range(len(gates)) if not exercised[number]]
+    print(f"gates that no run exercises: {len(idle) or 'none'}")
+    for number in idle:
+        enabled = sum(results[test]["counts"][number][0] for test in tests)
+        changed = sum(results[test]["counts"][number][1] for test in tests)
+        print(f"  {gates[number]['instance']}  enable cycles {enabled}, change cycles {changed} over all runs")
+
+    # Flops behind a closed gate must hold
+    stray = []
+    for number, gate in enumerate(gates):
+        for test in tests:
+            count = results[test]["counts"][number][2]
+            if count:
+                stray.append(f"  {gate['instance']}  {test} {count}")
+    print("cycles in which a flop changed with its gate's enable low:" + ("" if stray else " none"))
+    for line in stray:
+        print(line)
+    print()
+    print(f"table            {table}")
+    print(f"time             yosys {yosys_seconds:.0f} s, verilator {compile_seconds:.0f} s, "
+          f"runs {runs_seconds:.0f} s on {args.threads} cores "
+          f"({sum(result['seconds'] for result in results.values()):.0f} s in all), "
+          f"total {time.time() - started:.0f} s")
+
+
+# --------------------------------------------------------------
 # Main
 # --------------------------------------------------------------
 
@@ -737,6 +1060,9 @@ def main():
     parser.add_argument("--design", default="design-g900.json")
     parser.add_argument("--top", help="top module (default from the design file)")
     parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--gates", action="store_true",
+                        help="count register clock gate activity over every bench run instead")
+    parser.add_argument("--gate-table", help=f"table of the gate counts (default BUILD/{GATE_TABLE})")
     args = parser.parse_args()
 
     started = time.time()
@@ -756,6 +1082,10 @@ def main():
     clock_ports = [clock["port"] for clock in design["clocks"]]
     period = [clock["period_ns"] for clock in design["clocks"] if clock["port"] == "clk"][0]
 
+    if args.gates:
+        measure_gates(args, root, build, design, top, period, started)
+        return 0
+
     # Netlist, groups and SRAM ports
     module, yosys_seconds = build_netlist(root, build, design, top, args.threads)
     netlist = Netlist(module)
@@ -767,7 +1097,9 @@ def main():
     if "clk" not in used_clocks:
         fail("no flop is clocked by clk")
     clocks = ["clk"] + sorted(used_clocks - {"clk"}, key=clock_ports.index)
-    netlist_path, models, counter_count = write_bench_netlist(build, netlist, groups, srams, clocks, top)
+    block, counter_count = counter_block(netlist, groups, srams, clocks)
+    masters = {sram["master"] for sram in srams}
+    netlist_path, models = write_bench_netlist(build, netlist, block, masters, top)
 
     text, compile_seconds, run_seconds = simulate(root, build, netlist_path, models, period, args.threads)
     # Tables
