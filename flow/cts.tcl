@@ -356,12 +356,17 @@ proc choose_tap {group x y delay} {
 # The tree builder hangs each register gate on its group tree with less
 # delay ahead of it than its free registers get: in the first gated
 # layout the gated registers arrived 53 ps before the free ones at FF,
-# which gave 8,595 hold misses. Each gate's clock pin moves to the tree
-# net whose arrival brings the mean of its registers to the mean of the
-# free registers of its group, and the choice is refined from the
-# measured arrivals as for the SRAM taps.
+# which gave 8,595 hold misses. Each early gate gets a chain of delay
+# buffers ahead of its clock pin, sized so that the mean of its
+# registers meets the mean of the free registers of its group, and the
+# chain is refined from the measured arrivals. Moving the gates to later
+# tree nets did not converge, since each move changed the loads and so
+# the arrivals of the nets chosen.
 proc gate_registers {net} {
     set found {}
+    if {$net eq "NULL"} {
+        return $found
+    }
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         set inst   [$iterm getInst]
@@ -400,8 +405,11 @@ foreach inst [sort_by_name [$block getInsts]] {
     }
 }
 
-set gate_rounds 4
-set gate_best   [dict create]
+set gate_rounds 3
+set gate_cell   BUFx4_ASAP7_75t_$flop_vt
+set gate_stage  [dict create]
+set gate_chain  [dict create]
+set gate_index  0
 for {set round 0} {$round <= $gate_rounds} {incr round} {
     set arrivals [register_arrivals]
     set free [dict create]
@@ -412,8 +420,9 @@ for {set round 0} {$round <= $gate_rounds} {incr round} {
             dict lappend free $group $time
         }
     }
+    set worst_early 0.0
+    set worst_late  0.0
     set errors [dict create]
-    set worst  0.0
     foreach gate $gates {
         lassign $gate inst registers
         set times {}
@@ -422,65 +431,53 @@ for {set round 0} {$round <= $gate_rounds} {incr round} {
                 lappend times [dict get $arrivals $name]
             }
         }
-        set group [group_of [[$inst findITerm CLK] getNet]]
+        set group [string index [clock_root [[$inst findITerm CLK] getNet]] end]
         set error [expr {[mean $times] - [mean [dict get $free $group]]}]
-        dict set errors [$inst getName] $error
-        set worst [expr {max($worst, abs($error))}]
-        set name [$inst getName]
-        if {![dict exists $gate_best $name] || abs($error) < abs([lindex [dict get $gate_best $name] 1])} {
-            dict set gate_best $name [list [[$inst findITerm CLK] getNet] $error]
+        set name  [$inst getName]
+        if {[dict exists $errors $name]} continue
+        dict set errors $name $error
+        set worst_early [expr {min($worst_early, $error)}]
+        set worst_late  [expr {max($worst_late, $error)}]
+
+        # Delay of one stage, from the last round's change
+        if {[dict exists $gate_chain $name] && [dict exists $gate_stage $name,added]} {
+            set added [dict get $gate_stage $name,added]
+            if {$added != 0} {
+                set measured [expr {($error - [dict get $gate_stage $name,error]) / $added}]
+                if {$measured > 3.0} {
+                    dict set gate_stage $name $measured
+                }
+            }
         }
     }
-    puts [format "gate taps: round %d, %d gates, worst error %.1f ps at FF" $round [llength $gates] $worst]
-    if {$round == $gate_rounds || $worst <= 5.0} break
+    puts [format "gate taps: round %d, %d gates, error %.1f to %+.1f ps at FF" $round [llength $gates] $worst_early $worst_late]
+    if {$round == $gate_rounds || $worst_early >= -5.0} break
 
     foreach gate $gates {
-        lassign $gate inst registers
-        set error [dict get $errors [$inst getName]]
-        if {abs($error) <= 5.0} continue
-        set input [$inst findITerm CLK]
-        set group [group_of [$input getNet]]
-        lassign [$input getAvgXY] found x y
-        set now ""
-        foreach candidate [dict get $candidates $group] {
-            lassign $candidate net time points
-            if {$net eq [$input getNet]} {
-                set now [expr {$time + $wire_delay * [distance_um $points $x $y]}]
-            }
+        set inst  [lindex $gate 0]
+        set name  [$inst getName]
+        set error [dict get $errors $name]
+        dict set gate_stage $name,error $error
+        dict set gate_stage $name,added 0
+        if {$error >= -5.0} continue
+        set stage [expr {[dict exists $gate_stage $name] ? [dict get $gate_stage $name] : 15.0}]
+        set count [expr {round(-$error / $stage)}]
+        lassign [[$inst findITerm CLK] getAvgXY] found x y
+        for {set index 0} {$index < $count} {incr index} {
+            set buffer [insert_buffer -buffer_cell $gate_cell \
+                -load_pins [get_pins -of_objects [get_cells [$inst getName]] -filter "name == CLK"] \
+                -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+                -buffer_name gate_clock_delay_$gate_index]
+            incr gate_index
+            dict lappend gate_chain $name [get_full_name $buffer]
         }
-        if {$now eq ""} continue
-        set want [expr {$now - $error}]
-        set best ""
-        set best_score 1e9
-        foreach candidate [dict get $candidates $group] {
-            lassign $candidate net time points
-            set distance [distance_um $points $x $y]
-            set score    [expr {abs($time + $wire_delay * $distance - $want) + 0.5 * max(0.0, $distance - $near_distance)}]
-            if {$score < $best_score} {
-                set best_score $score
-                set best $net
-            }
-        }
-        if {$best ne [$input getNet]} {
-            $input disconnect
-            $input connect $best
-        }
+        dict set gate_stage $name,added $count
     }
+    detailed_placement
     estimate_parasitics -placement
 }
-
-set worst 0.0
-foreach gate $gates {
-    set inst [lindex $gate 0]
-    lassign [dict get $gate_best [$inst getName]] net error
-    set input [$inst findITerm CLK]
-    if {$net ne [$input getNet]} {
-        $input disconnect
-        $input connect $net
-    }
-    set worst [expr {max($worst, abs($error))}]
-}
-puts [format "gate taps: best nets kept, worst error %.1f ps at FF" $worst]
+puts "gate taps: $gate_index delay buffers ahead of [dict size $gate_chain] gates"
+detailed_placement
 estimate_parasitics -placement
 
 # --------------------------------------------------------------

@@ -169,8 +169,8 @@ foreach item $items {
 }
 set keyed [lsort -integer -index 0 [lsort -real -index 1 $keyed]]
 
-# Gated items go first, each a run of its own, and the single flops then
-# fill every group to its even share.
+# Gated items are dealt first, and the single flops then fill every
+# group to its even share.
 set keyed [lsort -integer -decreasing -index 4 $keyed]
 
 for {set group 0} {$group < $groups} {incr group} {
@@ -178,24 +178,58 @@ for {set group 0} {$group < $groups} {incr group} {
     set members($group) {}
 }
 
-set group 0
+# Each gated item goes to the group with the most room left, so the
+# gated flops split evenly. A gate's registers lie together, so the
+# single flops then even out each tile of the curve: each run goes to
+# the group that holds the fewest flops of its tile so far, among the
+# groups with room left.
+set tile_shift 10
+
+proc most_room {size} {
+    global groups room
+    set best -1
+    for {set group 0} {$group < $groups} {incr group} {
+        if {$room($group) >= $size && ($best < 0 || $room($group) > $room($best))} {
+            set best $group
+        }
+    }
+    return $best
+}
+
+proc fewest_in_tile {tile size} {
+    global groups room tile_count
+    set best -1
+    for {set group 0} {$group < $groups} {incr group} {
+        if {$room($group) < $size} continue
+        set count [expr {[dict exists $tile_count $tile,$group] ? [dict get $tile_count $tile,$group] : 0}]
+        if {$best < 0 || $count < $best_count || ($count == $best_count && $room($group) > $room($best))} {
+            set best       $group
+            set best_count $count
+        }
+    }
+    return $best
+}
+
+set tile_count [dict create]
+set group -1
 set run   0
 foreach entry $keyed {
     set item [lindex $entry 3]
     set size [llength $item]
-    if {$run >= $run_length || $room($group) < $size} {
-        set run 0
-        for {set tries 0} {$tries < $groups} {incr tries} {
-            set group [expr {($group + 1) % $groups}]
-            if {$room($group) >= $size} break
-        }
-        if {$room($group) < $size} {
-            error "scan stitch: no group has room for [[lindex $item 0] getName]"
-        }
+    set tile [expr {[lindex $entry 0] >> $tile_shift}]
+    if {[lindex $entry 4]} {
+        set group [most_room $size]
+    } elseif {$group < 0 || $run >= $run_length || $room($group) < $size} {
+        set run   0
+        set group [fewest_in_tile $tile $size]
+    }
+    if {$group < 0} {
+        error "scan stitch: no group has room for [[lindex $item 0] getName]"
     }
     lappend members($group) $entry
     incr room($group) -$size
     incr run $size
+    dict incr tile_count $tile,$group $size
 }
 
 # Move every clock pin to its group's net in its own domain.

@@ -486,7 +486,6 @@ module ctd_coef #(
     .WIDTH (EVENT_BITS)
   ) u_queue (
     .clk        (clk),
-    .scan_en    (scan_en),
     .rst_n      (rst_n),
     .flush      (abort),
     .push       (push),

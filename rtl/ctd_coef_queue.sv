@@ -6,7 +6,6 @@ module ctd_coef_queue #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
-  input  logic             scan_en,
   input  logic             flush,
   input  logic             push,
   input  logic [WIDTH-1:0] push_data,

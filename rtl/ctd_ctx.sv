@@ -232,7 +232,9 @@ module ctd_ctx #(
         end
       end
 
-      assign queue_entry[slot][beat] = beat_entry;
+      for (genvar index = 0; index < 4; index++) begin : g_index
+        assign queue_entry[slot][beat][index] = beat_entry[index];
+      end
     end
   end
 

@@ -502,7 +502,6 @@ module ctd_lane #(
   ) u_rans (
     .clk           (clk),
     .test_mode     (test_mode),
-    .scan_en       (scan_en),
     .table_write   (table_valid_q && table_memory_q == 2'd0),
     .table_address (table_address_q),
     .table_data    (table_data_q[38:0]),

@@ -7,7 +7,6 @@ module ctd_rans #(
 ) (
   input  logic         clk,
   input  logic         test_mode,
-  input  logic         scan_en,
 
   input  logic         table_write,
   input  logic [10:0]  table_address,
