@@ -151,3 +151,43 @@ C16     At 900 MHz the ECO stage buffered coef0_ready for a     high      The EC
         whose port reference register differs from sign-off's             setup margin on hold repair did not keep the buffer off.
         at FF; the port paths lost 41.6 ps of setup.
 ======  ======================================================  ========  ================================================================  ==============================
+
+6 Clock gating review
+=====================
+
+The clock gating of release 1.2 (``runs/power-1.rst``) was reviewed
+before its release build by a reader with no part in the change, by
+working cases through the RTL, the flow scripts and small timing and
+dealing models. The bench passed at every step of the review with 1,981
+tokens per 1,000 cycles. The following table keeps the findings.
+
+======  ======================================================  ========  ================================================================  ==============================
+Ref     Failing case                                            Severity  Fix                                                               Covered by
+======  ======================================================  ========  ================================================================  ==============================
+G1      With ``scan_en`` held at 1, OpenSTA passes no clock     high      The sign-off command times registers behind a gate whose test     open: the shift sign-off of
+        through a register gate, so in a plain OpenSTA                    enable is held at 1. The flow's sessions time the gates open      the first gated layout
+        session the 6,834 gated flops go untimed in shift                 (case 0 on their test enable, no enable check), and the shift
+        (shown on a three-flop chain). Only the flow's                    SDC view carries the same statements for OpenSTA users. The
+        sessions time them open.                                          committed shift SDC stays as sign-off reads it.
+G2      The context unit's per-element rewrite assigned a       medium    Each element is assigned on its own.                              ``own-xcheck`` on the RTL
+        row of an unpacked array, which Icarus cannot
+        elaborate: the four-state check could not run.
+G3      Gated items dealt whole and first left the groups       medium    Gated items go to the group with the most room left, and single   open: the spread of each group
+        unevenly spread over the die: in one layout group 1               flops then even out each tile of the curve. A gate's registers    by tile and the trees' mean
+        held 0 to 39 flops in the north-east tiles and 504                lie together, so the largest gates still weight their tiles.      latency in the first gated
+        in one south-west tile.                                                                                                             layout
+G4      The specification placed capture at ``test_mode`` 1     low       Capture is in func, and a capture cycle can write a register      specification, Section 6
+        and ``scan_en`` 0, where nothing is clocked.                      file.
+G5      With the read clock stopped, a register file's data     low       The specification no longer promises held data. Read data is      listed as a weakness of the
+        holds instead of turning unknown after an unread                  used only in the cycle after its read (reviewed for the input     bench
+        cycle, so the bench no longer sees a consumer that                buffer, pools and top rows).
+        uses stale read data.
+G6      The power plan said crossing registers stay ungated,    low       The record states the exception and its reason. The crossing      ``power-1``; sign-off
+        but the 112-flop status snapshot is gated.                        check runs on the gated netlist.                                  ``crossings``
+G7      ``ctd_rans`` and ``ctd_coef_queue`` took a scan         low       Both ports are removed.                                           lint
+        enable input with no gate behind it.
+======  ======================================================  ========  ================================================================  ==============================
+
+The tree step's early gated registers (53 ps at FF, 8,595 hold misses in
+the first gated clock tree) were found by the flow, not by the review,
+and are described with the layout run.

@@ -410,8 +410,8 @@ registers, the port registers, the counters and the clock-crossing
 handshake registers are clocked without a gate. Every gate's test enable
 is ``scan_en``, so in shift each gate is open and its registers shift on
 their group's phase. A gate and all the registers behind it belong to
-one shift group. In capture (``test_mode`` at 1, ``scan_en`` at 0) the
-functional enables act as in func.
+one shift group. Capture is made in func, where each gate follows its
+functional enable, so a capture cycle can also write a register file.
 
 The two clock pins of each 128x64 register file are gated in its wrapper,
 ``rclk`` by the read enable and ``wclk`` by the write enable. Both enables
@@ -440,8 +440,8 @@ assembly pool, two per lane    4      ``fakeregfile_128x64``    8.36 x 33.6    `
 
 Every wrapper holds its SRAM's enables inactive while ``test_mode`` is 1, so
 the SRAMs are idle in shift, and the register files' clocks are gated by
-their port enables (Section 6). A register file's read data therefore
-holds its last read word until the next read. The platform's model of ``fakeregfile_128x64``
+their port enables (Section 6). Read data is used only in the cycle after
+its read. The platform's model of ``fakeregfile_128x64``
 has the wrong ports, and its fakeram models OR each write into the old
 word, so the project keeps its own models of all four macros in
 ``rtl/models``. A read gives its data in the next cycle. On the two-port

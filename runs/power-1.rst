@@ -139,5 +139,9 @@ that is a register or a short function of registers, and that is
 asserted in well under half of the cycles: the indexed tables, queues,
 bit-window words, descriptor registers and the input unit's data
 registers. The token loop's registers (the ANS state, the window pointers
-and fill, the scheduler's stage registers), port registers and
-clock-crossing registers stay ungated.
+and fill, the scheduler's stage registers), port registers and the
+clock-crossing handshake registers stay ungated. The core-side status
+snapshot (112 flops, 3.7% of cycles) is gated by its old load
+condition: it is the data word of a qualified crossing and changes only
+when the snapshot is taken, so its gate leaves the crossing's scheme as
+it was.
