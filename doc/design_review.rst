@@ -164,8 +164,11 @@ tokens per 1,000 cycles. The following table keeps the findings.
 ======  ======================================================  ========  ================================================================  ==============================
 Ref     Failing case                                            Severity  Fix                                                               Covered by
 ======  ======================================================  ========  ================================================================  ==============================
-G1      With ``scan_en`` held at 1, OpenSTA passes no clock     high      The sign-off command times registers behind a gate whose test     open: the shift sign-off of
-        through a register gate, so in a plain OpenSTA                    enable is held at 1. The flow's sessions time the gates open      the first gated layout
+G1      With ``scan_en`` held at 1, OpenSTA passes no clock     high      The sign-off command times registers behind a gate whose test     sign-off ``constrained`` in
+        through a register gate, so in a plain OpenSTA                    enable is held at 1. The flow's sessions time the gates open      shift (early run: no register
+                                                                                                                                            unclocked, no endpoint
+                                                                                                                                            unconstrained); shift hold
+                                                                                                                                            of the first gated layout
         session the 6,834 gated flops go untimed in shift                 (case 0 on their test enable, no enable check), and the shift
         (shown on a three-flop chain). Only the flow's                    SDC view carries the same statements for OpenSTA users. The
         sessions time them open.                                          committed shift SDC stays as sign-off reads it.
