@@ -585,7 +585,12 @@ global_connect
 # shift constraints name each gate's own output.
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 20 -repair_tns 100 -skip_gate_cloning
-repair_timing -hold -hold_margin 15 -max_buffer_percent 10
+
+# With the gated branches the tree is about 100 ps deeper at FF, and
+# 8,884 endpoints, most of them scan links, come within the hold
+# margin, against 4,401 in release 1.1. Repair needs about a buffer an
+# endpoint, more than a tenth of the instance count, and stopped there.
+repair_timing -hold -hold_margin 15 -max_buffer_percent 15
 
 detailed_placement
 global_connect
