@@ -1,0 +1,107 @@
+=====================================================
+cts-2: the clock tree through the clock gates
+=====================================================
+
+The gated RTL was taken through the flow at 900 MHz (1,111 ps) in trial
+runs of a scratch build, stage by stage, to find what the gates need
+from the tree step. The first trial had only the SRAM gates, the later
+ones all 88 register gates and the 14 register-file gates. None of these
+trials is a release build.
+
+1 Placement
+===========
+
+The worst path of each class at SS after placement, with ideal clocks,
+on the RTL of ``8f2b2eb`` (``flow/loop_paths.tcl``, where clock gate
+enables are a class of their own), is given in the following table
+beside ``place-7`` for the loop classes.
+
+===============  =============  ==============
+Class            place-7 (ps)   gated RTL (ps)
+===============  =============  ==============
+gate enables     --             +247.5 (lane 0), +339.8 (lane 1)
+multiply-add 0   -71.3          -97.8
+multiply-add 1   -46.2          -81.2
+context map 1    +91.7          +3.9
+scheduler 1      +45.5          +2.1
+context unit 0   +27.3          -12.1
+input unit       +27.9          +28.2
+===============  =============  ==============
+
+The gate enables come from registers through at most 15 cells and keep
+more than 247 ps at placement, so the gate's earlier clock does not
+threaten them. The loop classes moved with the new synthesis, the
+multiply-add by 26 ps, as before within what the tree step's repair
+recovered in ``place-7``.
+
+2 SRAM gates
+============
+
+In the first trial each register file's port gate stood where the
+placer had put it, beside its enable logic, and the one-unit gate drove
+a long wire into the 25 fF pin. The SRAM taps then missed their target
+by 196 ps at FF and hold repair stopped at its buffer limit. The tree
+step now puts each SRAM gate beside its pin and the tap beside the gate.
+In the later trials the taps met their target within 11 to 21 ps at FF.
+
+3 Register gates
+================
+
+The tree builder hangs a gate on its group tree as a sink with the
+latency of its branch below. It allowed more latency than the branches
+took, so the gated registers arrived early:
+
+.. code-block:: text
+
+   gated=0 n=5872 min 175.3 p10 358.1 mean 375.3 p90 390.3 max 412.8
+   gated=1 n=6834 min 280.8 p10 293.3 mean 321.9 p90 355.3 max 374.6
+
+(FF, placement parasitics, ps). Hold repair found 8,595 endpoints and
+stopped at its buffer limit. Moving each gate's clock pin to a later net
+of its group tree did not converge: every move changed the loads, and
+so the arrivals, of the nets chosen (worst error -102.6 ps, then 90.6,
+117.2, 103.5 and 104.1 ps over four rounds). A chain of delay buffers
+ahead of each early gate's clock pin, sized from the measured error and
+refined from the measured stage delay, does converge:
+
+.. code-block:: text
+
+   gate taps: round 0, 88 gates, error -80.1 to +20.9 ps at FF
+   gate taps: round 1, 88 gates, error -10.5 to +20.9 ps at FF
+   gate taps: round 2, 88 gates, error -6.8 to +20.9 ps at FF
+   gate taps: 184 delay buffers ahead of 70 gates
+
+One gate (lane 0's band claims) arrives 20.9 ps late, which a delay
+cannot correct.
+
+4 Hold after the tree
+=====================
+
+The register mean arrival at FF is 358.6 ps, against 250.6 ps in
+``full-9``: the gates, their delay chains and the balancing of the free
+branches against the gated ones make the tree about 100 ps deeper.
+Hold repair still found 8,901 endpoints and stopped at 10% of the
+instance count. On the database ahead of repair, the endpoints within
+the 15 ps hold margin are given in the following table by kind, and by
+whether the launching and capturing registers sit behind a gate.
+
+===================================  ==========  ==========
+Endpoints within 15 ps               FF          SS
+===================================  ==========  ==========
+scan links, both gated               3,214       720
+scan links, both free                1,606       14
+scan links, one gated                560         401
+data, both free                      1,094       353
+data, one gated                      1,414       505
+data, both gated                     460         263
+from ports, to SRAM pins             536         270
+all                                  8,884       2,526
+===================================  ==========  ==========
+
+About 500 of them are below -20 ps, the worst the scan inputs to lane
+0's band registers (-84.7 ps at SS). Most are scan links within 15 ps,
+which need a buffer each. The hold repair of the tree step may now add
+buffers up to 15% of the instance count. Against 4,401 endpoints in
+release 1.1, the deeper tree with its larger spread is the cause, and a
+shallower gated tree is the better fix. That was not tried in this
+session.

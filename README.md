@@ -25,6 +25,51 @@ along the west edge down to its port.
 
 ## Status
 
+### Release 1.2: clock gating, in progress
+
+Release 1.2 gates the core clock to cut power by a fifth. It is **not
+built or signed off**: the RTL, flow, constraints of the goals, documents
+and the design review are in place at the commit that holds this README,
+but no gated layout has been routed, and the power goals stand open in
+`signoff/pending`. Release 1.1 below remains the signed-off release.
+
+- Measurement first (`runs/power-1.rst`): release 1.1 takes 100.06 mW at
+  900 MHz, of which 50.39 mW is SRAM clock-pin energy (33.9 mW on the
+  seven register files, whose ports idle in 35% to 99% of cycles) and
+  25.06 mW clock network and flops. 7,668 of 12,895 flops load in under
+  5% of cycles.
+- RTL: 88 register clock gates clock 6,834 of the 12,868 scan flops, and
+  each register file's `rclk` and `wclk` is gated by its read or write
+  enable (specification, Section 6). `scan_en` opens every register gate
+  in shift, and the register-file clocks stop there. The orders, context
+  maps and distribution tables, read in 98% to 99% of cycles, keep
+  free-running clocks. Every bench run passes unchanged (1,981 tokens per
+  1,000 cycles), the four-state check passes on the RTL, and every gate
+  is exercised by at least one bench run (`runs/mutants-4.rst`).
+- Mutants drawn anew: 27 of 30 and 19 of 20 caught (900 MHz draw), with a
+  written argument for each survivor, mutant 24 of release 1.1 included
+  (`runs/mutants-4.rst`).
+- Review: findings G1 to G7 of a review of the change are entered in the
+  design review, with their fixes.
+- Goals: `power_mw` at most 80.0 (900 MHz) and 73.0 (800 MHz), and
+  `clock_sequential_power_mw` at most 20.0 at 900 MHz, in the two
+  configurations.
+- Layout: trial runs of the gated design through the clock tree
+  (`runs/cts-2.rst`) led to three changes of the tree step: each
+  register-file gate beside its pin, delay chains ahead of the register
+  gates that the tree builder left early (from -80.1 ps to within -6.8
+  and +20.9 ps of the free registers at FF), and a hold repair allowed up
+  to 15% of the instance count. The tree is about 100 ps deeper at FF than
+  in 1.1, and 8,884 endpoints come within the hold margin (4,401 in 1.1).
+
+Open for 1.2: a routed gated layout, its sign-off in both grades with the
+power goals, the power by group after the change, the hand-off views and
+the release. A shallower gated tree (fewer hold endpoints) has not been
+tried. Review finding G3 stands in part: the largest gates still weight
+the shift groups' spread over the die.
+
+### Release 1.1
+
 Release 1.1 (tag `v1.1`) is **signed off at 900 MHz and at 800 MHz on
 one layout**. The whole run `full-9` built it with `make signoff` from
 an empty build folder at commit `7560de1`, and the sign-off command gave
@@ -105,7 +150,8 @@ Open items:
   precision is 9 bits, `GROUPS` is at most 5, and the block has 60,570
   cells against the planned 47,000.
 
-`signoff/pending` is empty.
+For release 1.1, `signoff/pending` was empty. It now holds the three
+power goals of 1.2, which the 1.1 layout misses.
 
 The following table gives the targets of release 1.1 against the results
 of `full-9`, built at commit `7560de1`, for both grades on the one
