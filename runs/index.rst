@@ -44,6 +44,8 @@ Run           Stage         WNS (ps)   TNS (ps)   Hold      Overflow  DRC    Cel
 ``eco-5`` 2   sign-off      -1.7       --         +4.4 ps   --        --     --          --
 ``eco-5`` 3   sign-off      +8.6       0          -10.9 ps  0         0      10,691 um2  --
 ``full-9``    sign-off      +8.6       0          +4.0 ps   0         0      10,692 um2  53.8%
+``cts-2``     placement     -97.8      --         --        --        --     --          --
+``cts-2``     clock tree    --         --         --        --        --     --          --
 ============  ============  =========  =========  ========  ========  =====  ==========  =====
 
 From ``place-7`` on, the runs build the 900 MHz grade, and their slack
@@ -72,6 +74,10 @@ Run             Check                                   Result
 ``repeat-1``    two builds of ``15d52f7`` side by       identical fingerprints through
                 side, and at four and eight threads     detailed routing; threads equal
                                                         through global routing
+``power-1``     sign-off power of ``full-9`` by unit,   100.06 mW at 900 MHz; 7,668 flops
+                workload enable and SRAM port shares    load in under 5% of cycles
+``mutants-4``   sign-off mutants on the gated RTL,      27 of 30 and 19 of 20; every gate
+                bench runs that exercise each gate      exercised
 ==============  ======================================  =====================================
 
 Records of single problems that the runs above met are ``slew-1`` (the
