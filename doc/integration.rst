@@ -257,6 +257,13 @@ port. The shift model is timed from ``test_clk``, since the model cannot
 hold the four phase clocks. Each scan arc keeps its group's clock delay,
 and the group's ``test_clk`` edge is given by Section 5.
 
+From release 1.2 the shift SDC view also sets case analysis 0 on the test
+enable of each register clock gate and cuts the check on each gate's
+enable. In shift ``scan_en`` holds every register gate open, and OpenSTA
+passes no clock edge through a gate whose test enable is held at 1, so
+the registers behind the gates would otherwise go untimed. The two
+statements time each open gate as the clock path that it is.
+
 9 Known limits
 ==============
 
