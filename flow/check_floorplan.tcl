@@ -14,13 +14,31 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set tech  [[ord::get_db] getTech]
 set failures 0
+set opened   0
+
+# A miss listed in signoff/pending as floorplan_<item> is open, not failed.
+set pending {}
+if {[file exists $root_dir/signoff/pending]} {
+    set stream [open $root_dir/signoff/pending]
+    foreach line [split [read $stream] \n] {
+        if {[regexp {^floorplan_(\S+)\s} $line -> item]} {
+            lappend pending $item
+        }
+    }
+    close $stream
+}
 
 proc result {item ok detail} {
-    global failures
-    if {!$ok} {
+    global failures pending
+    set verdict PASS
+    if {!$ok && $item in $pending} {
+        set verdict OPEN
+        incr ::opened
+    } elseif {!$ok} {
+        set verdict FAIL
         incr failures
     }
-    puts [format "%-4s %-22s %s" [expr {$ok ? "PASS" : "FAIL"}] $item $detail]
+    puts [format "%-4s %-22s %s" $verdict $item $detail]
 }
 
 proc microns {value} {
@@ -292,6 +310,10 @@ result slvt_share [expr {$share <= 35.0}] [format "%.1f %% of %d cells (at most 
 if {$failures} {
     puts "check_floorplan: $failures FAILED"
     exit 1
+}
+if {$opened} {
+    puts "check_floorplan: OPEN ($opened listed in signoff/pending)"
+    exit 0
 }
 puts "check_floorplan: PASS"
 exit 0

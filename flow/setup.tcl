@@ -217,24 +217,31 @@ proc load_design {{database ""} {corner_list ""}} {
 
 # Constraints, wire RC and the cells that the resizer must not use,
 # once the design is linked.
+# OpenSTA passes no clock edge through a clock gate whose test enable is
+# held at 1, so in shift the registers behind the gates would go untimed
+# in the flow's sessions. Each register gate is timed as if its test
+# enable were low, which gives the same clock arrival, and its enable
+# check, which the open gate does not have in shift, is left out. The
+# shift phase gates are real gates in shift and keep both. Sign-off
+# reads the SDC alone.
+proc open_register_gates {} {
+    # The case value differs from the one propagated from scan_en, as intended
+    suppress_message STA 1521
+    foreach gate [get_cells -quiet -filter "ref_name =~ ICG*" *] {
+        if {[string match u_clkrst.* [get_full_name $gate]]} continue
+        set_case_analysis 0 [get_pins -of_objects $gate -filter "direction == input && name == SE"]
+        set_false_path -to [get_pins -of_objects $gate -filter "direction == input && name == ENA"]
+    }
+}
+
 proc timing_setup {sdc} {
     global dont_use_cells platform_dir
     read_sdc $sdc
 
-    # OpenSTA passes no clock edge through a clock gate whose test enable
-    # is held at 1, so in shift the registers behind the gates would go
-    # untimed here. The flow times every gate as if its test enable were
-    # low, which gives the same clock arrival, and leaves out the gate's
-    # enable check, which the open gate does not have in shift. The shift
-    # phase gates are real gates in shift and keep both. Sign-off reads
-    # the SDC alone.
     if {[file tail $sdc] eq "shift.sdc"} {
-        foreach gate [get_cells -quiet -filter "ref_name =~ ICG*" *] {
-            if {[string match u_clkrst.* [get_full_name $gate]]} continue
-            set_case_analysis 0 [get_pins -of_objects $gate -filter "direction == input && name == SE"]
-            set_false_path -to [get_pins -of_objects $gate -filter "direction == input && name == ENA"]
-        }
+        open_register_gates
     }
+
     source $platform_dir/setRC.tcl
     # Clock nets are estimated on M5 (19 ohm/um) rather than at the
     # platform's 51 ohm/um, since the trees route on M4 to M7.
