@@ -38,7 +38,7 @@ own-xcheck:
 own-metrics:
 	@mkdir -p $(OWN_WORK)
 	@$(OWN_METRICS) > $(OWN_WORK)/metrics.log 2>&1; status=$$?; \
-	grep -E '^(PASS|FAIL|INFO) ' $(OWN_WORK)/metrics.log; \
+	grep -E '^(PASS|FAIL|OPEN|INFO) ' $(OWN_WORK)/metrics.log; \
 	grep '^metrics: ' $(OWN_WORK)/metrics.log || echo "metrics: FAIL (cannot run; see $(OWN_WORK)/metrics.log)"; \
 	exit $$status
 

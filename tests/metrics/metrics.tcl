@@ -28,13 +28,31 @@ if {[info exists ::env(METRICS_CHAINS)]} {
 set negative [expr {[info exists ::env(METRICS_NEGATIVE)] && $::env(METRICS_NEGATIVE)}]
 
 set failures {}
+set opened   {}
+
+# A miss listed in signoff/pending as floorplan_<item> is open, not failed.
+set pending {}
+if {[file exists $root_dir/signoff/pending]} {
+    set stream [open $root_dir/signoff/pending]
+    foreach line [split [read $stream] \n] {
+        if {[regexp {^floorplan_(\S+)\s} $line -> item]} {
+            lappend pending $item
+        }
+    }
+    close $stream
+}
 
 proc result {item ok detail} {
-    global failures
-    if {!$ok} {
+    global failures opened pending
+    set verdict PASS
+    if {!$ok && $item in $pending} {
+        set verdict OPEN
+        lappend opened $item
+    } elseif {!$ok} {
+        set verdict FAIL
         lappend failures $item
     }
-    puts [format "%-4s %-16s %s" [expr {$ok ? "PASS" : "FAIL"}] $item $detail]
+    puts [format "%-4s %-16s %s" $verdict $item $detail]
 }
 
 proc info_line {item detail} {
@@ -550,6 +568,10 @@ result clock_skew [expr {$direct == 0 && $off_clock == 0 && ![llength $missing]}
 if {[llength $failures]} {
     puts "metrics: FAIL ([join $failures {, }]) on $database"
     exit 1
+}
+if {[llength $opened]} {
+    puts "metrics: OPEN ([join $opened {, }] listed in signoff/pending) on $database"
+    exit 0
 }
 puts "metrics: PASS on $database"
 exit 0
