@@ -64,7 +64,11 @@ but no gated layout has been routed, and the power goals stand open in
 
 Open for 1.2: a routed gated layout, its sign-off in both grades with the
 power goals, the power by group after the change, the hand-off views and
-the release. A shallower gated tree (fewer hold endpoints) has not been
+the release. The gated netlist places at 50.81% of the fixed outline
+against the plan's 52 +/- 1%, since the gates removed the registers'
+recirculating multiplexers; the floorplan check and the metrics report
+it as open, listed in `signoff/pending` (`floorplan_utilization`), and
+the design is not padded to fill the outline. A shallower gated tree (fewer hold endpoints) has not been
 tried. Review finding G3 stands in part: the largest gates still weight
 the shift groups' spread over the die.
 
