@@ -105,3 +105,34 @@ buffers up to 15% of the instance count. Against 4,401 endpoints in
 release 1.1, the deeper tree with its larger spread is the cause, and a
 shallower gated tree is the better fix. That was not tried in this
 session.
+
+5 The tree of the last trial
+============================
+
+With the hold repair allowed 15% of the instance count, the tree step
+completed on the RTL of ``d4960fc``: 9,708 hold buffers (5,305 in
+``full-9``'s tree step), and setup at SS after its repair at -56.0 ps on
+six endpoints, the worst a scan link into an APB register. The shift
+hold step ended at +15.0 ps. The clock report of the tree (placement
+parasitics, ``make`` writes it after the tree step) compares with
+release 1.1's final one as the following table gives.
+
+==================================  ================  =================
+Figure                              full-9 (final)    gated trial (tree)
+==================================  ================  =================
+core register latency, SS mean      415.0 ps          606.4 ps
+core register latency, FF mean      254.2 ps          360.4 ps
+spread within a group, SS           42 to 54 ps       48 to 67 ps
+buffers on the group trees          1,004             1,747
+buffer levels to a free register    6                 12 to 17
+buffer levels to a gated register   --                8 to 18, and a gate
+==================================  ================  =================
+
+The tree builder buffered the free branches to the latency that it
+allowed for the gated ones, and the gated registers still came early, so
+the tree is about 190 ps deeper at SS with 743 more buffers. This costs
+clock power and hold buffers, and its OCV share costs setup. A tree in
+which the gates hang at the depth of their registers' own leaf level,
+with no balancing of free branches against a gate's estimated branch, is
+the next step. It was not tried in this session, and global routing of
+this trial was still running when the session's records were written.
