@@ -59,8 +59,14 @@ but no gated layout has been routed, and the power goals stand open in
   register-file gate beside its pin, delay chains ahead of the register
   gates that the tree builder left early (from -80.1 ps to within -6.8
   and +20.9 ps of the free registers at FF), and a hold repair allowed up
-  to 15% of the instance count. The tree is about 100 ps deeper at FF than
-  in 1.1, and 8,884 endpoints come within the hold margin (4,401 in 1.1).
+  to 15% of the instance count. The completed tree is about 190 ps
+  deeper at SS than in 1.1 (register mean 606.4 ps against 415.0), with
+  1,747 tree buffers (1,004) and 9,708 hold buffers from the tree step
+  (5,305); setup after its repair is -56.0 ps on six endpoints. No trial
+  has been routed yet.
+- CI: `.ci/run` in a fresh clone of `efd3852` with an empty HOME gave 7
+  passed, 0 failed. Its shift constraint check now times the open
+  register gates as the flow does.
 
 Open for 1.2: a routed gated layout, its sign-off in both grades with the
 power goals, the power by group after the change, the hand-off views and
@@ -68,8 +74,10 @@ the release. The gated netlist places at 50.81% of the fixed outline
 against the plan's 52 +/- 1%, since the gates removed the registers'
 recirculating multiplexers; the floorplan check and the metrics report
 it as open, listed in `signoff/pending` (`floorplan_utilization`), and
-the design is not padded to fill the outline. A shallower gated tree (fewer hold endpoints) has not been
-tried. Review finding G3 stands in part: the largest gates still weight
+the design is not padded to fill the outline. A shallower gated tree,
+with the gates at their registers' own leaf depth and no balancing of
+the free branches against a gate's estimated branch, is the next step
+and has not been tried. Review finding G3 stands in part: the largest gates still weight
 the shift groups' spread over the die.
 
 ### Release 1.1
