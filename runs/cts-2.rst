@@ -134,5 +134,42 @@ the tree is about 190 ps deeper at SS with 743 more buffers. This costs
 clock power and hold buffers, and its OCV share costs setup. A tree in
 which the gates hang at the depth of their registers' own leaf level,
 with no balancing of free branches against a gate's estimated branch, is
-the next step. It was not tried in this session, and global routing of
-this trial was still running when the session's records were written.
+the next step. It was not tried in this session.
+
+6 Global route of the last trial
+================================
+
+Global routing of the same trial overflowed nothing after its extra
+iterations and read setup at -251.4 ps and hold at -46.8 ps before its
+repair, -151.3 ps (TNS -857.3 ps) and +9.7 ps after it. Every core-clock
+class keeps its margin (``flow/loop_paths.tcl`` on the global-route
+database), as the following table gives for the tightest classes.
+
+================  ==============  ==============
+Class             lane 0 (ps)     lane 1 (ps)
+================  ==============  ==============
+gate enables      +191.8          +79.3
+multiply-add      +10.7           +9.6
+context map       +18.7           +32.0
+scheduler         +11.2           +12.3
+context unit      +13.6           +9.1
+input unit        +10.1           --
+coefficient ports +21.0           +27.4
+crossings         +13.0           --
+================  ==============  ==============
+
+The misses are paths from the ``scan_in`` ports to the scan inputs of
+APB registers, which func times with a 1,111 ps maximum delay from the
+port's budget at the core registers' mean clock arrival:
+
+.. code-block:: text
+
+   683.5   u_lane1.u_coef.table_desc[0][0]$_DFFE_PP_/CLK   (mean arrival reference)
+   500.0   input external delay
+  1218.1   u_apb.apb_prdata[5]$_SDFF_PN0_/SI             data arrival time
+  1089.8   data required time
+  -128.3   slack (VIOLATED)
+
+The deeper tree moved the reference 190 ps later, so these ports lose
+what they had in release 1.1 (+175 ps). A shallower tree restores them.
+The routed stages were not run.

@@ -45,7 +45,8 @@ Run           Stage         WNS (ps)   TNS (ps)   Hold      Overflow  DRC    Cel
 ``eco-5`` 3   sign-off      +8.6       0          -10.9 ps  0         0      10,691 um2  --
 ``full-9``    sign-off      +8.6       0          +4.0 ps   0         0      10,692 um2  53.8%
 ``cts-2``     placement     -97.8      --         --        --        --     --          --
-``cts-2``     clock tree    --         --         --        --        --     --          --
+``cts-2``     clock tree    -56.0      --         --        --        --     --          --
+``cts-2``     global route  -151.3     -857       +9.7 ps   0         --     --          --
 ============  ============  =========  =========  ========  ========  =====  ==========  =====
 
 From ``place-7`` on, the runs build the 900 MHz grade, and their slack

@@ -62,8 +62,11 @@ but no gated layout has been routed, and the power goals stand open in
   to 15% of the instance count. The completed tree is about 190 ps
   deeper at SS than in 1.1 (register mean 606.4 ps against 415.0), with
   1,747 tree buffers (1,004) and 9,708 hold buffers from the tree step
-  (5,305); setup after its repair is -56.0 ps on six endpoints. No trial
-  has been routed yet.
+  (5,305). At global route every core-clock class keeps at least +9.1 ps
+  and the gate enables at least +79.3 ps, but the `scan_in` to APB scan
+  input paths miss by up to 151.3 ps, since their budget counts from the
+  core registers' mean arrival, which the deeper tree moved 190 ps later
+  (`runs/cts-2.rst`). No trial has been routed in detail.
 - CI: `.ci/run` in a fresh clone of `efd3852` with an empty HOME gave 7
   passed, 0 failed. Its shift constraint check now times the open
   register gates as the flow does.
