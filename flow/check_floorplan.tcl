@@ -17,16 +17,7 @@ set failures 0
 set opened   0
 
 # A miss listed in signoff/pending as floorplan_<item> is open, not failed.
-set pending {}
-if {[file exists $root_dir/signoff/pending]} {
-    set stream [open $root_dir/signoff/pending]
-    foreach line [split [read $stream] \n] {
-        if {[regexp {^floorplan_(\S+)\s} $line -> item]} {
-            lappend pending $item
-        }
-    }
-    close $stream
-}
+set pending [pending_items floorplan]
 
 proc result {item ok detail} {
     global failures pending

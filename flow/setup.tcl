@@ -250,6 +250,28 @@ proc timing_setup {sdc} {
 }
 
 # --------------------------------------------------------------
+# Open items
+# --------------------------------------------------------------
+
+# Items of an own check listed in signoff/pending under <check>_<item>,
+# a key without a colon, which the sign-off command leaves to the project
+proc pending_items {check} {
+    global root_dir
+    set items {}
+    if {![file exists $root_dir/signoff/pending]} {
+        return $items
+    }
+    set stream [open $root_dir/signoff/pending]
+    foreach line [split [read $stream] \n] {
+        if {[regexp "^${check}_(\\S+)\\s" $line -> item]} {
+            lappend items $item
+        }
+    }
+    close $stream
+    return $items
+}
+
+# --------------------------------------------------------------
 # Ordering
 # --------------------------------------------------------------
 

@@ -128,6 +128,10 @@ buffer levels to a free register    6                 12 to 17
 buffer levels to a gated register   --                8 to 18, and a gate
 ==================================  ================  =================
 
+The project's metrics on the tree database count 12,942 hold cells,
+943.5 um2 or 8.74% of the cell area, against the limit of 10% (4.08% in
+``full-9``'s final layout).
+
 The tree builder buffered the free branches to the latency that it
 allowed for the gated ones, and the gated registers still came early, so
 the tree is about 190 ps deeper at SS with 743 more buffers. This costs

@@ -31,16 +31,7 @@ set failures {}
 set opened   {}
 
 # A miss listed in signoff/pending as floorplan_<item> is open, not failed.
-set pending {}
-if {[file exists $root_dir/signoff/pending]} {
-    set stream [open $root_dir/signoff/pending]
-    foreach line [split [read $stream] \n] {
-        if {[regexp {^floorplan_(\S+)\s} $line -> item]} {
-            lappend pending $item
-        }
-    }
-    close $stream
-}
+set pending [pending_items floorplan]
 
 proc result {item ok detail} {
     global failures opened pending

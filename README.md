@@ -62,7 +62,8 @@ but no gated layout has been routed, and the power goals stand open in
   to 15% of the instance count. The completed tree is about 190 ps
   deeper at SS than in 1.1 (register mean 606.4 ps against 415.0), with
   1,747 tree buffers (1,004) and 9,708 hold buffers from the tree step
-  (5,305). At global route every core-clock class keeps at least +9.1 ps
+  (5,305); hold cells are 8.74% of the cell area after the tree, near
+  the 10% limit (4.08% in 1.1). At global route every core-clock class keeps at least +9.1 ps
   and the gate enables at least +79.3 ps, but the `scan_in` to APB scan
   input paths miss by up to 151.3 ps, since their budget counts from the
   core registers' mean arrival, which the deeper tree moved 190 ps later
