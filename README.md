@@ -68,7 +68,7 @@ but no gated layout has been routed, and the power goals stand open in
   input paths miss by up to 151.3 ps, since their budget counts from the
   core registers' mean arrival, which the deeper tree moved 190 ps later
   (`runs/cts-2.rst`). No trial has been routed in detail.
-- CI: `.ci/run` in a fresh clone of `efd3852` with an empty HOME gave 7
+- CI: `.ci/run` in a fresh clone of `df9aea7` with an empty HOME gave 7
   passed, 0 failed. Its shift constraint check now times the open
   register gates as the flow does.
 
