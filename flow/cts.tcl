@@ -73,37 +73,205 @@ for {set group 0} {$group < 4} {incr group} {
 detailed_placement
 
 # --------------------------------------------------------------
-# SRAM clock pins off the trees
+# SRAM leaf cells
 # --------------------------------------------------------------
 
 # The tree builder would give the SRAMs a macro tree of their own,
-# clocked well before the registers. Their pins wait off the nets and
-# are tapped into their group's register tree once it is built. Where
-# a clock gate drives the pin, the gate's clock pin waits instead.
-set sram_pins {}
-set sram_gates 0
-foreach inst [$block getInsts] {
+# clocked well before the registers. Each SRAM clock pin gets a leaf
+# cell beside it instead, which the leaf cell section below hangs on
+# the group tree like any other: the pin's clock gate where it has one,
+# or else a tap buffer. An SRAM clock pin loads 25 fF, as much as fifty
+# flops, so a tap is a root-sized buffer and a gate takes the four-unit
+# cell. Leaf cells as {cell input group_net}.
+set tap_master  [[ord::get_db] findMaster BUFx12f_ASAP7_75t_$flop_vt]
+set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_$flop_vt]
+set sram_cells  {}
+set sram_gates  0
+set index 0
+foreach inst [sort_by_name [$block getInsts]] {
     if {![[$inst getMaster] isBlock]} continue
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL"} continue
+        lassign [$iterm getAvgXY] found x y
         set driver [$net getFirstOutput]
         if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
-            # The gate drives 25 fF of pin, so it goes beside the pin, and
-            # the tap then beside the gate.
-            set gate [$driver getInst]
-            lassign [$iterm getAvgXY] found x y
-            $gate setLocation $x $y
-            set iterm [$gate findITerm CLK]
-            set net   [$iterm getNet]
+            set cell [$driver getInst]
+            $cell swapMaster $gate_master
+            set input [$cell findITerm CLK]
+            set net   [$input getNet]
             incr sram_gates
+        } elseif {[string match *clk_group* [$net getName]]} {
+            set cell [odb::dbInst_create $block $tap_master sram_clock_tap_$index]
+            set out  [odb::dbNet_create $block sram_clock_tap_net_$index]
+            $out setSigType CLOCK
+            $iterm disconnect
+            $iterm connect $out
+            [$cell findITerm Y] connect $out
+            set input [$cell findITerm A]
+            incr index
+        } else {
+            continue
         }
-        if {$net eq "NULL" || ![string match *clk_group* [$net getName]]} continue
-        dict lappend sram_pins $inst [list $iterm $net]
-        $iterm disconnect
+        if {$net eq "NULL" || ![string match *core_clk_group* [$net getName]]} {
+            error "SRAM leaf cells: [$inst getName] is clocked from no core group net"
+        }
+        $cell setLocation $x $y
+        $cell setPlacementStatus PLACED
+        $input disconnect
+        lappend sram_cells [list $cell $input $net]
     }
 }
-puts "clock roots: [dict size $sram_pins] SRAMs held off the group trees, $sram_gates of their pins behind a gate"
+puts "SRAM leaf cells: [llength $sram_cells] SRAM clock pins, $sram_gates of them behind a gate and $index on a tap buffer"
+
+# --------------------------------------------------------------
+# Leaf cells
+# --------------------------------------------------------------
+
+# The tree builder takes a clock gate for a macro sink with the latency
+# of its branch below. In trials it then delayed the register tree to
+# match the gates (14 to 17 buffer levels to a free register, against
+# 6 in release 1.1), or, told to leave insertion delay aside, built the
+# gates a tree of their own that clocked their registers 42 ps after
+# the free ones at FF with 1,534 more buffers. Gates tapped by hand into
+# a tree built without them loaded its nets unevenly and left the
+# gated registers spread from -34 to +74 ps about the free ones.
+#
+# So the flow builds the leaf level itself. Every core register hangs on
+# one leaf cell: a gate copy (split at placement) for gated registers,
+# or a leaf buffer for a cluster of free registers of one group, formed
+# as the gate copies are. The builder then builds the tree above the
+# leaf cells: each leaf cell is held off its group net and stands in by
+# its register nearest to it, so that the builder clusters and balances
+# the leaf cells as it would registers, and after the build the leaf
+# cell takes its stand-in's place. Each register is then one leaf cell
+# below the built tree, gated or not.
+set leaf_size     16
+set leaf_diameter 50.0
+set leaf_master   [[ord::get_db] findMaster BUFx4_ASAP7_75t_$flop_vt]
+
+proc group_net {group} {
+    global block
+    return [[[$block findInst u_clkrst.u_core_mux$group.u_mux] findITerm Y] getNet]
+}
+
+# Leaf cells as {cell input group_net}
+set leaf_cells {}
+foreach inst [sort_by_name [$block getInsts]] {
+    if {![string match ICG* [[$inst getMaster] getName]] || [string match u_clkrst.* [$inst getName]]} continue
+    set iterm [$inst findITerm CLK]
+    set net   [$iterm getNet]
+    # The SRAM gates' clock pins were taken above.
+    if {$net eq "NULL"} continue
+    if {![string match *core_clk_group* [$net getName]]} {
+        error "leaf cells: register gate [$inst getName] is clocked from [$net getName], no core group net"
+    }
+    lappend leaf_cells [list $inst $iterm $net]
+    $iterm disconnect
+}
+set gate_cells [llength $leaf_cells]
+
+set leaf_index 0
+for {set group 0} {$group < 4} {incr group} {
+    set net   [group_net $group]
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set master [[[$iterm getInst] getMaster] getName]
+        if {![regexp {^S?DF} $master]} {
+            error "leaf cells: [[$iterm getInst] getName] ($master) on [$net getName] is no register"
+        }
+        lassign [$iterm getAvgXY] found x y
+        lappend sinks [list [[$iterm getInst] getName] $x $y]
+    }
+    foreach cluster [split_sinks $sinks $leaf_size [expr {round($leaf_diameter * $dbu)}]] {
+        set cell [odb::dbInst_create $block $leaf_master leaf_buffer_$leaf_index]
+        set out  [odb::dbNet_create $block leaf_clock_$leaf_index]
+        $out setSigType CLOCK
+        [$cell findITerm Y] connect $out
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach sink $cluster {
+            lassign $sink name x y
+            set iterm [[$block findInst $name] findITerm CLK]
+            $iterm disconnect
+            $iterm connect $out
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+        }
+        $cell setLocation [expr {round($sum_x / [llength $cluster])}] [expr {round($sum_y / [llength $cluster])}]
+        $cell setPlacementStatus PLACED
+        lappend leaf_cells [list $cell [$cell findITerm A] $net]
+        incr leaf_index
+    }
+}
+
+# Stand-ins: each leaf cell's register nearest to it
+set stand_ins {}
+foreach leaf $leaf_cells {
+    lassign $leaf cell input net
+    lassign [$input getAvgXY] found x y
+    set output [expr {[string match ICG* [[$cell getMaster] getName]] ? "GCLK" : "Y"}]
+    set registers {}
+    foreach load [[[$cell findITerm $output] getNet] getITerms] {
+        if {[$load isInputSignal]} {
+            lappend registers [$load getInst]
+        }
+    }
+    set stand_in ""
+    set nearest  1e18
+    foreach register [sort_by_name $registers] {
+        lassign [[$register findITerm CLK] getAvgXY] found rx ry
+        set distance [expr {abs($rx - $x) + abs($ry - $y)}]
+        if {$distance < $nearest} {
+            set nearest  $distance
+            set stand_in [$register findITerm CLK]
+        }
+    }
+    $stand_in disconnect
+    $stand_in connect $net
+    lappend stand_ins [list $cell $input [[$cell findITerm $output] getNet] $stand_in]
+}
+puts "leaf cells: $gate_cells gate cells and $leaf_index leaf buffers of at most $leaf_size registers within $leaf_diameter um, held off the group trees by their stand-ins"
+
+# An SRAM leaf cell has no register of its own, so it borrows the
+# nearest register of its group from another leaf cell, one that
+# stands in for none, and returns it after the build.
+set cell_group [dict create]
+foreach leaf $leaf_cells {
+    dict set cell_group [lindex $leaf 0] [lindex $leaf 2]
+}
+set borrowed [dict create]
+set register_stand_ins $stand_ins
+foreach item $register_stand_ins {
+    dict set borrowed [[lindex $item 3] getInst] 1
+}
+foreach sram $sram_cells {
+    lassign $sram cell input net
+    lassign [$cell getLocation] x y
+    set stand_in ""
+    set home     ""
+    set nearest  1e18
+    foreach item $register_stand_ins {
+        lassign $item leaf leaf_input leaf_output
+        if {[dict get $cell_group $leaf] ne $net} continue
+        foreach load [$leaf_output getITerms] {
+            if {![$load isInputSignal] || [dict exists $borrowed [$load getInst]]} continue
+            lassign [$load getAvgXY] found rx ry
+            set distance [expr {abs($rx - $x) + abs($ry - $y)}]
+            if {$distance < $nearest} {
+                set nearest  $distance
+                set stand_in $load
+                set home     $leaf_output
+            }
+        }
+    }
+    dict set borrowed [$stand_in getInst] 1
+    $stand_in disconnect
+    $stand_in connect $net
+    lappend stand_ins [list $cell $input $home $stand_in]
+}
+puts "leaf cells: [llength $sram_cells] SRAM leaf cells held off by borrowed stand-ins"
 detailed_placement
 
 # --------------------------------------------------------------
@@ -180,6 +348,19 @@ if {[llength $shift_delays]} {
 }
 
 # --------------------------------------------------------------
+# Leaf cells in their stand-ins' places
+# --------------------------------------------------------------
+
+foreach item $stand_ins {
+    lassign $item cell input output stand_in
+    set net [$stand_in getNet]
+    $stand_in disconnect
+    $stand_in connect $output
+    $input connect $net
+}
+puts "leaf cells: [llength $stand_ins] leaf cells in their stand-ins' places"
+
+# --------------------------------------------------------------
 # Registers on branch nets
 # --------------------------------------------------------------
 
@@ -226,6 +407,7 @@ foreach iterm $branch_registers {
 }
 puts "clock leaves: $index registers on branch nets given a leaf buffer"
 
+
 detailed_placement
 write_db $build_dir/4_0_tree.odb
 
@@ -234,23 +416,18 @@ read_sdc $sdc_func
 estimate_parasitics -placement
 
 # --------------------------------------------------------------
-# SRAM clock taps
+# SRAM advance
 # --------------------------------------------------------------
 
 # Each SRAM is clocked ahead of its registers so that the roughly
 # 1,500 macro inputs need less hold repair. The advance is set at FF,
 # where hold binds: 29 ps there is about 50 ps at SS, because clock
-# buffers are about 1.7 times faster at FF. Each SRAM gets its own tap
-# buffer beside its pins, fed from the tree net whose arrival gives
-# the advance, and the choice is refined from the measured arrival.
-# An SRAM clock pin loads 25 fF, as much as fifty flops, so the tap is
-# a root-sized buffer.
-set sram_advance    29.0
-set tap_cell        BUFx12f_ASAP7_75t_$flop_vt
-set tap_delay       20.0
-set gate_delay      25.0
-set wire_delay      0.10
-set near_distance   30.0
+# buffers are about 1.7 times faster at FF. An SRAM leaf cell hangs
+# where its stand-in hung, about as late as the registers. One that
+# arrives more than 10 ps after the target moves up to the net that
+# feeds its tree buffer, at most two levels, and keeps the best place
+# tried; a tree buffer left with no load but dummies goes.
+set sram_advance 29.0
 
 proc arrival_ps {pin corner} {
     sta::worst_slack_cmd max
@@ -261,316 +438,117 @@ proc arrival_ps {pin corner} {
     return [expr {[dict get $times core_clk $corner] * 1e12}]
 }
 
-# Output pins of the root and every tree buffer below it.
-# The SRAM pin that a tap load clocks, through its gate if it has one
-proc macro_clock_pin {pin} {
-    set inst [$pin instance]
-    if {![string match ICG* [[$inst cell] name]]} {
-        return $pin
-    }
-    set output [get_pins -of_objects $inst -filter "direction == output"]
-    return [lindex [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"] 0]
-}
-
-proc tree_drivers {root} {
-    set drivers [list $root]
-    set queue   [list $root]
-    while {[llength $queue]} {
-        set pin   [lindex $queue 0]
-        set queue [lrange $queue 1 end]
-        foreach load [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
-            set inst [$load instance]
-            if {![string match BUF* [[$inst cell] name]]} continue
-            set output [get_pins -of_objects $inst -filter "direction == output"]
-            # Dummy loads that balance a leaf drive nothing.
-            if {[[sta::sta_to_db_pin $output] getNet] eq "NULL"} continue
-            lappend drivers $output
-            lappend queue $output
-        }
-    }
-    return $drivers
-}
-
-
-# Candidate tap nets of each group tree, with the FF arrival at their
-# driver and the places of their pins.
-proc group_of {net} {
-    if {![regexp {core_clk_group\\?\[(\d)\\?\]} [$net getName] -> group]} {
-        error "SRAM taps: [$net getName] is no core group clock net"
-    }
-    return $group
-}
-
-set candidates [dict create]
-for {set group 0} {$group < 4} {incr group} {
-    set nets {}
-    foreach driver [tree_drivers [get_pins u_clkrst.u_core_mux$group.u_mux/Y]] {
-        set net  [[sta::sta_to_db_pin $driver] getNet]
-        set time [arrival_ps $driver ff]
-        if {$time eq ""} continue
-        set points {}
-        foreach iterm [$net getITerms] {
-            lassign [$iterm getAvgXY] found x y
-            lappend points [list $x $y]
-        }
-        lappend nets [list $net $time $points]
-    }
-    dict set candidates $group $nets
-}
-
-proc distance_um {points x y} {
-    global dbu
-    set best 1e9
-    foreach point $points {
-        lassign $point px py
-        set best [expr {min($best, (abs($px - $x) + abs($py - $y)) / double($dbu))}]
-    }
-    return $best
-}
-
-# The tap net whose predicted SRAM arrival lies nearest the target.
-# Nets farther than 30 um are penalized, so the tap wire stays short
-# and the delay from tap net to SRAM pin, calibrated per SRAM once it
-# has been measured, holds when the tap moves.
-proc choose_tap {group x y delay} {
-    global candidates target wire_delay near_distance
-    set best ""
-    set best_score 1e9
-    foreach candidate [dict get $candidates $group] {
-        lassign $candidate net time points
-        set distance  [distance_um $points $x $y]
-        set predicted [expr {$time + $delay + $wire_delay * $distance}]
-        set score     [expr {abs($predicted - $target) + 0.5 * max(0.0, $distance - $near_distance)}]
-        if {$score < $best_score} {
-            set best_score $score
-            set best [list $net $time]
-        }
-    }
-    return $best
-}
-
-# --------------------------------------------------------------
-# Register clock gates
-# --------------------------------------------------------------
-
-# The tree builder hangs each register gate on its group tree with less
-# delay ahead of it than its free registers get: in the first gated
-# layout the gated registers arrived 53 ps before the free ones at FF,
-# which gave 8,595 hold misses. Each early gate gets a chain of delay
-# buffers ahead of its clock pin, sized so that the mean of its
-# registers meets the mean of the free registers of its group, and the
-# chain is refined from the measured arrivals. Moving the gates to later
-# tree nets did not converge, since each move changed the loads and so
-# the arrivals of the nets chosen.
-proc gate_registers {net} {
-    set found {}
-    if {$net eq "NULL"} {
-        return $found
-    }
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set inst   [$iterm getInst]
-        set master [[$inst getMaster] getName]
-        if {[string match BUF* $master]} {
-            lappend found {*}[gate_registers [[$inst findITerm Y] getNet]]
-        } elseif {[string match SDF* $master]} {
-            lappend found [$inst getName]
-        }
-    }
-    return $found
-}
-
-proc register_arrivals {} {
-    global macro_masters
-    set arrivals [dict create]
-    dict for {pin corners} [dict get [::clock_arrival::latencies $macro_masters] core_clk] {
-        dict set arrivals [[[sta::sta_to_db_pin $pin] getInst] getName] [expr {[dict get $corners ff] * 1e12}]
-    }
-    return $arrivals
-}
-
 proc mean {values} {
     return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 
-set gates     {}
-set gated_set [dict create]
-foreach inst [sort_by_name [$block getInsts]] {
-    if {![string match ICG* [[$inst getMaster] getName]] || [string match u_clkrst.* [$inst getName]]} continue
-    set registers [gate_registers [[$inst findITerm GCLK] getNet]]
-    if {![llength $registers]} continue
-    lappend gates [list $inst $registers]
-    foreach name $registers {
-        dict set gated_set $name 1
+# FF arrival at the SRAM clock pin that a leaf cell drives
+proc sram_arrival {cell} {
+    set output [expr {[string match ICG* [[$cell getMaster] getName]] ? "GCLK" : "Y"}]
+    foreach iterm [[[$cell findITerm $output] getNet] getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getInst] isBlock]} {
+            return [arrival_ps [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] ff]
+        }
     }
+    error "SRAM advance: [$cell getName] drives no SRAM pin"
 }
 
-set gate_rounds 3
-set gate_cell   BUFx4_ASAP7_75t_$flop_vt
-set gate_stage  [dict create]
-set gate_chain  [dict create]
-set gate_index  0
-for {set round 0} {$round <= $gate_rounds} {incr round} {
-    set arrivals [register_arrivals]
-    set free [dict create]
-    dict for {name time} $arrivals {
-        if {[dict exists $gated_set $name]} continue
-        set root [clock_root [[[$block findInst $name] findITerm CLK] getNet]]
-        if {[regexp {^core(\d)$} $root -> group]} {
-            dict lappend free $group $time
-        }
-    }
-    set worst_early 0.0
-    set worst_late  0.0
-    set errors [dict create]
-    foreach gate $gates {
-        lassign $gate inst registers
-        set times {}
-        foreach name $registers {
-            if {[dict exists $arrivals $name]} {
-                lappend times [dict get $arrivals $name]
-            }
-        }
-        set group [string index [clock_root [[$inst findITerm CLK] getNet]] end]
-        set error [expr {[mean $times] - [mean [dict get $free $group]]}]
-        set name  [$inst getName]
-        if {[dict exists $errors $name]} continue
-        dict set errors $name $error
-        set worst_early [expr {min($worst_early, $error)}]
-        set worst_late  [expr {max($worst_late, $error)}]
-
-        # Delay of one stage, from the last round's change
-        if {[dict exists $gate_chain $name] && [dict exists $gate_stage $name,added]} {
-            set added [dict get $gate_stage $name,added]
-            if {$added != 0} {
-                set measured [expr {($error - [dict get $gate_stage $name,error]) / $added}]
-                if {$measured > 3.0} {
-                    dict set gate_stage $name $measured
-                }
-            }
-        }
-    }
-    puts [format "gate taps: round %d, %d gates, error %.1f to %+.1f ps at FF" $round [llength $gates] $worst_early $worst_late]
-    if {$round == $gate_rounds || $worst_early >= -5.0} break
-
-    foreach gate $gates {
-        set inst  [lindex $gate 0]
-        set name  [$inst getName]
-        set error [dict get $errors $name]
-        dict set gate_stage $name,error $error
-        dict set gate_stage $name,added 0
-        if {$error >= -5.0} continue
-        set stage [expr {[dict exists $gate_stage $name] ? [dict get $gate_stage $name] : 15.0}]
-        set count [expr {round(-$error / $stage)}]
-        lassign [[$inst findITerm CLK] getAvgXY] found x y
-        for {set index 0} {$index < $count} {incr index} {
-            set buffer [insert_buffer -buffer_cell $gate_cell \
-                -load_pins [get_pins -of_objects [get_cells [$inst getName]] -filter "name == CLK"] \
-                -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-                -buffer_name gate_clock_delay_$gate_index]
-            incr gate_index
-            dict lappend gate_chain $name [get_full_name $buffer]
-        }
-        dict set gate_stage $name,added $count
-    }
-    detailed_placement
-    estimate_parasitics -placement
+proc is_dummy_load {inst} {
+    set output [$inst findITerm Y]
+    return [expr {[string match BUF* [[$inst getMaster] getName]] && $output ne "NULL" && [$output getNet] eq "NULL"}]
 }
-puts "gate taps: $gate_index delay buffers ahead of [dict size $gate_chain] gates"
-detailed_placement
-estimate_parasitics -placement
 
-# --------------------------------------------------------------
-# SRAM taps
-# --------------------------------------------------------------
-
-set register_sum 0.0
-set registers    0
+set times {}
 dict for {pin corners} [dict get [::clock_arrival::latencies $macro_masters] core_clk] {
-    set register_sum [expr {$register_sum + [dict get $corners ff] * 1e12}]
-    incr registers
+    lappend times [expr {[dict get $corners ff] * 1e12}]
 }
-set target [expr {$register_sum / $registers - $sram_advance}]
-puts [format "SRAM taps: register mean %.1f ps at FF, SRAM target %.1f ps" [expr {$register_sum / $registers}] $target]
+set register_mean [mean $times]
+set target [expr {$register_mean - $sram_advance}]
+puts [format "SRAM advance: register mean %.1f ps at FF, SRAM target %.1f ps" $register_mean $target]
 
-set tap_master [[ord::get_db] findMaster $tap_cell]
-set index 0
-foreach inst [sort_by_name [dict keys $sram_pins]] {
-    set pins  [dict get $sram_pins $inst]
-    set group [group_of [lindex $pins 0 1]]
-    lassign [[lindex $pins 0 0] getAvgXY] found x y
-
-    set tap [odb::dbInst_create $block $tap_master sram_clock_tap_$index]
-    set out [odb::dbNet_create $block sram_clock_tap_net_$index]
-    [$tap findITerm Y] connect $out
-    foreach pin $pins {
-        [lindex $pin 0] connect $out
-    }
-    $tap setLocation $x $y
-    $tap setPlacementStatus PLACED
-
-    set delay $tap_delay
-    if {[string match ICG* [[[[lindex $pins 0 0] getInst] getMaster] getName]]} {
-        set delay [expr {$tap_delay + $gate_delay}]
-    }
-    lassign [choose_tap $group $x $y $delay] net time
-    [$tap findITerm A] connect $net
-    dict set taps $inst [list $tap $group $x $y $time $delay]
-    incr index
+# Places tried for each SRAM leaf cell, as {net error}, up to two levels
+set tried [dict create]
+foreach sram $sram_cells {
+    lassign $sram cell input
+    dict set tried $cell [list [list [$input getNet] [expr {[sram_arrival $cell] - $target}]]]
 }
-detailed_placement
-estimate_parasitics -placement
-
-# Refinement from the measured arrivals: all taps are measured at
-# once, and those off the target by more than 5 ps move to a better net
-# with their own measured delay. A move also loads its new net, so a
-# tap can overshoot, and each SRAM keeps the best net that it has had.
-set rounds 4
-set best [dict create]
-for {set round 0} {$round <= $rounds} {incr round} {
-    set errors [dict create]
-    set worst  0.0
-    dict for {inst tap_info} $taps {
-        set tap     [lindex $tap_info 0]
-        set loads   [get_pins -of_objects [get_nets -of_objects [get_pins [$tap getName]/Y]] -filter "direction == input"]
-        set arrival [arrival_ps [macro_clock_pin [lindex $loads 0]] ff]
-        set error   [expr {$arrival - $target}]
-        dict set errors $inst [list $arrival $error]
-        set worst [expr {max($worst, abs($error))}]
-        if {![dict exists $best $inst] || abs($error) < abs([lindex [dict get $best $inst] 1])} {
-            dict set best $inst [list [[$tap findITerm A] getNet] $error]
-        }
+for {set level 1} {$level <= 2} {incr level} {
+    set pending {}
+    foreach sram $sram_cells {
+        lassign $sram cell input
+        lassign [lindex [dict get $tried $cell] end] net error
+        if {$error <= 10.0} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+        $input disconnect
+        $input connect [[[$driver getInst] findITerm A] getNet]
+        lappend pending $sram
     }
-    puts [format "SRAM taps: round %d, worst error %.1f ps at FF" $round $worst]
-    if {$round == $rounds || $worst <= 5.0} break
-
-    dict for {inst tap_info} $taps {
-        lassign $tap_info tap group x y time delay
-        lassign [dict get $errors $inst] arrival error
-        if {abs($error) <= 5.0} continue
-        set delay [expr {$arrival - $time}]
-        lassign [choose_tap $group $x $y $delay] net new_time
-        set input [$tap findITerm A]
-        if {$net ne [$input getNet]} {
-            $input disconnect
-            $input connect $net
-        }
-        dict set taps $inst [list $tap $group $x $y $new_time $delay]
-    }
+    if {![llength $pending]} break
     estimate_parasitics -placement
+    foreach sram $pending {
+        lassign $sram cell input
+        dict lappend tried $cell [list [$input getNet] [expr {[sram_arrival $cell] - $target}]]
+    }
 }
 
 set worst 0.0
-dict for {inst tap_info} $taps {
-    lassign [dict get $best $inst] net error
-    set input [[lindex $tap_info 0] findITerm A]
-    if {$net ne [$input getNet]} {
+set kept  0
+set moved [dict create]
+foreach sram $sram_cells {
+    lassign $sram cell input
+    set places [dict get $tried $cell]
+    set best [lindex [lsort -real -index 1 [lmap place $places {list [lindex $place 0] [expr {abs([lindex $place 1])}]}]] 0 0]
+    set level [lsearch -index 0 $places $best]
+    set error [lindex $places $level 1]
+    if {[$input getNet] ne $best} {
         $input disconnect
-        $input connect $net
+        $input connect $best
     }
+    if {$level > 0} {
+        incr kept
+        dict set moved $cell [lindex $places 0 0]
+    }
+    puts [format "SRAM advance: %-48s %+6.1f ps from the target at FF, %d levels up" [$cell getName] $error $level]
     set worst [expr {max($worst, abs($error))}]
 }
-puts [format "SRAM taps: best nets kept, worst error %.1f ps at FF" $worst]
+
+# Tree buffers that drove only moved SRAM leaf cells
+# A removed buffer's input net is checked in its turn.
+set removed 0
+set queue {}
+dict for {cell net} $moved {
+    lappend queue $net
+}
+set checked [dict create]
+while {[llength $queue]} {
+    set net   [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[dict exists $checked [$net getName]]} continue
+    dict set checked [$net getName] 1
+    set live 0
+    set dummies {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        if {[is_dummy_load [$iterm getInst]]} {
+            lappend dummies [$iterm getInst]
+        } else {
+            set live 1
+        }
+    }
+    set driver [[$net getFirstOutput] getInst]
+    if {$live || ![string match BUF* [[$driver getMaster] getName]]} continue
+    set parent [[$driver findITerm A] getNet]
+    foreach dummy $dummies {
+        odb::dbInst_destroy $dummy
+    }
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    lappend queue $parent
+    incr removed
+}
+puts [format "SRAM advance: %d leaf cells moved up, %d tree buffers left without load removed, worst %.1f ps from the target at FF" $kept $removed $worst]
+estimate_parasitics -placement
 
 detailed_placement
 global_connect
@@ -586,10 +564,11 @@ global_connect
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 20 -repair_tns 100 -skip_gate_cloning
 
-# With the gated branches the tree is about 100 ps deeper at FF, and
-# 8,884 endpoints, most of them scan links, come within the hold
-# margin, against 4,401 in release 1.1. Repair needs about a buffer an
-# endpoint, more than a tenth of the instance count, and stopped there.
+# With the gates about 7,100 endpoints come within the hold margin at
+# FF, most of them scan links between registers of different leaf
+# cells, against 4,401 in release 1.1. Repair needs about a buffer an
+# endpoint, and at the default limit of a tenth of the instance count
+# it stopped short in a trial with 8,884.
 repair_timing -hold -hold_margin 15 -max_buffer_percent 15
 
 detailed_placement

@@ -282,6 +282,41 @@ proc sort_by_name {objects} {
 }
 
 # --------------------------------------------------------------
+# Leaf clusters
+# --------------------------------------------------------------
+
+# Sinks {name x y} split into clusters of at most size sinks whose box
+# has at most diameter as half its perimeter (both in database units),
+# by recursive halving along the longer side of the box, the counts
+# kept near equal. Ties go in the order of the names.
+proc split_sinks {sinks size diameter {k 0}} {
+    set count [llength $sinks]
+    if {$k == 0} {
+        set k [expr {max(1, int(ceil($count / double($size))))}]
+    }
+    set xs {}
+    set ys {}
+    foreach sink $sinks {
+        lappend xs [lindex $sink 1]
+        lappend ys [lindex $sink 2]
+    }
+    set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$k == 1} {
+        if {$count < 2 || $span_x + $span_y <= $diameter} {
+            return [list $sinks]
+        }
+        set k 2
+    }
+    set axis   [expr {$span_x >= $span_y ? 1 : 2}]
+    set sorted [lsort -integer -index $axis [lsort -index 0 $sinks]]
+    set k1 [expr {$k / 2}]
+    set n1 [expr {max(1, round($count * $k1 / double($k)))}]
+    return [concat [split_sinks [lrange $sorted 0 [expr {$n1 - 1}]] $size $diameter $k1] \
+                   [split_sinks [lrange $sorted $n1 end] $size $diameter [expr {$k - $k1}]]]
+}
+
+# --------------------------------------------------------------
 # SRAM roles
 # --------------------------------------------------------------
 
