@@ -193,4 +193,20 @@ G7      ``ctd_rans`` and ``ctd_coef_queue`` took a scan         low       Both p
 
 The tree step's early gated registers (53 ps at FF, 8,595 hold misses in
 the first gated clock tree) were found by the flow, not by the review,
-and are described with the layout run.
+and are described with the layout run. The following table keeps the
+findings of the gated layout runs that changed the flow.
+
+======  ======================================================  ========  ================================================================  ==============================
+Ref     Failing case                                            Severity  Fix                                                               Covered by
+======  ======================================================  ========  ================================================================  ==============================
+L1      The tree builder takes a clock gate for a macro sink    high      Placement splits each gate into copies of one leaf cluster, the   runs ``cts-3`` (trials and
+        with its branch's latency and delays the register                 tree step gives free registers leaf buffers alike, and the        tree step); clock report of
+        tree to meet it: 12 to 17 buffer levels, 606 ps at                builder builds the tree above the leaf cells through stand-in     each build
+        SS against 415 ps in release 1.1, 9,708 hold buffers              registers. No builder option served (``cts-3``, Section 1).
+        and scan_in to APB paths 151 ps short at global route.
+L2      Gates tapped by hand into a tree built without them     medium    Replaced by the leaf cells of L1, whose stand-ins make the tree   run ``cts-3``, Section 2
+        found no net where only gated registers lie: 41 gate              reach every leaf cell.
+        copies on one leaf net, 212 ps late.
+L3      On the tree above the leaf cells, SRAM taps chosen      medium    Each SRAM clock pin gets a leaf cell (its gate or a tap buffer)   run ``cts-3``, Section 3;
+        among tree nets missed their advance by up to 95 ps.              with a borrowed stand-in, and moves up at most two levels.        ``make clock-report``
+======  ======================================================  ========  ================================================================  ==============================

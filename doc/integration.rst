@@ -42,7 +42,8 @@ stopped.
 
 From release 1.2 the core clock is gated inside the block. Of the 12,868
 scan flops, 6,834 are clocked through 88 clock gates by their load
-enables, and the two clock pins of each 128x64 register file through a
+enables (497 gate cells in the layout, each gate split into copies at
+the leaf level of the tree), and the two clock pins of each 128x64 register file through a
 gate by its read or write enable. The gates need nothing at the
 boundary. ``scan_en`` is the test enable of every register gate, so in
 shift all of them are open, and the register files' clocks stop while

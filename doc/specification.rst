@@ -405,7 +405,11 @@ Unit                 Gates  Flops   Groups
 ``ctd_cdc``          1      112     core-side status snapshot
 ===================  =====  ======  =================================================
 
-In all, 88 gates clock 6,834 of the 12,868 scan flops. The token loop's
+In all, 88 gates clock 6,834 of the 12,868 scan flops. In the layout
+each gate is split into copies of at most 16 of its registers (497 gate
+cells for the 88 gates), each with the gate's clock, enable and test
+enable, so that every gate copy sits at the leaf level of the clock
+tree where a leaf buffer would sit. The token loop's
 registers, the port registers, the counters and the clock-crossing
 handshake registers are clocked without a gate. Every gate's test enable
 is ``scan_en``, so in shift each gate is open and its registers shift on

@@ -40,13 +40,14 @@ set out [open $report_dir/loop_paths_$stage.rpt w]
 
 # The first class whose start or end pattern matches takes the path.
 # A clock gate's enable is checked against the gate's own clock, which
-# arrives ahead of its registers'. Scan links are timed in func too,
+# arrives ahead of its registers'. Copies of a gate made at placement
+# (u_icg_leafN) join their gate's class. Scan links are timed in func too,
 # with the scan enable held at 0.
 # The four loop stages follow the cycles of the RTL: the context map
 # read and cluster select, the distribution read and symbol select,
 # the state multiply-add, and the renormalization and next context.
 set classes {
-    gate_enables   {$^}                                  {\.u_icg/ENA$}
+    gate_enables   {$^}                                  {\.u_icg(_leaf\d+)?/ENA$}
     ports          {^[^./]+$}                             {^[^./]+$}
     scan_links     {$^}                                  {/SI$}
     apb            {^u_apb\.}                            {^u_apb\.}

@@ -44,6 +44,7 @@ set flops   0
 set scanned 0
 set taps    0
 set gates   0
+set rtl_gates [dict create]
 set buffers 0
 set vt_count [dict create L 0 R 0 SL 0]
 set cell_area  0.0
@@ -65,7 +66,12 @@ foreach inst [$block getInsts] {
     if {[regexp {_(L|R|SL)$} $name -> vt]} { dict incr vt_count $vt }
     if {[string match DFF* $name] || [string match SDF* $name]} { incr flops }
     if {[string match SDF* $name]} { incr scanned }
-    if {[string match ICG* $name]} { incr gates }
+    if {[string match ICG* $name]} {
+        incr gates
+        # Copies made at placement and by the tree builder share the
+        # name of the RTL's gate with a suffix.
+        dict set rtl_gates [regsub {(_leaf\d+)$} [regsub {^clone_\d+_} [$inst getName] ""] ""] 1
+    }
     if {[string match BUF* $name] || [string match HB* $name]} { incr buffers }
 }
 set core [$block getCoreArea]
@@ -73,7 +79,7 @@ set core_area [expr {[$core dx] * double([$core dy]) / ($dbu * $dbu)}]
 
 puts $out [format "cells        %8d (taps %d apart)" $cells $taps]
 puts $out [format "flops        %8d (scan %d)" $flops $scanned]
-puts $out [format "clock gates  %8d" $gates]
+puts $out [format "clock gates  %8d (cells; %d gates of the RTL)" $gates [dict size $rtl_gates]]
 puts $out [format "buffers      %8d" $buffers]
 set slvt_share [expr {100.0 * [dict get $vt_count SL] / $cells}]
 puts $out [format "Vt share     %8s LVT %.1f %%, RVT %.1f %%, SLVT %.1f %% (at most 35)" "" \

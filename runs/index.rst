@@ -47,6 +47,8 @@ Run           Stage         WNS (ps)   TNS (ps)   Hold      Overflow  DRC    Cel
 ``cts-2``     placement     -97.8      --         --        --        --     --          --
 ``cts-2``     clock tree    -56.0      --         --        --        --     --          --
 ``cts-2``     global route  -151.3     -857       +9.7 ps   0         --     --          --
+``cts-3``     clock tree    +20.4      0          +15.0 ps  --        --     --          --
+``cts-3``     global route  +9.8       0          +10.0 ps  0         --     --          --
 ============  ============  =========  =========  ========  ========  =====  ==========  =====
 
 From ``place-7`` on, the runs build the 900 MHz grade, and their slack
@@ -116,3 +118,10 @@ addresses.
 with its four-thread twin through the ECO stage (byte-identical). It
 signs the one layout off at 900 MHz and at 800 MHz, and
 ``release-1.1`` applied the release bars of both grades to its build.
+
+``power-1`` measured release 1.1's power before clock gating, and
+``cts-2`` took the gated RTL through the tree step and global routing
+in trials, with a tree about 190 ps deeper at SS. ``cts-3`` found why
+(the tree builder takes a gate for a macro sink) and replaced the tree
+step's leaf level: gate copies at placement, leaf buffers, and a tree
+built above them through stand-in registers.
