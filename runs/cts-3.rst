@@ -136,7 +136,7 @@ gates):
 ================  ==============  ==============
 Class             lane 0 (ps)     lane 1 (ps)
 ================  ==============  ==============
-gate enables      +244.1          +134.2
+gate enables      +227.4          +83.0
 multiply-add      +9.8            +10.6
 next context      +54.2           +10.6
 context map       +12.9           +22.5
@@ -147,7 +147,9 @@ coefficient ports +25.4           +30.3
 crossings         +16.5           --
 ================  ==============  ==============
 
-The scan_in to APB scan-input paths, which missed by 151.3 ps at global
+The gate enables' worst path comes from the core reset synchronizer to
+a gate copy of lane 1's bit reader, across the block; the input unit's
+gate enables keep +183.1 ps. The scan_in to APB scan-input paths, which missed by 151.3 ps at global
 route in ``cts-2``, kept +45.4 ps ahead of repair in the trial of
 section 3, as the core register mean comes within 33 ps of release
 1.1's at SS.
