@@ -102,8 +102,27 @@ proc set_rate {pins per_second duty} {
     }
 }
 
+# A register clock gate, which scan_en holds open in shift. The phase
+# gates of u_clkrst are gates of the shift clocks themselves, and the
+# register files' gates, whose test enable is tied low, stay shut.
+proc open_in_shift {inst pin} {
+    if {[get_property $pin lib_pin_name] ne "CLK" || [string match u_clkrst.* [get_full_name $inst]]} {
+        return 0
+    }
+    set enable [get_nets -quiet -of_objects [get_pins -of_objects $inst -filter "lib_pin_name == SE"]]
+    if {$enable eq ""} {
+        error "clock gate [get_full_name $inst] has no test enable net"
+    }
+    foreach driver [get_pins -quiet -of_objects $enable -filter "direction == output"] {
+        if {[string match TIE* [get_property [$driver instance] ref_name]]} {
+            return 0
+        }
+    }
+    return 1
+}
+
 # Pins of a clock net and of every net below it through buffers,
-# inverters and the named multiplexer inputs
+# inverters, register clock gates and the named multiplexer inputs
 proc clock_network {start through} {
     set pins {}
     set queue [list $start]
@@ -119,7 +138,8 @@ proc clock_network {start through} {
             if {[get_property $pin direction] ne "input" || $inst eq "NULL"} continue
             set cell [get_property $inst ref_name]
             set name [get_full_name $inst]/[get_property $pin lib_pin_name]
-            if {[regexp {^(BUF|INV|CKINV|CKBUF|HB)} $cell] || [regexp $through $name]} {
+            if {[regexp {^(BUF|INV|CKINV|CKBUF|HB)} $cell] || [regexp $through $name]
+                || ([string match ICG* $cell] && [open_in_shift $inst $pin])} {
                 foreach output [get_pins -of_objects $inst -filter "direction == output"] {
                     lappend queue {*}[get_nets -quiet -of_objects $output]
                 }

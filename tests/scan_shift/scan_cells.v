@@ -128,6 +128,12 @@ endmodule
 `CLOCK_GATE(ICGx1_ASAP7_75t_R)
 `CLOCK_GATE(ICGx1_ASAP7_75t_SL)
 
+// The tree step gives gate copies and the register files' gates the
+// four-unit gate
+`CLOCK_GATE(ICGx4_ASAP7_75t_L)
+`CLOCK_GATE(ICGx4_ASAP7_75t_R)
+`CLOCK_GATE(ICGx4_ASAP7_75t_SL)
+
 // The ECO stage raises the phase gates to the three-unit gate
 `CLOCK_GATE(ICGx3_ASAP7_75t_L)
 `CLOCK_GATE(ICGx3_ASAP7_75t_R)
