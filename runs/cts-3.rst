@@ -23,16 +23,16 @@ each copy's branch is a single net; the builder still buffered the
 free registers to 14 to 15 levels. Its options were tried on that
 placement:
 
-====================================  ===============  ===============  ======================
-Builder options (all other flags as    free registers   gated registers  buffer levels to a
-in ``cts-2``)                          FF / SS (ps)     FF / SS (ps)     free register
-====================================  ===============  ===============  ======================
-as in ``cts-2``                        345.1 / 569.9    313.8 / 520.8    14 to 15
-``-no_insertion_delay``                240.2 / 396.6    282.4 / 469.2    5 to 6
-``-delay_buffer_derate 0``             354.6 / 585.3    324.1 / 538.6    14 to 17
-macro clustering 16 within 25 um       350.5 / 579.0    322.8 / 539.9    11 to 16
-``-balance_levels``                    354.6 / 585.3    324.1 / 538.6    14 to 17
-====================================  ===============  ===============  ======================
+======================================  ===============  ===============  ======================
+Builder options (other flags as in      free registers   gated registers  buffer levels to a
+``cts-2``)                              FF / SS (ps)     FF / SS (ps)     free register
+======================================  ===============  ===============  ======================
+as in ``cts-2``                         345.1 / 569.9    313.8 / 520.8    14 to 15
+``-no_insertion_delay``                 240.2 / 396.6    282.4 / 469.2    5 to 6
+``-delay_buffer_derate 0``              354.6 / 585.3    324.1 / 538.6    14 to 17
+macro clustering 16 within 25 um        350.5 / 579.0    322.8 / 539.9    11 to 16
+``-balance_levels``                     354.6 / 585.3    324.1 / 538.6    14 to 17
+======================================  ===============  ===============  ======================
 
 Macro clustering with ``-no_insertion_delay``, and ``-balance_levels``
 with it, gave exactly the ``-no_insertion_delay`` row. That row builds
@@ -107,7 +107,7 @@ tree step's clock report (``build/.../reports/clock_cts.rpt``,
 placement parasitics):
 
 ==================================  ================  =================  ================
-Figure                              full-9 (final)    cts-2 trial (tree)  84678d4 (tree)
+Figure                              full-9 (final)    cts-2 (tree)       84678d4 (tree)
 ==================================  ================  =================  ================
 core register latency, SS mean      415.0 ps          606.4 ps            447.8 ps
 core register latency, FF mean      254.2 ps          360.4 ps            271.3 ps
@@ -133,19 +133,19 @@ Global route overflowed nothing. Setup at SS read -63.4 ps and hold
 route (``flow/loop_paths.tcl``; the copies' enables counted with their
 gates):
 
-================  ==============  ==============
-Class             lane 0 (ps)     lane 1 (ps)
-================  ==============  ==============
-gate enables      +227.4          +83.0
-multiply-add      +9.8            +10.6
-next context      +54.2           +10.6
-context map       +12.9           +22.5
-scheduler         +22.8           +10.9
-context unit      +11.9           +20.2
-input unit        +10.5           --
-coefficient ports +25.4           +30.3
-crossings         +16.5           --
-================  ==============  ==============
+==================  ==============  ==============
+Class               lane 0 (ps)     lane 1 (ps)
+==================  ==============  ==============
+gate enables        +227.4          +83.0
+multiply-add        +9.8            +10.6
+next context        +54.2           +10.6
+context map         +12.9           +22.5
+scheduler           +22.8           +10.9
+context unit        +11.9           +20.2
+input unit          +10.5           --
+coefficient ports   +25.4           +30.3
+crossings           +16.5           --
+==================  ==============  ==============
 
 The gate enables' worst path comes from the core reset synchronizer to
 a gate copy of lane 1's bit reader, across the block; the input unit's

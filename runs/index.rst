@@ -49,6 +49,7 @@ Run           Stage         WNS (ps)   TNS (ps)   Hold      Overflow  DRC    Cel
 ``cts-2``     global route  -151.3     -857       +9.7 ps   0         --     --          --
 ``cts-3``     clock tree    +20.4      0          +15.0 ps  --        --     --          --
 ``cts-3``     global route  +9.8       0          +10.0 ps  0         --     --          --
+``full-10``   sign-off      +4.9       0          -16.3 ps  0         0      10,364 um2  --
 ============  ============  =========  =========  ========  ========  =====  ==========  =====
 
 From ``place-7`` on, the runs build the 900 MHz grade, and their slack
@@ -125,3 +126,8 @@ in trials, with a tree about 190 ps deeper at SS. ``cts-3`` found why
 (the tree builder takes a gate for a macro sink) and replaced the tree
 step's leaf level: gate copies at placement, leaf buffers, and a tree
 built above them through stand-in registers.
+
+``full-10`` is the first routed gated layout, on the flow of
+``cts-3``, taken through the sign-off command in both grades as a
+trial: power 60.82 mW at 900 MHz (100.06 in ``full-9``), with shift hold
+from the scan inputs and the register match against the RTL open.

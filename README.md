@@ -28,61 +28,83 @@ along the west edge down to its port.
 ### Release 1.2: clock gating, in progress
 
 Release 1.2 gates the core clock to cut power by a fifth. It is **not
-built or signed off**: the RTL, flow, constraints of the goals, documents
-and the design review are in place at the commit that holds this README,
-but no gated layout has been routed, and the power goals stand open in
-`signoff/pending`. Release 1.1 below remains the signed-off release.
+released**: the first routed gated layout (`runs/full-10.rst`, flow of
+commit `84678d4`) was taken through the sign-off command in both grades
+as a trial, and misses hold in shift on up to three scan-input paths
+(below). Release 1.1 below remains the signed-off release.
 
 - Measurement first (`runs/power-1.rst`): release 1.1 takes 100.06 mW at
   900 MHz, of which 50.39 mW is SRAM clock-pin energy (33.9 mW on the
   seven register files, whose ports idle in 35% to 99% of cycles) and
   25.06 mW clock network and flops. 7,668 of 12,895 flops load in under
   5% of cycles.
-- RTL: 88 register clock gates clock 6,834 of the 12,868 scan flops, and
-  each register file's `rclk` and `wclk` is gated by its read or write
-  enable (specification, Section 6). `scan_en` opens every register gate
-  in shift, and the register-file clocks stop there. The orders, context
-  maps and distribution tables, read in 98% to 99% of cycles, keep
-  free-running clocks. Every bench run passes unchanged (1,981 tokens per
-  1,000 cycles), the four-state check passes on the RTL, and every gate
-  is exercised by at least one bench run (`runs/mutants-4.rst`).
+- RTL: 88 register clock gates clock 6,834 of the 12,868 scan flops
+  (53.1%), and each register file's `rclk` and `wclk` is gated by its
+  read or write enable (specification, Section 6). `scan_en` opens every
+  register gate in shift, and the register-file clocks stop there. The
+  orders, context maps and distribution tables, read in 98% to 99% of
+  cycles, keep free-running clocks. Every bench run passes unchanged
+  (1,981 tokens per 1,000 cycles), the four-state check passes, and every
+  gate is exercised by at least one bench run (`runs/mutants-4.rst`).
 - Mutants drawn anew: 27 of 30 and 19 of 20 caught (900 MHz draw), with a
   written argument for each survivor, mutant 24 of release 1.1 included
   (`runs/mutants-4.rst`).
-- Review: findings G1 to G7 of a review of the change are entered in the
-  design review, with their fixes.
+- Review: findings G1 to G7 of a review of the change, and L1 to L3 of
+  the gated layout runs, are entered in the design review with their
+  fixes.
 - Goals: `power_mw` at most 80.0 (900 MHz) and 73.0 (800 MHz), and
   `clock_sequential_power_mw` at most 20.0 at 900 MHz, in the two
   configurations.
-- Layout: trial runs of the gated design through the clock tree
-  (`runs/cts-2.rst`) led to three changes of the tree step: each
-  register-file gate beside its pin, delay chains ahead of the register
-  gates that the tree builder left early (from -80.1 ps to within -6.8
-  and +20.9 ps of the free registers at FF), and a hold repair allowed up
-  to 15% of the instance count. The completed tree is about 190 ps
-  deeper at SS than in 1.1 (register mean 606.4 ps against 415.0), with
-  1,747 tree buffers (1,004) and 9,708 hold buffers from the tree step
-  (5,305); hold cells are 8.74% of the cell area after the tree, near
-  the 10% limit (4.08% in 1.1). At global route every core-clock class keeps at least +9.1 ps
-  and the gate enables at least +79.3 ps, but the `scan_in` to APB scan
-  input paths miss by up to 151.3 ps, since their budget counts from the
-  core registers' mean arrival, which the deeper tree moved 190 ps later
-  (`runs/cts-2.rst`). No trial has been routed in detail.
-- CI: `.ci/run` in a fresh clone of `df9aea7` with an empty HOME gave 7
-  passed, 0 failed. Its shift constraint check now times the open
-  register gates as the flow does.
+- Clock tree (`runs/cts-3.rst`): the tree builder takes a clock gate for
+  a macro sink and delayed the whole register tree to meet the gates
+  (`cts-2`: 606 ps at SS, 12 to 17 buffer levels). The flow now builds
+  the leaf level itself: placement splits each gate into copies of at
+  most 16 registers within 50 um (88 gates, 497 gate cells), the tree
+  step gives free registers leaf buffers alike, and the builder builds
+  the tree above the leaf cells through stand-in registers. SRAM clock
+  pins get leaf cells too. In `full-10` the core register latency is
+  430.9 ps at SS (415.0 in 1.1) with 662 tree buffers (1,004) and 511
+  gate cells, 4 to 5 buffer levels; hold cells are 6.82% of the cell
+  area (4.08% in 1.1; limit 10%).
+- `full-10` (trial): global route without overflow at +9.8 ps; setup
+  +16.2 ps at SS after the ECO stage (flow's figure; 1.1: +8.6 ps).
+  Sign-off command on `full-10` (both grades side by side, no
+  `--record`): 25 checks pass in each, among them the power goals, and
+  four fail: `slack` (hold in shift, 2 to 3 scan_in to APB scan-input
+  paths, worst -16.3 ps at SS), `rtl` (register match against the RTL:
+  1,873 next states differ, all in lane 1 and the input unit's slots 5
+  to 7, while `equiv` and the bench on both netlists pass; cause not
+  found), `goals` (only because the power rows still stood in
+  `signoff/pending`, now removed) and `record` (figures against 1.1's
+  `runs/signoff.csv`, as expected without `--record`). Setup in func at
+  SS: +4.9 ps at 900 MHz and +143.9 ps at 800 MHz; hold in func at FF
+  +4.2 ps.
 
-Open for 1.2: a routed gated layout, its sign-off in both grades with the
-power goals, the power by group after the change, the hand-off views and
-the release. The gated netlist places at 50.81% of the fixed outline
-against the plan's 52 +/- 1%, since the gates removed the registers'
-recirculating multiplexers; the floorplan check and the metrics report
-it as open, listed in `signoff/pending` (`floorplan_utilization`), and
-the design is not padded to fill the outline. A shallower gated tree,
-with the gates at their registers' own leaf depth and no balancing of
-the free branches against a gate's estimated branch, is the next step
-and has not been tried. Review finding G3 stands in part: the largest gates still weight
-the shift groups' spread over the die.
+  | Power (sign-off, sustained workload) | 1.1, 900 MHz | 1.2 trial, 900 MHz | 1.1, 800 MHz | 1.2 trial, 800 MHz | goal |
+  |---|---|---|---|---|---|
+  | total `power_mw` | 100.06 | 60.82 | 91.11 | 56.21 | at most 80.0 / 73.0 |
+  | macro (Liberty and the configured estimates) | 67.39 | 39.24 | 62.01 | 36.98 | |
+  | sequential | 14.91 | 7.82 | 13.27 | 6.97 | |
+  | clock network | 10.15 | 6.24 | 9.03 | 5.55 | |
+  | clock + sequential | 25.06 | 14.06 | 22.30 | 12.52 | at most 20.0 (900 MHz) |
+  | combinational | 7.61 | 7.52 | 6.79 | 6.71 | |
+  | leakage (within the total) | 1.77 | 1.77 | 1.77 | 1.77 | |
+
+  The macro figures rest on typical-only fakeram views that charge every
+  clock edge, and are estimates.
+- Own checks on `full-10`: floorplan check, metrics, scan shift through
+  all 72 chains on the final netlist, four-state check on the RTL and on
+  both netlists, and IR in shift pass, after the shift simulation's cell
+  models took the four-unit gate and the shift IR check learnt to trace
+  through register gates (both could not run at first, and failed).
+  Placement utilization is now 51.12%, inside 52 +/- 1%, so its open row
+  was removed.
+
+Open for 1.2 (`signoff/pending`): the shift hold misses of the scan
+inputs and the register match against the RTL; then one `make signoff` from an empty build folder at one commit, the
+hand-off views, `--release` for both grades and the tag. Review finding
+G3 stands in part: the largest gates still weight the shift groups'
+spread over the die.
 
 ### Release 1.1
 
