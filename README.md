@@ -100,6 +100,9 @@ as a trial, and misses hold in shift on up to three scan-input paths
   Placement utilization is now 51.12%, inside 52 +/- 1%, so its open row
   was removed.
 
+CI: `.ci/run` in a fresh clone of `90b1b43` with an empty HOME gave 7
+passed, 0 failed.
+
 Open for 1.2 (`signoff/pending`): the shift hold misses of the scan
 inputs and the register match against the RTL; then one `make signoff` from an empty build folder at one commit, the
 hand-off views, `--release` for both grades and the tag. Review finding
