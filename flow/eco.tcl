@@ -11,22 +11,30 @@ set spef   $::env(ECO_SPEF)
 
 set ::clock_tree_built 1
 load_design $input
-timing_setup [expr {$mode eq "shift" ? $sdc_shift : $sdc_func}]
-
-set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_layer_min-$signal_layer_max
-
-set block [ord::get_db_block]
 
 # --------------------------------------------------------------
-# Extracted parasitics
+# Extracted parasitics, then constraints
 # --------------------------------------------------------------
 
 # The SPEF is extracted from the input database in a session of its
 # own, because extraction drops the router's patches from the database
 # that this run writes.
+#
+# It is read before the constraints, because the SDC picks each port
+# budget's reference register by the clock arrival at the time it is
+# read, as sign-off does with its SPEF loaded. Read the other way
+# round, full-10's shift repair timed the scan inputs against
+# registers chosen without wire delay: scan_in[38] to
+# u_cdc.apb_snapshot_events[0] showed +5.9 ps at SS here and -14.1 ps
+# with the SPEF first, and -16.3 ps at sign-off.
 foreach corner $corners {
     read_spef -corner $corner $spef
 }
+timing_setup [expr {$mode eq "shift" ? $sdc_shift : $sdc_func}]
+
+set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_layer_min-$signal_layer_max
+
+set block [ord::get_db_block]
 
 proc report_slack {when} {
     global mode
@@ -67,12 +75,12 @@ if {$mode eq "func"} {
 }
 
 # Port budgets count from the register nearest the mean clock arrival.
-# With both corners loaded this session picks one register for both,
-# and at FF it arrives earlier than the one that sign-off picks with FF
-# alone, so ports show hold misses that sign-off does not see. In full-8
-# repair buffered coef0_ready for one and lost 42 ps of setup at SS.
-# Hold from the ports is left to sign-off here in func, as this session
-# cannot time it. In shift the scan inputs need this repair (eco-5).
+# In full-8 this session's func hold repair buffered coef0_ready for a
+# port hold miss that sign-off did not see, and lost 42 ps of setup at
+# SS; that session read the SDC before the SPEF, so its reference
+# registers were not sign-off's (see above). Hold from the ports is
+# left to sign-off in func, where it has been met since. In shift the
+# scan inputs need this repair (eco-5).
 if {$mode eq "func"} {
     set_false_path -hold -from [all_inputs -no_clocks]
 }

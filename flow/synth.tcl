@@ -49,9 +49,27 @@ select -clear
 # Equal registers are not merged either (the slot numbers and the
 # descriptor's context-set bits that later stages copy), because a
 # merged copy left every register that reads it without a partner.
+#
+# Register arrays that the RTL writes per element stay words of their
+# own. The coarse steps are those of Yosys's synth script, but memory
+# is run with -nowiden: with port widening, memory_share merged the
+# write ports of one lane's context queue counts into wide ports, and
+# opt_mem_widen folded the four two-bit words into two four-bit words
+# whose flops took the names of the wrong elements (queue_count[0][2]
+# held queue_count[1][0]). The other lane's copy kept its words, and
+# the register match of full-10 against the RTL failed over the
+# whole of that lane.
 setattr -set keep 1 t:$*dff*
 set adder_map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
-synth -top $design -noabc -booth -nofsm -nordff -extra-map $adder_map -run :check
+set synth_options [list -top $design -noabc -booth -nofsm -nordff -extra-map $adder_map]
+synth {*}$synth_options -run :coarse
+foreach step {
+    proc check opt_expr opt_clean check {opt -nodffe -nosdff} opt wreduce peepopt opt_clean
+    booth alumacc share opt {memory -nomap -nordff -nowiden} opt_clean
+} {
+    yosys {*}$step
+}
+synth {*}$synth_options -run fine:check
 
 # Flops are named after their registers before flattening, so each
 # keeps its unit's path. The scan swap and the equivalence proof rely
