@@ -406,8 +406,8 @@ Unit                 Gates  Flops   Groups
 ===================  =====  ======  =================================================
 
 In all, 88 gates clock 6,834 of the 12,868 scan flops. In the layout
-each gate is split into copies of at most 16 of its registers (497 gate
-cells for the 88 gates), each with the gate's clock, enable and test
+each gate is split into copies of at most 16 of its registers (506 gate
+cells for the 88 gates in the release 1.2 layout), each with the gate's clock, enable and test
 enable, so that every gate copy sits at the leaf level of the clock
 tree where a leaf buffer would sit. The token loop's
 registers, the port registers, the counters and the clock-crossing

@@ -50,6 +50,7 @@ Run           Stage         WNS (ps)   TNS (ps)   Hold      Overflow  DRC    Cel
 ``cts-3``     clock tree    +20.4      0          +15.0 ps  --        --     --          --
 ``cts-3``     global route  +9.8       0          +10.0 ps  0         --     --          --
 ``full-10``   sign-off      +4.9       0          -16.3 ps  0         0      10,364 um2  --
+``full-11``   sign-off      +3.6       0          +4.3 ps   0         0      10,391 um2  53.1%
 ============  ============  =========  =========  ========  ========  =====  ==========  =====
 
 From ``place-7`` on, the runs build the 900 MHz grade, and their slack
@@ -82,6 +83,9 @@ Run             Check                                   Result
                 workload enable and SRAM port shares    load in under 5% of cycles
 ``mutants-4``   sign-off mutants on the gated RTL,      27 of 30 and 19 of 20; every gate
                 bench runs that exercise each gate      exercised
+``rtl-3``       sign-off register match, lane 1's       passes on the floorplan database of
+                folded queue counts                     the new synthesis; 54 points on
+                                                        random runs
 ==============  ======================================  =====================================
 
 Records of single problems that the runs above met are ``slew-1`` (the
@@ -131,3 +135,14 @@ built above them through stand-in registers.
 ``cts-3``, taken through the sign-off command in both grades as a
 trial: power 60.82 mW at 900 MHz (100.06 in ``full-9``), with shift hold
 from the scan inputs and the register match against the RTL open.
+``rtl-3`` found the register match's fault (synthesis folded lane 1's
+context queue counts into wide words), and ``eco-6`` the shift hold
+misses' (the ECO stage read the SDC before the SPEF, so the port
+budgets took other reference registers than sign-off); ``eco-6`` ran
+the changed ECO stage on ``full-10``'s database and read the scan
+inputs' hold in one-corner sessions, not through the sign-off command.
+
+``full-11`` is the whole run from an empty build folder with both
+fixes: it signs the gated layout off at 900 MHz and at 800 MHz (60.96
+and 56.33 mW), and the release bars of both grades passed on its build.
+Its commit was lost with the machine that ran it.
