@@ -210,14 +210,14 @@ L2      Gates tapped by hand into a tree built without them     medium    Replac
 L3      On the tree above the leaf cells, SRAM taps chosen      medium    Each SRAM clock pin gets a leaf cell (its gate or a tap buffer)   run ``cts-3``, Section 3;
         among tree nets missed their advance by up to 95 ps.              with a borrowed stand-in, and moves up at most two levels.        ``make clock-report``
 L4      Synthesis folded lane 1's context queue counts, four    high      Synthesis runs Yosys's memory step without port widening, so      sign-off ``rtl`` of the
-        two-bit words written per element, into two four-bit              each register array keeps one word per element and each flop      release build ``full-11``
+        two-bit words written per element, into two four-bit              each register array keeps one word per element and each flop      release build ``full-12``
         words, whose flops took other elements' names                     its element's name in both lanes. Shown first on a netlist of
         (``queue_count[0][2]`` held ``queue_count[1][0]``).               the new synthesis, ``rtl`` proved 12,958 of 13,012 next states,
         The register match of ``full-10`` against the RTL                 the rest over 64 random runs without a difference.
         failed over the whole lane (1,873 next states).
 L5      The ECO stage read the SDC before the SPEF, so the      high      The ECO stage reads the SPEF first, as sign-off does. On          sign-off ``slack`` (hold in
         port budgets took reference registers chosen without              ``full-10``'s final database, ``scan_in[38]`` read -14.1 ps at    shift) of the release build
-        wire delay: ``scan_in[38]`` to                                    SS with the SPEF first and +5.9 ps the other way round.           ``full-11``
+        wire delay: ``scan_in[38]`` to                                    SS with the SPEF first and +5.9 ps the other way round.           ``full-12``
         ``u_cdc.apb_snapshot_events[0]`` read +5.9 ps at SS
         there and missed hold in shift at sign-off by
         16.3 ps.

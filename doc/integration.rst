@@ -17,8 +17,8 @@ interface specification and the design by the specification.
 ========
 
 The three clocks are asynchronous to one another and need no phase
-relation at the boundary, as the following table gives. Release 1.1 is
-one layout signed off in two speed grades: ``nosean_ctd-g900`` allows a
+relation at the boundary, as the following table gives. Releases 1.1
+and 1.2 are each one layout signed off in two speed grades: ``nosean_ctd-g900`` allows a
 core clock of up to 900 MHz (1,111 ps) and ``nosean_ctd`` up to
 800 MHz (1,250 ps), each with the port budgets of Section 4, which do
 not scale with the period. The Liberty and SDC views of each grade are
@@ -42,8 +42,8 @@ stopped.
 
 From release 1.2 the core clock is gated inside the block. Of the 12,868
 scan flops, 6,834 are clocked through 88 clock gates by their load
-enables (497 gate cells in the layout, each gate split into copies at
-the leaf level of the tree), and the two clock pins of each 128x64 register file through a
+enables (506 gate cells in the release 1.2 layout, each gate split into
+copies at the leaf level of the tree), and the two clock pins of each 128x64 register file through a
 gate by its read or write enable. The gates need nothing at the
 boundary. ``scan_en`` is the test enable of every register gate, so in
 shift all of them are open, and the register files' clocks stop while
@@ -148,24 +148,47 @@ the same rail at each of those places.
 The IR limit is 3% of the supply per rail at 1.25 times the power of
 the sustained workload, and of a shift pattern toggling half the scan
 flops. The block's own drop, from the bumps to the cells, is given in
-the following table for run ``full-9`` (func from the sign-off runs of
-both grades, shift from the project's own script on the same build).
+the following table for run ``full-12``, the build of release 1.2 (func
+from the sign-off runs of both grades, shift from the project's own
+script on the same build).
 
 ======  ===================================  ======     ======     =============
 Mode    Power                                VDD        VSS        Limit
 ======  ===================================  ======     ======     =============
-func    100.1 mW, sustained workload,        1.53%      1.58%      2.4% at 1.0 x
+func    61.0 mW, sustained workload,         0.73%      1.12%      2.4% at 1.0 x
         900 MHz
-func    91.1 mW, sustained workload,         1.39%      1.43%      2.4% at 1.0 x
+func    56.3 mW, sustained workload,         0.68%      1.01%      2.4% at 1.0 x
         800 MHz
-shift   17.9 mW, 1.25 x half the flops       1.72%      1.81%      3% at 1.25 x
+shift   17.5 mW, 1.25 x half the flops       1.75%      1.72%      3% at 1.25 x
 ======  ===================================  ======     ======     =============
 
 The analysis takes the bumps as ideal sources, so the drop of the
 package and the bumps themselves is not included. At 1.25 times the
-900 MHz workload power the block's own drop in func is about 1.97%
-(VSS), which leaves 1.0% of the supply for the package and bumps within
-the 3% limit. The chip must keep its share within that.
+900 MHz workload power the block's own drop in func is about 1.40%
+(VSS), which leaves 1.6% of the supply for the package and bumps within
+the 3% limit (1.1: 1.97% and 1.0%). The chip must keep its share within
+that.
+
+The block's power on the sustained workload, at TT, from the sign-off
+runs of release 1.1 (``full-9``) and 1.2 (``full-12``):
+
+==================  ===========  ===========  ===========  ===========
+Group (mW)          1.1, 900     1.2, 900     1.1, 800     1.2, 800
+==================  ===========  ===========  ===========  ===========
+total               100.06       60.96        91.11        56.33
+macro               67.39        39.24        62.01        36.98
+sequential          14.91        7.82         13.27        6.96
+clock network       10.15        6.33         9.03         5.63
+combinational       7.61         7.58         6.79         6.76
+leakage (within)    1.77         1.77         1.77         1.77
+==================  ===========  ===========  ===========  ===========
+
+Release 1.2 gates the core clock (Section 2): registers that load in
+few cycles and each register file's read and write clocks stop in the
+cycles that do not use them. Power falls by 39% at 900 MHz and by 38%
+at 800 MHz, most of it in the register files' clock pins and in the flops and clock tree.
+The macro figures rest on typical-only fakeram views that charge every
+clock edge, so they, and every total, are estimates.
 
 7 Pin order
 ===========
@@ -226,7 +249,7 @@ and the func IR reports) are written for each grade, in the folders
 ``nosean_ctd-g900/`` (900 MHz) and ``nosean_ctd/`` (800 MHz) there, and
 each is read back against that grade's sign-off run. Each Liberty view
 is written in a session with its one corner loaded. Each view was made
-and read back in run ``full-9``, the signed-off build of release 1.1.
+and read back in run ``full-12``, the signed-off build of release 1.2.
 
 ===========================================  ==========================================================
 File                                         Contents
@@ -282,11 +305,11 @@ requirements where it departs from them.
   words for each slot (design review, R12). The block is built at 4.
 * The SRAM views are typical-only fakeram models, so every timing and
   power figure that involves a macro is an estimate.
-* The block has 60,570 cells after synthesis against the planned
+* The block has 55,136 cells after synthesis (release 1.2) against the planned
   47,000, and 72 scan chains of 178 or 179 flops against the planned 32,
   since 12,868 scan flops do not fit 32 chains of 200.
-* Hold slack inside the block is small: +4.0 ps in func at FF and
-  +4.2 ps in shift at SS in run ``full-9``. That is all the margin the block
+* Hold slack inside the block is small: +5.3 ps in func at FF and
+  +4.3 ps in shift at FF in run ``full-12``. That is all the margin the block
   leaves for a difference between its timing alone and the chip's flat
   timing of it.
 
@@ -297,30 +320,39 @@ The following table lists the releases. Each was built by ``make
 signoff`` from an empty build folder at the commit given, and passed the
 sign-off command's release bars on that build.
 
-=======  ==========  ===========  ======  ===================================================
-Release  Tag         Built from   Run     Change from the release before
-=======  ==========  ===========  ======  ===================================================
-1.0      ``v1.0``    ``2f3e97b``  full-5  first release
-1.0.1    ``v1.0.1``  ``07f61f9``  full-6  The ECO stage routes again only the nets on changed
-                                          cells and the nets joined to a pin away from its
-                                          access points near them, with no retry, so that a
-                                          rebuild on another layout no longer stops on
-                                          DRT-1231. RTL, constraints, pins and outline are
-                                          unchanged.
-1.1      ``v1.1``    ``7560de1``  full-9  A 900 MHz grade on one new layout, built with the
-                                          core clock at 1,111 ps and signed off at 900 and
-                                          800 MHz. The func SDC takes its period from each
-                                          grade's configuration. The route stage fails on
-                                          any violation of the router's own check on the
-                                          whole die. The ECO stage's func hold repair leaves
-                                          input-port hold to sign-off. The floorplan and
-                                          the clock taps take the SRAMs in name order. The
-                                          func views are written per grade. RTL, shift
-                                          constraints, pins and outline are unchanged.
-=======  ==========  ===========  ======  ===================================================
+=======  ==========  ===========  =======  ===================================================
+Release  Tag         Built from   Run      Change from the release before
+=======  ==========  ===========  =======  ===================================================
+1.0      ``v1.0``    ``2f3e97b``  full-5   first release
+1.0.1    ``v1.0.1``  ``07f61f9``  full-6   The ECO stage routes again only the nets on changed
+                                           cells and the nets joined to a pin away from its
+                                           access points near them, with no retry, so that a
+                                           rebuild on another layout no longer stops on
+                                           DRT-1231. RTL, constraints, pins and outline are
+                                           unchanged.
+1.1      ``v1.1``    ``7560de1``  full-9   A 900 MHz grade on one new layout, built with the
+                                           core clock at 1,111 ps and signed off at 900 and
+                                           800 MHz. The func SDC takes its period from each
+                                           grade's configuration. The route stage fails on
+                                           any violation of the router's own check on the
+                                           whole die. The ECO stage's func hold repair leaves
+                                           input-port hold to sign-off. The floorplan and
+                                           the clock taps take the SRAMs in name order. The
+                                           func views are written per grade. RTL, shift
+                                           constraints, pins and outline are unchanged.
+1.2      ``v1.2``    ``f813bbd``  full-12  Clock gating of the core registers and of the
+                                           register files' clocks (Section 2): 39% less power
+                                           at 900 MHz and 38% at 800 MHz. The tree step builds
+                                           the leaf level of gate copies and leaf buffers
+                                           itself. Synthesis keeps register arrays as words of
+                                           their own, and the ECO stage reads the SPEF before
+                                           the SDC. The shift SDC view opens the register
+                                           gates. Function, shift constraints, pins and
+                                           outline are unchanged.
+=======  ==========  ===========  =======  ===================================================
 
 The layout of 1.0.1 differs from that of 1.0, since the floorplan and
-placement differ between runs, and that of 1.1 from both (README,
-Repeatability). The views and figures of Sections 6 and 8 and the hold
-margins of Section 9 are those of 1.1.
+placement differ between runs, that of 1.1 from both, and that of 1.2
+from all three (README, Repeatability). The views and figures of
+Sections 6 and 8 and the hold margins of Section 9 are those of 1.2.
 

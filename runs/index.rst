@@ -51,6 +51,7 @@ Run           Stage         WNS (ps)   TNS (ps)   Hold      Overflow  DRC    Cel
 ``cts-3``     global route  +9.8       0          +10.0 ps  0         --     --          --
 ``full-10``   sign-off      +4.9       0          -16.3 ps  0         0      10,364 um2  --
 ``full-11``   sign-off      +3.6       0          +4.3 ps   0         0      10,391 um2  53.1%
+``full-12``   sign-off      +3.6       0          +4.3 ps   0         0      10,391 um2  53.1%
 ============  ============  =========  =========  ========  ========  =====  ==========  =====
 
 From ``place-7`` on, the runs build the 900 MHz grade, and their slack
@@ -145,4 +146,8 @@ inputs' hold in one-corner sessions, not through the sign-off command.
 ``full-11`` is the whole run from an empty build folder with both
 fixes: it signs the gated layout off at 900 MHz and at 800 MHz (60.96
 and 56.33 mW), and the release bars of both grades passed on its build.
-Its commit was lost with the machine that ran it.
+Its commit was lost with the machine that ran it. ``full-12`` is the
+same run at commit ``f813bbd``, which carries the same changes, on the
+next machine: it repeats ``full-11`` byte for byte and builds release
+1.2, and ``release-1.2`` applied the release bars of both grades to its
+build.

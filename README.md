@@ -8,30 +8,51 @@ loop and issues up to one token per cycle, and drains decoded varblocks on
 its own 64-bit coefficient port. An APB slave on its own clock holds
 configuration and status. The block is implemented flat in ASAP7, with
 13 SRAMs and full scan in four staggered shift groups. It is signed off at
-900 MHz and at 800 MHz on one layout (release 1.1).
+900 MHz and at 800 MHz on one layout, with its core clock gated (release
+1.2).
 
 ![Final layout](runs/layout.png)
 
-The picture shows the final layout of run `full-9`, the build of
-release 1.1. Each SRAM is outlined and named by its role, the
-standard-cell area is shaded by unit (lane 0 dark, lane 1 light), and
+The picture shows the final layout of run `full-12`, the build of
+release 1.2. Each SRAM is outlined and named by its role, the
+standard-cell area is coloured by unit (lane 0 dark, lane 1 light), and
 the pin groups are marked on the south and west edges. The macros follow
-the specification's rows: each lane's distribution table lies on its
-side with its other memories in the row below, and the input buffer
-stands in the south row. Lane 0's loop lies between its two rows. The
-placer put much of lane 1's rANS and context logic at the east end,
-north of its own distribution table, and lane 0's coefficient unit
-along the west edge down to its port.
+the specification's rows. Lane 0's bit reader, rANS and context logic
+lie between its distribution table and its memory row; lane 1's lie
+east of them, in the band between lane 0's context map and lane 1's
+distribution table, and its rANS logic in the north-east corner, so
+lane 1's loop reaches across the die to its context map in the south
+row (the loop's worst path, +9.1 ps at SS). Lane 0's coefficient unit
+runs along the west edge down to its port, lane 1's fills the east end,
+and the input unit lies around lane 1's context map.
 
 ## Status
 
-### Release 1.2: clock gating, in progress
+### Release 1.2
 
-Release 1.2 gates the core clock to cut power by a fifth. It is **not
-released**: the first routed gated layout (`runs/full-10.rst`, flow of
-commit `84678d4`) was taken through the sign-off command in both grades
-as a trial, and misses hold in shift on up to three scan-input paths
-(below). Release 1.1 below remains the signed-off release.
+Release 1.2 (tag `v1.2`) gates the core clock and is **signed off at
+900 MHz and at 800 MHz on one layout**. The whole run `full-12` built it
+with `make signoff` from an empty build folder in a fresh clone of
+commit `f813bbd`, and the sign-off command gave `SIGNOFF PASS
+nosean_ctd-g900: 28 passed; not applicable: frozen, antenna, rebuilt,
+levels, faults, record` and `SIGNOFF PASS nosean_ctd: 28 passed; not
+applicable: frozen, antenna, rebuilt, levels, faults, record` on its
+database, the power goals included. With `--release` on that build it
+gave `SIGNOFF PASS nosean_ctd-g900: 29 passed; not applicable: frozen,
+antenna, rebuilt, levels, faults` and `SIGNOFF PASS nosean_ctd: 29
+passed; not applicable: frozen, antenna, rebuilt, levels, faults`
+(`runs/full-12.rst`, `runs/release-1.2.rst`). Every own script passed
+in the same run, and the views of both grades were written and read
+back. `signoff/pending` is absent: nothing is open against the sign-off
+command.
+
+`full-12` repeats `full-11`, the same run on the machine before, whose
+commit (`89cf250`, with the same changes as `f813bbd`) was lost with
+that machine: every stage fingerprint, netlist and DEF hash included,
+the recorded sign-off figures, the chain description and the picture
+are the same (`runs/full-11.rst`).
+
+What changed from 1.1:
 
 - Measurement first (`runs/power-1.rst`): release 1.1 takes 100.06 mW at
   900 MHz, of which 50.39 mW is SRAM clock-pin energy (33.9 mW on the
@@ -46,10 +67,10 @@ as a trial, and misses hold in shift on up to three scan-input paths
   cycles, keep free-running clocks. Every bench run passes unchanged
   (1,981 tokens per 1,000 cycles), the four-state check passes, and every
   gate is exercised by at least one bench run (`runs/mutants-4.rst`).
-- Mutants drawn anew: 27 of 30 and 19 of 20 caught (900 MHz draw), with a
-  written argument for each survivor, mutant 24 of release 1.1 included
-  (`runs/mutants-4.rst`).
-- Review: findings G1 to G7 of a review of the change, and L1 to L3 of
+- Mutants drawn anew: 27 of 30 and 19 of 20 caught (900 MHz draw), 28 of
+  30 and 19 of 20 (800 MHz draw), with a written argument for each
+  survivor, mutant 24 of release 1.1 included (`runs/mutants-4.rst`).
+- Review: findings G1 to G7 of a review of the change, and L1 to L5 of
   the gated layout runs, are entered in the design review with their
   fixes.
 - Goals: `power_mw` at most 80.0 (900 MHz) and 73.0 (800 MHz), and
@@ -57,57 +78,84 @@ as a trial, and misses hold in shift on up to three scan-input paths
   configurations.
 - Clock tree (`runs/cts-3.rst`): the tree builder takes a clock gate for
   a macro sink and delayed the whole register tree to meet the gates
-  (`cts-2`: 606 ps at SS, 12 to 17 buffer levels). The flow now builds
-  the leaf level itself: placement splits each gate into copies of at
-  most 16 registers within 50 um (88 gates, 497 gate cells), the tree
-  step gives free registers leaf buffers alike, and the builder builds
-  the tree above the leaf cells through stand-in registers. SRAM clock
-  pins get leaf cells too. In `full-10` the core register latency is
-  430.9 ps at SS (415.0 in 1.1) with 662 tree buffers (1,004) and 511
-  gate cells, 4 to 5 buffer levels; hold cells are 6.82% of the cell
-  area (4.08% in 1.1; limit 10%).
-- `full-10` (trial): global route without overflow at +9.8 ps; setup
-  +16.2 ps at SS after the ECO stage (flow's figure; 1.1: +8.6 ps).
-  Sign-off command on `full-10` (both grades side by side, no
-  `--record`): 25 checks pass in each, among them the power goals, and
-  four fail: `slack` (hold in shift, 2 to 3 scan_in to APB scan-input
-  paths, worst -16.3 ps at SS), `rtl` (register match against the RTL:
-  1,873 next states differ, all in lane 1 and the input unit's slots 5
-  to 7, while `equiv` and the bench on both netlists pass; cause not
-  found), `goals` (only because the power rows still stood in
-  `signoff/pending`, now removed) and `record` (figures against 1.1's
-  `runs/signoff.csv`, as expected without `--record`). Setup in func at
-  SS: +4.9 ps at 900 MHz and +143.9 ps at 800 MHz; hold in func at FF
-  +4.2 ps.
+  (`cts-2`: 606 ps at SS). The flow builds the leaf level itself:
+  placement splits each gate into copies of at most 16 registers within
+  50 um (506 gate cells for the 88 gates in `full-12`), the tree step
+  gives free registers leaf buffers alike, and the builder builds the
+  tree above the leaf cells through stand-in registers. SRAM clock pins
+  get leaf cells too. In `full-12` the core register latency is 439.6 ps
+  at SS (415.0 in 1.1) with 688 tree buffers (1,004) and 520 gate cells.
+- Synthesis runs Yosys's memory step without port widening, which had
+  folded lane 1's context queue counts into wide words with other
+  elements' names and failed the register match against the RTL in the
+  trial layout `full-10` (`runs/rtl-3.rst`, design review L4).
+- The ECO stage reads the SPEF before the SDC, so that its port budgets
+  count from sign-off's reference registers; read the other way round,
+  the shift repair left scan-input paths 16.3 ps short of hold at
+  sign-off in `full-10` (`runs/eco-6.rst`, design review L5).
 
-  | Power (sign-off, sustained workload) | 1.1, 900 MHz | 1.2 trial, 900 MHz | 1.1, 800 MHz | 1.2 trial, 800 MHz | goal |
-  |---|---|---|---|---|---|
-  | total `power_mw` | 100.06 | 60.82 | 91.11 | 56.21 | at most 80.0 / 73.0 |
-  | macro (Liberty and the configured estimates) | 67.39 | 39.24 | 62.01 | 36.98 | |
-  | sequential | 14.91 | 7.82 | 13.27 | 6.97 | |
-  | clock network | 10.15 | 6.24 | 9.03 | 5.55 | |
-  | clock + sequential | 25.06 | 14.06 | 22.30 | 12.52 | at most 20.0 (900 MHz) |
-  | combinational | 7.61 | 7.52 | 6.79 | 6.71 | |
-  | leakage (within the total) | 1.77 | 1.77 | 1.77 | 1.77 | |
+The following table gives the targets against `full-12`, built at commit
+`f813bbd`, for both grades on the one layout, with release 1.1's
+figures (`full-9`) where they changed. The own scripts ran on that build
+in the same run.
 
-  The macro figures rest on typical-only fakeram views that charge every
-  clock edge, and are estimates.
-- Own checks on `full-10`: floorplan check, metrics, scan shift through
-  all 72 chains on the final netlist, four-state check on the RTL and on
-  both netlists, and IR in shift pass, after the shift simulation's cell
-  models took the four-unit gate and the shift IR check learnt to trace
-  through register gates (both could not run at first, and failed).
-  Placement utilization is now 51.12%, inside 52 +/- 1%, so its open row
-  was removed.
+| Target | Limit | 900 MHz (`nosean_ctd-g900`) | 800 MHz (`nosean_ctd`) | Run |
+|---|---|---|---|---|
+| Power, sustained workload | at most 80.0 mW / 73.0 mW | 60.96 mW (1.1: 100.06) | 56.33 mW (1.1: 91.11) | full-12 |
+| Clock + sequential power | at most 20.0 mW at 900 MHz | 14.14 mW (1.1: 25.06) | 12.60 mW (1.1: 22.30) | full-12 |
+| Macro power (estimate) | -- | 39.24 mW (1.1: 67.39) | 36.98 mW (1.1: 62.01) | full-12 |
+| Combinational power | -- | 7.58 mW (1.1: 7.61) | 6.76 mW (1.1: 6.79) | full-12 |
+| Core clock, setup at SS with OCV | WNS >= 0 at 1,111 ps / 1,250 ps | +3.6 ps (1.1: +8.6) | +142.6 ps (1.1: +147.6) | full-12 |
+| Hold, func, at SS and FF | >= 0 | +22.7 ps SS, +5.3 ps FF | same | full-12 |
+| Hold, shift, at SS and FF | >= 0 | +14.0 ps SS, +4.3 ps FF | same | full-12 |
+| Data slew and capacitance | Liberty limits | 270.4 ps at SS (limit 320); 15.7 fF at FF (limit 23.04) | same | full-12 |
+| Clock pin slew at TT | <= 60 ps | 54.2 ps (1.1: 33.3) | same | full-12 |
+| Port register skew | 5% of the period | 43.8 ps on core_clk at SS (limit 55.6) | 43.8 ps (limit 62.5) | full-12 |
+| Sustained throughput | >= 1,900 tokens per 1,000 cycles | 1,981 (1.78 Gtokens/s) | 1,981 (1.58 Gtokens/s) | full-12 |
+| Bench runs | pass | 12 runs pass on RTL; gate simulation of both netlists | same | full-12 |
+| Line and branch coverage | >= 90% | 99.7%, 99.5% | 99.8%, 99.7% | full-12 |
+| Mutants caught | 85% of 30, 70% of 20 | 27 of 30, 19 of 20 | 28 of 30, 19 of 20 | full-12 |
+| Clock gates | -- | 88 gates (506 cells) on 6,834 of 12,868 flops, 53.1%; 14 register-file clock gates | same layout | full-12 |
+| Cells | about 47,000 planned | 55,136 synthesized at GROUPS = 4 (1.1: 60,570) | same | full-12 |
+| Outline | 1.6:1 at 52% utilization | die 269.568 x 168.480 um, 51.14% placed | same | full-12 |
+| SLVT share | <= 35% of cells | 1.0% of 71,047 cells | same layout | own scripts, full-12 |
+| Leakage | -- | 2.480 mW SS, 1.760 mW TT | same layout | own scripts, full-12 |
+| Hold buffers | < 10% of cell area | 6.92% (9,854 cells, 718.5 um2; 1.1: 4.08%) | same layout | own scripts, full-12 |
+| Scan | chains of <= 200 in 4 equal groups | 72 chains of 178 to 179, 12,868 flops | same layout | own scripts, full-12 |
+| Scan shift simulation, final netlist | passes | passes, 72 chains, four phases | same layout | own scripts, full-12 |
+| Four-state check after reset | no unknown control output | passes on RTL, synthesized and final netlist | same layout | own scripts, full-12 |
+| Static IR in shift | <= 3% per rail at 1.25 x power | 1.75% VDD, 1.72% VSS at 17.5 mW | same layout | own scripts, full-12 |
+| Static IR in func | <= 2.4% at 1.0 x power (sign-off) | 0.73% VDD, 1.12% VSS at 61.0 mW | 0.68% VDD, 1.01% VSS at 56.3 mW | full-12 |
+| Routing, DRC, LVS | no violation | 0 router violations, DRC and LVS pass | same | full-12 |
+| Register match with the RTL | proved | passes; 54 multiplier bits rest on random runs | same | full-12 |
+| Clock-domain crossings | every crossing listed | passes, 129 crossings | same | full-12 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks pass, 6 N/A | SIGNOFF PASS, 28 checks pass, 6 N/A | full-12 |
+| Release bars | SIGNOFF PASS with `--release` | SIGNOFF PASS, 29 checks pass, record included | SIGNOFF PASS, 29 checks pass, record included | release-1.2 |
 
-CI: `.ci/run` in a fresh clone of `90b1b43` with an empty HOME gave 7
-passed, 0 failed.
+The macro figures rest on typical-only fakeram views that charge every
+clock edge, and are estimates. The loop's worst path at SS is lane 1's
+context map read, +9.1 ps (`flow/loop_paths.tcl`; 1.1: +12.2 ps); the
+block's worst func setup path at SS is a port budget path, `scan_in[2]`
+to an APB register's scan input.
 
-Open for 1.2 (`signoff/pending`): the shift hold misses of the scan
-inputs and the register match against the RTL; then one `make signoff` from an empty build folder at one commit, the
-hand-off views, `--release` for both grades and the tag. Review finding
-G3 stands in part: the largest gates still weight the shift groups'
-spread over the die.
+Open items:
+
+- Setup at 900 MHz is +3.6 ps at SS, 5.0 ps less than in 1.1, and hold
+  at FF +5.3 ps in func and +4.3 ps in shift: small margins for a
+  difference between the block's timing alone and the chip's.
+- Review finding G3 stands in part: the largest gates still weight the
+  shift groups' spread over the die.
+- The ECO stage leaves input-port hold out of its func repair, a
+  restriction of the repair session with a written reason
+  (`flow/eco.tcl`); sign-off times every port hold path at each corner
+  alone.
+- Outside the sign-off command's checks, Section 9 of the integration
+  notes lists: the SRAM views are typical-only models, the distribution
+  precision is 9 bits, `GROUPS` is at most 5, and the block has 55,136
+  cells against the planned 47,000.
+
+CI: `.ci/run` was run by hand in a fresh clone of `f813bbd`, the
+release build's commit, with an empty HOME: 7 passed, 0 failed (12 min).
 
 ### Release 1.1
 
@@ -191,8 +239,7 @@ Open items:
   precision is 9 bits, `GROUPS` is at most 5, and the block has 60,570
   cells against the planned 47,000.
 
-For release 1.1, `signoff/pending` was empty. It now holds the three
-power goals of 1.2, which the 1.1 layout misses.
+For release 1.1, `signoff/pending` was empty.
 
 The following table gives the targets of release 1.1 against the results
 of `full-9`, built at commit `7560de1`, for both grades on the one
@@ -249,7 +296,10 @@ parted (845,399 against 844,978 vias). Builds at four and eight threads
 gave byte-identical databases through detailed routing (`full-8`) and,
 for release 1.1's commit, through the ECO stage (`full-9`), so a
 four-thread build gives no second layout. The third whole run on this
-flow, `full-9`, repeated `full-7` and `full-8` through routing.
+flow, `full-9`, repeated `full-7` and `full-8` through routing. Release
+1.2's build `full-12` repeated `full-11`, made on the machine before,
+byte for byte: the same fingerprints at every stage, the same recorded
+sign-off figures, chain description and picture (`runs/full-12.rst`).
 `make fingerprints`, which `make signoff` runs
 also when the layout stops short, writes
 `build/nosean_ctd-g900/fingerprints.txt`, and each whole run's record
