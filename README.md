@@ -154,8 +154,9 @@ Open items:
   precision is 9 bits, `GROUPS` is at most 5, and the block has 55,136
   cells against the planned 47,000.
 
-CI: `.ci/run` was run by hand in a fresh clone of `f813bbd`, the
-release build's commit, with an empty HOME: 7 passed, 0 failed (12 min).
+CI: `.ci/run` was run by hand with an empty HOME in a fresh clone of
+`f813bbd`, the release build's commit, and in one of the tag `v1.2`
+(`ab05f7a`): 7 passed, 0 failed in each (12 and 13 min).
 
 ### Release 1.1
 
