@@ -31,7 +31,8 @@ module ctd_apb #(
   input  logic [4:0]  apb_events,
   input  logic [31:0] apb_tokens0,
   input  logic [31:0] apb_tokens1,
-  input  logic [31:0] apb_blocks
+  input  logic [31:0] apb_blocks,
+  input  logic        apb_snapshot_fresh
 );
 
   // --------------------------------------------------------------
@@ -72,9 +73,8 @@ module ctd_apb #(
   // Core-domain copies
   // --------------------------------------------------------------
 
-  // The core reset is asserted asynchronously, so the copies are masked
-  // here as well. Every core-domain field then reads zero from the first
-  // cycle in which STATUS.core_in_reset reads 1.
+  // The copies are masked here as well, so that every core-domain field
+  // reads zero from the first cycle in which STATUS.core_in_reset reads 1.
   assign core_idle         = apb_status_idle & ~apb_core_in_reset;
   assign core_tables_ready = apb_status_tables_ready & ~apb_core_in_reset;
   assign core_pass_id      = apb_core_in_reset ? 8'd0 : apb_status_pass_id;
@@ -143,9 +143,10 @@ module ctd_apb #(
       apb_prdata  <= 32'd0;
       apb_pslverr <= 1'b0;
     end else begin
-      // ready two cycles after reset
+      // Ready two cycles after reset at the earliest, and only once the
+      // copies hold a snapshot taken since. A core in reset needs none.
       ready_delay <= 1'b1;
-      apb_pready  <= ready_delay;
+      apb_pready  <= apb_pready || (ready_delay && (apb_snapshot_fresh || apb_core_in_reset));
       if (transfer_pending && !apb_pwrite && !access_error)
         apb_prdata <= read_value;
       else

@@ -19,6 +19,7 @@ module ctd_cdc (
   input  logic        core_block1,
   output logic        core_halt,
 
+  input  logic        apb_core_reset_async,
   input  logic        apb_core_in_reset,
   input  logic        apb_control_write,
   input  logic        apb_halt,
@@ -30,7 +31,8 @@ module ctd_cdc (
   output logic [4:0]  apb_events,
   output logic [31:0] apb_tokens0,
   output logic [31:0] apb_tokens1,
-  output logic [31:0] apb_blocks
+  output logic [31:0] apb_blocks,
+  output logic        apb_snapshot_fresh
 );
 
   // APB side of the control and clear requests
@@ -165,8 +167,10 @@ module ctd_cdc (
     .q     (core_snapshot_ack_sync)
   );
 
-  // A new snapshot is taken as soon as the APB side has captured the last
-  assign core_snapshot_take = core_snapshot_request == core_snapshot_ack_sync;
+  // A new snapshot is taken as soon as the APB side has captured the last.
+  // None is taken in reset, because the APB side may still be capturing
+  // the held word until the reset reaches it.
+  assign core_snapshot_take = core_rst_n && core_snapshot_request == core_snapshot_ack_sync;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n)
@@ -205,6 +209,7 @@ module ctd_cdc (
   // ==============================================================
 
   logic        apb_link_rst_n;
+  logic        apb_snapshot_rst_n;
   logic        apb_control_ack_sync;
   logic        apb_control_queued;
   logic        apb_control_send;
@@ -218,8 +223,11 @@ module ctd_cdc (
   logic [4:0]  apb_snapshot_events;
 
   // The core-side handshake state restarts with the core, so the APB side
-  // of every crossing restarts with it too.
-  assign apb_link_rst_n = apb_rst_n & ~apb_core_in_reset;
+  // of every crossing restarts with it too. The snapshot handshake ignores
+  // the APB reset, so that a reset of APB alone cannot cut a capture short
+  // or leave the copies without a value.
+  assign apb_link_rst_n     = apb_rst_n & ~apb_core_reset_async;
+  assign apb_snapshot_rst_n = ~apb_core_reset_async;
 
   // --------------------------------------------------------------
   // CONTROL send
@@ -242,7 +250,7 @@ module ctd_cdc (
     if (!apb_rst_n) begin
       apb_control_request <= 1'b0;
       apb_control_queued  <= 1'b0;
-    end else if (apb_core_in_reset) begin
+    end else if (apb_core_reset_async) begin
       apb_control_request <= 1'b0;
       apb_control_queued  <= 1'b1;
     end else begin
@@ -306,7 +314,7 @@ module ctd_cdc (
 
   ctd_sync u_snapshot_request_sync (
     .clk   (apb_clk),
-    .rst_n (apb_link_rst_n),
+    .rst_n (apb_snapshot_rst_n),
     .d     (core_snapshot_request),
     .q     (apb_snapshot_request_sync)
   );
@@ -314,10 +322,21 @@ module ctd_cdc (
   assign apb_snapshot_capture = apb_snapshot_request_sync != apb_snapshot_ack;
 
   always_ff @(posedge apb_clk) begin
-    if (!apb_link_rst_n) begin
-      apb_snapshot_ack        <= 1'b0;
-      apb_snapshot_seen       <= 1'b0;
-      apb_snapshot_clear_ack  <= 1'b0;
+    if (!apb_snapshot_rst_n) begin
+      apb_snapshot_ack       <= 1'b0;
+      apb_snapshot_seen      <= 1'b0;
+      apb_snapshot_clear_ack <= 1'b0;
+    end else if (apb_snapshot_capture) begin
+      apb_snapshot_ack       <= apb_snapshot_request_sync;
+      apb_snapshot_seen      <= 1'b1;
+      apb_snapshot_clear_ack <= core_snapshot_clear_ack;
+    end
+  end
+
+  // The copies take the synchronized core reset. The asynchronous one could
+  // meet the setup window, and each bit would then resolve on its own.
+  always_ff @(posedge apb_clk) begin
+    if (apb_core_in_reset) begin
       apb_snapshot_events     <= 5'd0;
       apb_status_idle         <= 1'b0;
       apb_status_tables_ready <= 1'b0;
@@ -326,9 +345,6 @@ module ctd_cdc (
       apb_tokens1             <= 32'd0;
       apb_blocks              <= 32'd0;
     end else if (apb_snapshot_capture) begin
-      apb_snapshot_ack        <= apb_snapshot_request_sync;
-      apb_snapshot_seen       <= 1'b1;
-      apb_snapshot_clear_ack  <= core_snapshot_clear_ack;
       apb_snapshot_events     <= core_snapshot_events;
       apb_status_idle         <= core_snapshot_idle;
       apb_status_tables_ready <= core_snapshot_tables_ready;
@@ -337,6 +353,15 @@ module ctd_cdc (
       apb_tokens1             <= core_snapshot_tokens1;
       apb_blocks              <= core_snapshot_blocks;
     end
+  end
+
+  // A snapshot captured since the APB reset ended, which the slave waits
+  // for before its first access
+  always_ff @(posedge apb_clk) begin
+    if (!apb_rst_n)
+      apb_snapshot_fresh <= 1'b0;
+    else if (apb_snapshot_capture)
+      apb_snapshot_fresh <= 1'b1;
   end
 
 endmodule

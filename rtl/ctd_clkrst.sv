@@ -14,6 +14,7 @@ module ctd_clkrst (
   output logic [3:0] apb_clk_group,
   output logic       core_rst_n,
   output logic       apb_rst_n,
+  output logic       apb_core_reset_async,
   output logic       apb_core_in_reset
 );
 
@@ -181,6 +182,18 @@ module ctd_clkrst (
     .rst_n_sync  (core_released_apb)
   );
 
-  assign apb_core_in_reset = ~core_released_apb;
+  assign apb_core_reset_async = ~core_released_apb;
+
+  // The assertion above follows rst_n at once, so only the handshake side
+  // of the crossings takes it. The read data and the core_reset event see
+  // it two stages later, where a falling rst_n cannot meet their setup
+  // window. Left without reset, so that it follows the core through an
+  // APB reset.
+  ctd_sync u_core_in_reset_sync (
+    .clk   (apb_clk_group[0]),
+    .rst_n (1'b1),
+    .d     (apb_core_reset_async),
+    .q     (apb_core_in_reset)
+  );
 
 endmodule

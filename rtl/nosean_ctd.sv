@@ -54,21 +54,23 @@ module nosean_ctd #(
   /* verilator lint_on UNUSEDSIGNAL */
   logic        core_rst_n;
   logic        apb_rst_n;
+  logic        apb_core_reset_async;
   logic        apb_core_in_reset;
 
   ctd_clkrst u_clkrst (
-    .clk               (clk),
-    .rst_n             (rst_n),
-    .apb_pclk          (apb_pclk),
-    .apb_presetn       (apb_presetn),
-    .test_clk          (test_clk),
-    .test_mode         (test_mode),
-    .scan_en           (scan_en),
-    .core_clk_group    (core_clk_group),
-    .apb_clk_group     (apb_clk_group),
-    .core_rst_n        (core_rst_n),
-    .apb_rst_n         (apb_rst_n),
-    .apb_core_in_reset (apb_core_in_reset)
+    .clk                  (clk),
+    .rst_n                (rst_n),
+    .apb_pclk             (apb_pclk),
+    .apb_presetn          (apb_presetn),
+    .test_clk             (test_clk),
+    .test_mode            (test_mode),
+    .scan_en              (scan_en),
+    .core_clk_group       (core_clk_group),
+    .apb_clk_group        (apb_clk_group),
+    .core_rst_n           (core_rst_n),
+    .apb_rst_n            (apb_rst_n),
+    .apb_core_reset_async (apb_core_reset_async),
+    .apb_core_in_reset    (apb_core_in_reset)
   );
 
   // ============================================================
@@ -250,6 +252,7 @@ module nosean_ctd #(
   logic [31:0]  apb_tokens0;
   logic [31:0]  apb_tokens1;
   logic [31:0]  apb_blocks;
+  logic         apb_snapshot_fresh;
 
   // STATUS.idle covers both lanes and the input unit
   assign core_idle = in_idle & lane_idle[0] & lane_idle[1];
@@ -269,6 +272,7 @@ module nosean_ctd #(
     .core_block0             (block_drained[0]),
     .core_block1             (block_drained[1]),
     .core_halt               (core_halt),
+    .apb_core_reset_async    (apb_core_reset_async),
     .apb_core_in_reset       (apb_core_in_reset),
     .apb_control_write       (apb_control_write),
     .apb_halt                (apb_halt),
@@ -280,7 +284,8 @@ module nosean_ctd #(
     .apb_events              (apb_events),
     .apb_tokens0             (apb_tokens0),
     .apb_tokens1             (apb_tokens1),
-    .apb_blocks              (apb_blocks)
+    .apb_blocks              (apb_blocks),
+    .apb_snapshot_fresh      (apb_snapshot_fresh)
   );
 
   // ============================================================
@@ -310,7 +315,8 @@ module nosean_ctd #(
     .apb_events              (apb_events),
     .apb_tokens0             (apb_tokens0),
     .apb_tokens1             (apb_tokens1),
-    .apb_blocks              (apb_blocks)
+    .apb_blocks              (apb_blocks),
+    .apb_snapshot_fresh      (apb_snapshot_fresh)
   );
 
   // ============================================================
