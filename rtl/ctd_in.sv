@@ -103,6 +103,10 @@ module ctd_in #(
   logic           payload_state;
   logic           release_now;
   logic           sec_ready_next;
+  logic           header_next;
+  logic           discard_next;
+  logic           port_hold;
+  logic           hold_ready;
 
   assign header_expected = (state_q == PARSE_HEADER) | (state_q == PARSE_DISCARD);
   assign payload_state   = (state_q == PARSE_TABLE) | (state_q == PARSE_DATA) | (state_q == PARSE_DESC);
@@ -118,11 +122,14 @@ module ctd_in #(
   end
 
   // Ready is high at most every other cycle, since every beat takes
-  // two cycles of the buffer write port or the table write path.
+  // two cycles of the buffer write port or the table write path. Before
+  // a header it waits for the beat to be presented, so that a pass or
+  // table header stays at the port until the lanes are idle.
   assign sec_ready_next = awake_q & ~sec_ready_q
                         & ~(beat_new_q & header_expected & hold_kind)
                         & ~(header_new_q & hold_kind_q)
-                        & ((state_q != PARSE_HOLD) | release_now);
+                        & ((state_q != PARSE_HOLD) | release_now)
+                        & (~header_next | (sec_valid & (~port_hold | hold_ready)));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -148,6 +155,31 @@ module ctd_in #(
     end
   end
 
+  // A copy of a beat that stays presented, so that the full header
+  // check of a held header runs from a register and not from the pins
+  logic           peek_valid_q;
+  logic [127:0]   peek_q;
+  logic           peek_clk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      peek_valid_q <= 1'b0;
+    end else begin
+      peek_valid_q <= sec_valid & ~sec_ready_q;
+    end
+  end
+
+  ctd_clock_gate u_peek_gate (
+    .clk         (clk),
+    .enable      (sec_valid & ~sec_ready_q),
+    .test_enable (scan_en),
+    .gated_clk   (peek_clk)
+  );
+
+  always_ff @(posedge peek_clk) begin
+    peek_q <= sec_data;
+  end
+
   // The synchronized reset asserts between clock edges. It also gates
   // the port strobes directly, to hold them low from that moment.
   assign sec_ready = sec_ready_q & rst_n;
@@ -155,57 +187,64 @@ module ctd_in #(
   // ============================================================
   // Header check
   // ============================================================
-  logic          head_marker;
-  logic [3:0]    head_kind;
-  logic [11:0]   head_length;
-  logic [1:0]    head_lanes;
-  logic          head_slot_ok;
-  logic          head_zero_95_56;
-  logic          head_zero_55_18;
-  logic          head_zero_95_18;
-  logic          head_zero_15_8;
-  logic [12:0]   dist_end;
-  logic [12:0]   map_end;
-  logic [12:0]   order_end;
-  logic [7:1]    head_flags;
+  // Flag k is set when the beat is a valid header of kind k
+  function automatic logic [7:1] header_flags(input logic [127:0] beat);
+    logic [3:0]   kind;
+    logic [11:0]  length;
+    logic         lanes_ok;
+    logic         slot_ok;
+    logic         zero_95_56;
+    logic         zero_95_18;
+    logic         zero_15_8;
+    logic [12:0]  dist_end;
+    logic [12:0]  map_end;
+    logic [12:0]  order_end;
+    logic [7:1]   flags;
 
-  assign head_marker     = beat_q[127:112] == 16'hC7D5;
-  assign head_kind       = beat_q[111:108];
-  assign head_length     = beat_q[107:96];
-  assign head_lanes      = beat_q[17:16];
-  assign head_slot_ok    = 32'(beat_q[2:0]) < GROUPS;
-  assign head_zero_95_56 = beat_q[95:56] == '0;
-  assign head_zero_55_18 = beat_q[55:18] == '0;
-  assign head_zero_95_18 = head_zero_95_56 & head_zero_55_18;
-  assign head_zero_15_8  = beat_q[15:8] == '0;
+    kind       = beat[111:108];
+    length     = beat[107:96];
+    lanes_ok   = beat[17:16] != 2'b00;
+    slot_ok    = 32'(beat[2:0]) < GROUPS;
+    zero_95_56 = beat[95:56] == '0;
+    zero_95_18 = zero_95_56 & (beat[55:18] == '0);
+    zero_15_8  = beat[15:8] == '0;
 
-  // Last table word plus one, in pairs where a beat carries two words
-  assign dist_end  = 13'(beat_q[10:1]) + 13'(head_length);
-  assign map_end   = 13'(beat_q[7:0]) + 13'(head_length);
-  assign order_end = 13'(beat_q[7:1]) + 13'(head_length);
+    // Last table word plus one, in pairs where a beat carries two words
+    dist_end  = 13'(beat[10:1]) + 13'(length);
+    map_end   = 13'(beat[7:0]) + 13'(length);
+    order_end = 13'(beat[7:1]) + 13'(length);
 
-  always_comb begin
-    head_flags    = '0;
-    head_flags[1] = (head_length == 12'd0) & head_zero_95_18 & (beat_q[17:16] == '0);
-    head_flags[2] = (head_length != 12'd0) & (dist_end <= 13'd1024)
-                  & head_zero_95_18 & (beat_q[15:11] == '0) & ~beat_q[0]
-                  & (head_lanes != 2'b00);
-    head_flags[3] = (head_length != 12'd0) & (map_end <= 13'd256)
-                  & head_zero_95_18 & head_zero_15_8 & (head_lanes != 2'b00);
-    head_flags[4] = (head_length != 12'd0) & (order_end <= 13'd128)
-                  & head_zero_95_18 & head_zero_15_8 & ~beat_q[0]
-                  & (head_lanes != 2'b00);
-    head_flags[5] = (head_length == 12'd0) & head_zero_95_56 & head_slot_ok
-                  & (beat_q[27:9] != '0)
-                  & (beat_q[39:28] != '0) & (beat_q[39:28] <= 12'd3072);
-    head_flags[6] = (head_length == 12'd2) & head_zero_95_18
-                  & (beat_q[17:4] == '0) & head_slot_ok;
-    head_flags[7] = (head_length == 12'd1) & head_zero_95_18
-                  & (beat_q[17:4] == '0) & head_slot_ok;
-    for (int kind = 1; kind <= 7; kind++) begin
-      head_flags[kind] = head_flags[kind] & head_marker & (head_kind == 4'(kind));
+    flags    = '0;
+    flags[1] = (length == 12'd0) & zero_95_18 & (beat[17:16] == '0);
+    flags[2] = (length != 12'd0) & (dist_end <= 13'd1024) & zero_95_18
+             & (beat[15:11] == '0) & ~beat[0] & lanes_ok;
+    flags[3] = (length != 12'd0) & (map_end <= 13'd256) & zero_95_18 & zero_15_8 & lanes_ok;
+    flags[4] = (length != 12'd0) & (order_end <= 13'd128) & zero_95_18 & zero_15_8
+             & ~beat[0] & lanes_ok;
+    flags[5] = (length == 12'd0) & zero_95_56 & slot_ok & (beat[27:9] != '0)
+             & (beat[39:28] != '0) & (beat[39:28] <= 12'd3072);
+    flags[6] = (length == 12'd2) & zero_95_18 & (beat[17:4] == '0) & slot_ok;
+    flags[7] = (length == 12'd1) & zero_95_18 & (beat[17:4] == '0) & slot_ok;
+    for (int k = 1; k <= 7; k++) begin
+      flags[k] = flags[k] & (beat[127:112] == 16'hC7D5) & (kind == 4'(k));
     end
-  end
+    return flags;
+  endfunction
+
+  logic [1:0]  head_lanes;
+  logic [7:1]  head_flags;
+  logic [7:1]  peek_flags;
+  logic        port_marked;
+  logic [3:0]  port_kind;
+
+  assign head_lanes = beat_q[17:16];
+  assign head_flags = header_flags(beat_q);
+  assign peek_flags = header_flags(peek_q);
+
+  // Marker and kind of the presented beat, the only header fields
+  // decoded straight from the pins
+  assign port_marked = sec_valid & (sec_data[127:112] == 16'hC7D5);
+  assign port_kind   = sec_data[111:108];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -261,12 +300,15 @@ module ctd_in #(
 
   logic         header_now;
   logic         abort_now;
+  logic         abort_done_q;
+  logic         pipes_empty;
   logic         record_end_now;
   logic         tables_complete;
   logic         start_accept_now;
 
   assign header_now       = header_new_q & (state_q == PARSE_HEADER);
-  assign abort_now        = header_new_q & (state_q == PARSE_DISCARD) & header_flags_q[1];
+  assign abort_now        = (state_q == PARSE_DISCARD) & peek_valid_q & peek_flags[1]
+                          & ~abort_done_q & pipes_empty;
   assign record_end_now   = beat_late_q & (beats_left_q == '0);
   assign start_accept_now = header_now & header_flags_q[5] & tables_complete & ~head_next_valid;
 
@@ -310,7 +352,7 @@ module ctd_in #(
         end
 
         PARSE_DISCARD: begin
-          if (abort_now) begin
+          if (header_new_q && header_flags_q[1]) begin
             state_q <= PARSE_HOLD;
           end
         end
@@ -487,6 +529,8 @@ module ctd_in #(
   logic [SLOTS-1:0]        slot_desc_wanted;
   logic [SLOTS-1:0]        slot_chunk_granted;
   logic [SLOTS-1:0]        slot_desc_granted;
+  logic [SLOTS-1:0][1:0]   slot_chunk_recent;
+  logic [SLOTS-1:0][1:0]   slot_desc_recent;
   logic [SLOTS-1:0]        slot_word_ready;
   logic [SLOTS-1:0]        slot_read_entry;
   logic [SLOTS-1:0][1:0]   slot_read_word;
@@ -522,6 +566,8 @@ module ctd_in #(
       .desc_wanted    (slot_desc_wanted[i]),
       .chunk_granted  (slot_chunk_granted[i]),
       .desc_granted   (slot_desc_granted[i]),
+      .chunk_recent   (slot_chunk_recent[i]),
+      .desc_recent    (slot_desc_recent[i]),
       .chunk_expected (slot_chunk_expected[i]),
       .desc_expected  (slot_desc_expected[i]),
       .fill_entry     (slot_fill_entry[i]),
@@ -690,6 +736,46 @@ module ctd_in #(
   assign sec_req_slot  = sec_req_slot_q;
   assign sec_req_desc  = sec_req_desc_q;
 
+  // Requests not yet answerable by a header in its second cycle: the
+  // one presented and those transferred at the header's own edge or
+  // the next. A record is an answer only to a request accepted before
+  // its header crossed the port.
+  logic        taken_q;
+  logic        taken_late_q;
+  logic [4:0]  taken_code_q;
+  logic [4:0]  taken_code_late_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      taken_q      <= 1'b0;
+      taken_late_q <= 1'b0;
+    end else begin
+      taken_q      <= sec_req_valid_q & sec_req_ready;
+      taken_late_q <= taken_q;
+    end
+    taken_code_q      <= {sec_req_desc_q, sec_req_slot_q};
+    taken_code_late_q <= taken_code_q;
+  end
+
+  for (genvar i = 0; i < SLOTS; i++) begin : g_recent
+    logic  chunk_presented;
+    logic  chunk_accepted;
+    logic  chunk_accepted_late;
+    logic  desc_presented;
+    logic  desc_accepted;
+    logic  desc_accepted_late;
+
+    assign chunk_presented     = sec_req_valid_q & ({sec_req_desc_q, sec_req_slot_q} == {1'b0, slot_code(i)});
+    assign chunk_accepted      = taken_q & (taken_code_q == {1'b0, slot_code(i)});
+    assign chunk_accepted_late = taken_late_q & (taken_code_late_q == {1'b0, slot_code(i)});
+    assign desc_presented      = sec_req_valid_q & ({sec_req_desc_q, sec_req_slot_q} == {1'b1, slot_code(i)});
+    assign desc_accepted       = taken_q & (taken_code_q == {1'b1, slot_code(i)});
+    assign desc_accepted_late  = taken_late_q & (taken_code_late_q == {1'b1, slot_code(i)});
+
+    assign slot_chunk_recent[i] = 2'(chunk_presented) + 2'(chunk_accepted) + 2'(chunk_accepted_late);
+    assign slot_desc_recent[i]  = 2'(desc_presented) + 2'(desc_accepted) + 2'(desc_accepted_late);
+  end
+
   // ============================================================
   // Buffer reads and word delivery
   // ============================================================
@@ -746,14 +832,14 @@ module ctd_in #(
     end else begin
       word_grant_q  <= read_grant;
       read_valid_q  <= read_grant != '0;
-      fetch_valid_q <= read_valid_q & ~abort_now;
+      fetch_valid_q <= read_valid_q;
       fetch_code_q  <= read_code_q;
       if (read_grant != '0) begin
         read_address_q <= read_address;
         read_code_q    <= read_code;
       end
-      word_valid_q[0] <= fetch_valid_q & ~fetch_code_q[3] & ~abort_now;
-      word_valid_q[1] <= fetch_valid_q & fetch_code_q[3] & ~abort_now;
+      word_valid_q[0] <= fetch_valid_q & ~fetch_code_q[3];
+      word_valid_q[1] <= fetch_valid_q & fetch_code_q[3];
       if (fetch_valid_q) begin
         word_slot_q <= fetch_code_q[2:0];
       end
@@ -789,6 +875,20 @@ module ctd_in #(
   logic        ev_header_error_q;
   logic        ev_group_refused_q;
   logic        ev_orphan_q;
+
+  // In discard a presented pass header aborts every slot once the words,
+  // descriptor beats and group starts already sent have reached the
+  // lanes, so that both sides agree on what is in flight.
+  assign pipes_empty = ~read_valid_q & ~fetch_valid_q & (word_valid_q == '0)
+                     & (desc_valid_q == '0) & (start_valid_q == '0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      abort_done_q <= 1'b0;
+    end else begin
+      abort_done_q <= (state_q == PARSE_DISCARD) & (abort_done_q | abort_now);
+    end
+  end
 
   assign unit_quiet = ((slot_current | slot_next_valid) == '0)
                     & ~sec_req_valid_q & ~read_valid_q & ~fetch_valid_q
@@ -829,6 +929,55 @@ module ctd_in #(
   assign ev_header_error  = ev_header_error_q;
   assign ev_group_refused = ev_group_refused_q;
   assign ev_orphan        = ev_orphan_q;
+
+  // ============================================================
+  // Next beat
+  // ============================================================
+  logic [7:1]  taken_flags;
+  logic        taken_header;
+
+  assign taken_flags  = beat_new_q ? head_flags : header_flags_q;
+  assign taken_header = (beat_new_q | header_new_q) & header_expected;
+
+  // Whether the next beat to cross the port is a header, and whether
+  // it is read in discard, where only a pass header is held
+  always_comb begin
+    header_next  = 1'b0;
+    discard_next = 1'b0;
+    if (taken_header) begin
+      header_next  = (state_q == PARSE_DISCARD)
+                   | (taken_flags[4:2] == '0) & ~taken_flags[6] & ~taken_flags[7];
+      discard_next = (state_q == PARSE_DISCARD) | (taken_flags == '0);
+    end else if (beat_new_q) begin
+      header_next = beats_left_q == 11'd1;
+    end else begin
+      unique case (state_q)
+        PARSE_HEADER:  header_next = 1'b1;
+        PARSE_DISCARD: begin
+          header_next  = 1'b1;
+          discard_next = 1'b1;
+        end
+        PARSE_HOLD:    header_next = header_flags_q[1];
+        default:       header_next = beat_late_q & (beats_left_q == '0);
+      endcase
+    end
+  end
+
+  // A beat with the marker and a pass or table kind is held for its
+  // first cycle at the port, and then by its full check from the copy.
+  // A held header crosses once the unit and both lanes have been quiet
+  // for four cycles, and in discard once its abort has been made.
+  always_comb begin
+    if (discard_next) begin
+      port_hold = port_marked & (port_kind == 4'd1) & (~peek_valid_q | peek_flags[1]);
+    end else begin
+      port_hold = port_marked & (port_kind != 4'd0) & (port_kind <= 4'd4)
+                & (~peek_valid_q | (peek_flags[4:1] != '0));
+    end
+  end
+
+  assign hold_ready = parser_idle & quiet_now & (settle_q == 2'd3)
+                    & (~discard_next | abort_done_q);
 
   // ============================================================
   // Assertions

@@ -31,6 +31,8 @@ module ctd_in_slot (
   output logic         desc_wanted,
   input  logic         chunk_granted,
   input  logic         desc_granted,
+  input  logic [1:0]   chunk_recent,
+  input  logic [1:0]   desc_recent,
 
   // Answers
   output logic         chunk_expected,
@@ -227,8 +229,10 @@ module ctd_in_slot (
   // ============================================================
   assign chunk_wanted   = current & (chunks_left != '0) & (spaces != 2'd2);
   assign desc_wanted    = current & (descs_left != '0) & (credits != '0);
-  assign chunk_expected = chunks_pending != '0;
-  assign desc_expected  = descs_pending != '0;
+  // Pending counts from the grant, so requests not yet accepted
+  // before the header are taken off
+  assign chunk_expected = chunks_pending > chunk_recent;
+  assign desc_expected  = descs_pending > desc_recent;
   assign word_ready     = current & ~ended & ~in_flight & (words != '0);
 
   // ============================================================
