@@ -9,9 +9,6 @@
 # Shift mode: every clock mux selects its own shift phase, and the
 # synchronized resets are held inactive.
 set_case_analysis 1 [get_ports test_mode]
-# Shift mode: every scan flop takes its SI input and the phase
-# generator runs.
-set_case_analysis 1 [get_ports scan_en]
 # The functional clocks are stopped while the muxes select the shift
 # phases.
 set_case_analysis 0 [get_ports {clk apb_pclk}]
@@ -20,6 +17,13 @@ set_case_analysis 0 [get_ports {clk apb_pclk}]
 # an unconditional D check beside its SE-qualified ones. The D checks
 # are cut so that functional paths are not timed between phase groups.
 set_disable_timing -from CLK -to D [get_lib_cells {*/SDFHx1_ASAP7_75t_*}]
+
+# scan_en stays at 1 through a shift burst, so every scan flop takes its
+# SI input and every register clock gate is open. It is held on those
+# SE pins rather than on the port, so that its paths into the phase
+# generator and the phase gates' enables are timed (Scan enable below).
+# The phase gates' own SE pins are tied low and are left out.
+set_case_analysis 1 [get_pins -filter "full_name !~ u_clkrst.u_phase_gate*" */SE]
 
 # --------------------------------------------------------------
 # Clocks
@@ -124,3 +128,14 @@ set_max_delay 5000 -ignore_clock_latency -from $resets
 # The resets have no hold relation to the shift clocks (see the bound
 # above).
 set_false_path -hold -from $resets
+
+# --------------------------------------------------------------
+# Scan enable
+# --------------------------------------------------------------
+
+# scan_en reaches the phase generator's flops and the phase gates'
+# enable latches, which take it at each rising test_clk edge. The
+# tester changes it between a rising edge and the falling edge after
+# it, so that it has the low half period to settle.
+set_input_delay {*}$test_ports -max 1250 [get_ports scan_en]
+set_input_delay {*}$test_ports -min 0    [get_ports scan_en]

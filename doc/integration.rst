@@ -96,12 +96,22 @@ Ports                                               Clock      Input delay  Outp
 Hold is checked with a minimum delay of 0 at every port. The SDC views
 assume a ``BUFx2`` driver at each input and 4 fF on each output.
 
-In shift only the scan ports are timed. Each ``scan_in`` bit is budgeted
-5 ns of input delay and each ``scan_out`` bit 5 ns of output delay,
-against the shift clock of its chain's group, which rises on every
-fourth ``test_clk`` edge. ``scan_en`` and ``test_mode`` are held by case
-analysis, so the tester must change ``scan_en`` only between shift
-bursts, with ``test_clk`` low.
+In shift each ``scan_in`` bit is budgeted 5 ns of input delay and each
+``scan_out`` bit 5 ns of output delay, against the shift clock of its
+chain's group, which rises on every fourth ``test_clk`` edge.
+``scan_en`` is taken at every rising ``test_clk`` edge by the phase
+generator and the enables of the phase gates, and is budgeted half a
+``test_clk`` period of input delay. The tester must therefore change it
+only between a rising ``test_clk`` edge and the falling edge after it,
+which gives the setup and hold in the following table. ``test_mode`` is
+held by case analysis.
+
+=========  =======  =========================================
+Parameter  Value    Reference
+=========  =======  =========================================
+Setup      1.25 ns  before the rising ``test_clk`` edge
+Hold       0 ns     after the rising ``test_clk`` edge
+=========  =======  =========================================
 
 5 Test sequence
 ===============
@@ -114,8 +124,9 @@ only an inverting output. A pattern is applied as follows.
 1. Stop ``clk`` and ``apb_pclk``, and set ``test_mode`` to 1 with
    ``scan_en`` at 0. The SRAMs are then idle and the resets inactive.
 2. Run ``test_clk``. No group is clocked while ``scan_en`` is 0.
-3. Raise ``scan_en`` between ``test_clk`` edges, with the first bit of
-   every chain on ``scan_in``.
+3. Raise ``scan_en`` between a rising ``test_clk`` edge and the falling
+   edge after it (Section 4), with the first bit of every chain on
+   ``scan_in``.
 4. The first four rising ``test_clk`` edges clock no group, so that the
    scan-enable tree settles. Group 0 is clocked by the fifth edge, group
    1 by the sixth, group 2 by the seventh and group 3 by the eighth, and
@@ -123,7 +134,7 @@ only an inverting output. A pattern is applied as follows.
 5. Present a chain's next bit after its group's edge and before the same
    group's next edge. The longest chain holds 179 flops, so loading every
    chain takes 4 + 4 x 179 = 720 ``test_clk`` cycles.
-6. Lower ``scan_en`` between edges. For capture, set ``test_mode`` to 0
+6. Lower ``scan_en`` in the same way. For capture, set ``test_mode`` to 0
    and give one or more ``clk`` pulses.
 7. Unload as in steps 1 to 5. The bit at ``scan_out`` of a chain after
    its group's edge ``k`` is the complement of the bit that entered
