@@ -20,6 +20,7 @@ module nosean_ctd_tb;
   localparam logic [15:0] MARKER    = 16'hC7D5;
   localparam logic [3:0]  KIND_PASS  = 4'd1;
   localparam logic [3:0]  KIND_DIST  = 4'd2;
+  localparam logic [3:0]  KIND_ORDER = 4'd4;
   localparam logic [3:0]  KIND_START = 4'd5;
   localparam logic [3:0]  KIND_DATA  = 4'd6;
   localparam logic [3:0]  KIND_DESC  = 4'd7;
@@ -84,6 +85,19 @@ module nosean_ctd_tb;
   localparam int  SHIFT_BURSTS        = 16;
   localparam int  BURST_SPACING       = 600;
 
+  // Aborts, orphan records and status reads around resets
+  localparam int          ABORT_TRIALS        = 4;
+  localparam int          ABORT_FIRST_CHUNK   = 4;
+  localparam int          ABORT_CHUNK_STEP    = 6;
+  localparam logic [7:0]  ABORT_PASS_ID       = 8'hD1;
+  localparam logic [11:0] ORDER_BEATS         = 12'd128;
+  localparam int          ABORT_LIMIT         = 2000;
+  localparam int          ORPHAN_HOLD_CYCLES  = 4;
+  localparam int          APB_PULSE_CYCLES    = 3;
+  localparam int          CORE_PULSE_CYCLES   = 64;
+  localparam real         RESET_LEAD_NS       = 1.0;
+  localparam real         APB_HALF_NS         = 5.0;
+
   // All output ports together, scan_out included
   localparam int  OUTPUT_BITS         = 247;
 
@@ -91,7 +105,8 @@ module nosean_ctd_tb;
     SOURCE_NONE,
     SOURCE_PROGRAM,
     SOURCE_ANSWER,
-    SOURCE_INJECT
+    SOURCE_INJECT,
+    SOURCE_SCRIPT
   } source_t;
 
   // ============================================================
@@ -231,6 +246,9 @@ module nosean_ctd_tb;
   bit    measure_window    = 1'b0;
   bit    idle_checks       = 1'b0;
   bit    shift_checks      = 1'b0;
+  bit    hold_checks       = 1'b0;
+  bit    request_checks    = 1'b0;
+  bit    slow_drain        = 1'b0;
 
   // ============================================================
   // Case files
@@ -412,6 +430,24 @@ module nosean_ctd_tb;
   bit           abort_read      = 1'b0;
   logic [31:0]  abort_tokens [2];
 
+  // Records that a run sequence queues ahead of the program and the answers
+  logic [127:0] script_beats    [$];
+  int           script_lengths  [$];
+  bit           producer_held   = 1'b0;
+
+  // Headers seen at the port, for the ordering monitors
+  bit           group_started   [int];
+  bit           pass_open       = 1'b0;
+  int           passes_taken    = 0;
+  logic [7:0]   taken_pass_id   = '0;
+  bit           hold_seen       = 1'b0;
+
+  // Request gate, which holds one kind of request at the port
+  bit           gate_hold       = 1'b0;
+  bit           gate_desc       = 1'b0;
+  bit           gate_on_payload = 1'b0;
+  bit           gate_force      = 1'b0;
+
   // Slot streams and outstanding requests (kind 1 for descriptors)
   int          chunk_pointer   [STREAMS];
   int          desc_pointer    [STREAMS];
@@ -460,6 +496,64 @@ module nosean_ctd_tb;
     return header;
   endfunction
 
+  function automatic bit is_held_kind(input logic [127:0] beat);
+    return beat[127:112] == MARKER && beat[111:108] >= KIND_PASS && beat[111:108] <= KIND_ORDER;
+  endfunction
+
+  // A block of a started group that has yet to leave its coefficient port
+  function automatic string pending_block_text();
+    logic [67:0] line;
+    int          lane;
+    for (int i = 0; i < STREAMS; i++) begin
+      if (expect_pointer[i] >= expect_first[i] + expect_count[i])
+        continue;
+      lane = i / 8;
+      if (in_block[lane] && block_stream[lane] == i)
+        return $sformatf("lane %0d slot %0d is draining a block", lane, i % 8);
+      line = expect_mem[expect_pointer[i]];
+      if (line[65] && group_started.exists(int'(line[47:32])))
+        return $sformatf("lane %0d slot %0d has blocks of group 0x%04h still to drain",
+                         lane, i % 8, line[47:32]);
+    end
+    return "";
+  endfunction
+
+  function automatic void header_taken(input logic [127:0] header);
+    string pending;
+    string record;
+
+    if (hold_checks && is_held_kind(header)) begin
+      pending = pending_block_text();
+      record  = header[111:108] == KIND_PASS ? $sformatf("pass record 0x%02h", header[7:0]) :
+                                               $sformatf("table record of kind %0d", header[111:108]);
+      if (pending != "")
+        fail($sformatf("%s header taken at cycle %0d while %s. A pass or table record must wait at the port with sec_ready low until both lanes are idle.",
+                       record, cycle, pending));
+    end
+
+    if (is_pass_header(header)) begin
+      pass_open     = 1'b1;
+      taken_pass_id = header[7:0];
+      passes_taken++;
+    end
+    if (header[127:112] == MARKER && header[111:108] == KIND_START) begin
+      pass_open = 1'b0;
+      group_started[int'(header[55:40])] = 1'b1;
+    end
+  endfunction
+
+  function automatic void queue_record(input logic [127:0] header, input int payload,
+                                       input bit random_payload);
+    script_beats.push_back(header);
+    for (int i = 0; i < payload; i++)
+      script_beats.push_back(random_payload ? {$urandom, $urandom, $urandom, $urandom} : 128'd0);
+    script_lengths.push_back(payload + 1);
+  endfunction
+
+  function automatic bit script_busy();
+    return script_lengths.size() != 0 || record_source == SOURCE_SCRIPT;
+  endfunction
+
   function automatic void clear_requests();
     for (int i = 0; i < STREAMS; i++) begin
       for (int k = 0; k < 2; k++) begin
@@ -490,6 +584,8 @@ module nosean_ctd_tb;
     abort_read      = 1'b0;
     abort_tokens[0] = '0;
     abort_tokens[1] = '0;
+    pass_open       = 1'b0;
+    group_started.delete();
     for (int i = 0; i < STREAMS; i++) begin
       chunk_pointer[i] = 0;
       desc_pointer[i]  = 0;
@@ -646,11 +742,14 @@ module nosean_ctd_tb;
     case (record_source)
       SOURCE_PROGRAM: return control_mem[record_first + record_beat][127:0];
       SOURCE_ANSWER:  return answer_desc ? desc_mem[answer_line] : data_mem[answer_line + record_beat - 1];
+      SOURCE_SCRIPT:  return script_beats[0];
       default:        return '0;
     endcase
   endfunction
 
   function automatic void beat_accepted();
+    if (record_source == SOURCE_SCRIPT)
+      void'(script_beats.pop_front());
     if (record_source == SOURCE_PROGRAM && record_beat == 0 && is_pass_header(record_header)) begin
       abandon_drop = 1'b0;
       last_pass_id = record_header[7:0];
@@ -676,11 +775,19 @@ module nosean_ctd_tb;
     if (sec_fire) begin
       sec_valid     = 1'b0;
       last_activity = cycle;
+      if (record_beat == 0)
+        header_taken(record_header);
       beat_accepted();
     end
 
     if (!sec_valid && rst_n && core_reset_left == 0) begin
-      if (record_source == SOURCE_NONE) begin
+      if (record_source == SOURCE_NONE && script_lengths.size() != 0) begin
+        record_source = SOURCE_SCRIPT;
+        record_length = script_lengths.pop_front();
+        record_header = script_beats[0];
+        record_beat   = 0;
+      end
+      if (record_source == SOURCE_NONE && !producer_held) begin
         program_ready = scan_program();
         pick_answer(answer_ready, found_stream, found_desc);
         if (inject_pending) begin
@@ -706,6 +813,11 @@ module nosean_ctd_tb;
     end
 
     sec_fire = sec_valid && sec_ready === 1'b1;
+
+    // The held record must meet blocks still to drain, or the hold check proves nothing
+    if (hold_checks && sec_valid && record_beat == 0 && is_held_kind(record_header) &&
+        pending_block_text() != "")
+      hold_seen = 1'b1;
   endtask
 
   // ============================================================
@@ -721,6 +833,17 @@ module nosean_ctd_tb;
     // Requests taken between the abandon lines and the next pass record belong to the
     // abandoned pass. They are taken at once and dropped, so none waits across the abort.
     ready = full_rate || abandon_drop || ($urandom % 4 != 0);
+
+    // Held request taken in the cycle after an injected record's header
+    if (gate_on_payload && record_source == SOURCE_SCRIPT && record_beat > 0) begin
+      gate_on_payload = 1'b0;
+      gate_hold       = 1'b0;
+      gate_force      = 1'b1;
+    end
+    if (gate_force)
+      ready = 1'b1;
+    else if (gate_hold && sec_req_valid === 1'b1 && sec_req_desc === gate_desc)
+      ready = 1'b0;
 
     if ($isunknown(sec_req_valid)) begin
       if (core_checked)
@@ -740,6 +863,10 @@ module nosean_ctd_tb;
     request_held    = {sec_req_desc, sec_req_slot};
 
     if (sec_req_valid === 1'b1 && ready && rst_n) begin
+      if (request_checks && (pass_open || (sec_fire && record_beat == 0 &&
+                                           is_pass_header(record_header))))
+        fail($sformatf("%s request for slot %0h taken at cycle %0d after a pass record header and before any group start of its pass. The pass record must wait at the port until both lanes are idle, so no request can follow it.",
+                       request_kind(sec_req_desc), sec_req_slot, cycle));
       last_activity = cycle;
       stream        = int'(sec_req_slot);
       kind          = sec_req_desc;
@@ -780,6 +907,8 @@ module nosean_ctd_tb;
       return 1'b1;
     if (cycle < order_stall_until)
       return 1'b0;
+    if (slow_drain && lane == 1)
+      return cycle % 8 == 0;
     if (stall_left[lane] > 0) begin
       stall_left[lane]--;
       return 1'b0;
@@ -1553,6 +1682,291 @@ module nosean_ctd_tb;
   endtask
 
   // ============================================================
+  // Held records, aborts and orphan records
+  // ============================================================
+
+  int unsigned abort_cycle = 0;
+
+  function automatic logic [127:0] make_header(input logic [3:0] kind, input logic [11:0] payload,
+                                               input logic [95:0] fields);
+    return {MARKER, kind, payload, fields};
+  endfunction
+
+  // The second pass is applied when its header is taken, which STATUS shows
+  // within one status copy.
+  task automatic pass_hold_sequence();
+    logic [31:0] status;
+
+    wait (passes_taken >= 2);
+    if (!hold_seen)
+      fail("no pass or table header met blocks still to drain, so the hold was not tested");
+    apb_wait(SNAPSHOT_WAIT);
+    apb_read(ADDR_STATUS, status);
+    if (status[15:8] !== taken_pass_id)
+      fail($sformatf("STATUS 0x%08h %0d APB cycles after pass record 0x%02h was taken. A pass record is applied when it is taken.",
+                     status, SNAPSHOT_WAIT, taken_pass_id));
+  endtask
+
+  // Invalid header in mid-decode, then at once a pass record and an order
+  // record. No request is answered after the invalid header.
+  task automatic abort_sequence(input int chunks);
+    wait (chunks_answered >= chunks);
+    @(negedge clk);
+    producer_held = 1'b1;
+    abandon_drop  = 1'b1;
+    queue_record(make_header(4'd0, 12'd0, 96'd0), 0, 1'b0);
+    queue_record(make_header(KIND_PASS, 12'd0, {80'd0, 8'd1, ABORT_PASS_ID}), 0, 1'b0);
+    queue_record(make_header(KIND_ORDER, ORDER_BEATS, {78'd0, 2'b11, 16'd0}), int'(ORDER_BEATS), 1'b0);
+    abort_cycle = cycle;
+  endtask
+
+  task automatic wait_script(input int unsigned deadline);
+    while (script_busy() && cycle < deadline)
+      @(negedge clk);
+  endtask
+
+  // Each trial aborts the case at a later chunk, after a core reset that
+  // restarts it from its pass record
+  task automatic abort_trials(input bit wait_idle);
+    int first_chunk;
+
+    for (int trial = 0; trial < ABORT_TRIALS; trial++) begin
+      if (trial > 0) begin
+        @(negedge clk);
+        core_reset_left = CORE_PULSE_CYCLES;
+        wait (rst_n === 1'b0);
+        script_beats.delete();
+        script_lengths.delete();
+        producer_held = 1'b0;
+        wait (rst_n === 1'b1);
+      end
+      first_chunk = chunks_answered;
+      abort_sequence(first_chunk + ABORT_FIRST_CHUNK + trial * ABORT_CHUNK_STEP);
+      if (wait_idle)
+        abort_pass_checks();
+      else
+        wait_script(abort_cycle + ABORT_LIMIT);
+    end
+  endtask
+
+  task automatic abort_pass_checks();
+    logic [31:0] status;
+    logic [31:0] events;
+    int unsigned deadline;
+    int          beats;
+
+    deadline = abort_cycle + ABORT_LIMIT;
+    beats    = 2 + int'(ORDER_BEATS) + 1;
+    wait_script(deadline);
+    if (script_busy())
+      fail($sformatf("%0d of the %0d beats of the pass and order records sent after an invalid header were taken in %0d core cycles. That pass record must abort every slot, wait for idle and be applied, and the order record must follow.",
+                     beats - script_beats.size(), beats, ABORT_LIMIT));
+
+    do begin
+      apb_read(ADDR_STATUS, status);
+      if (cycle > deadline)
+        fail($sformatf("STATUS 0x%08h %0d core cycles after the invalid header, expected idle, tables_ready and pass id 0x%02h",
+                       status, ABORT_LIMIT, ABORT_PASS_ID));
+    end while ((status & 32'h0000_FF07) !== {16'h0, ABORT_PASS_ID, 8'h03});
+
+    apb_read(ADDR_EVENTS, events);
+    if ((events & EVENT_HEADER_ERROR) == 0)
+      fail($sformatf("EVENTS 0x%08h after an invalid header lacks header_error", events));
+    $display("pass 0x%02h applied and idle %0d core cycles after the invalid header, %0d requests dropped",
+             ABORT_PASS_ID, cycle - abort_cycle, requests_dropped);
+  endtask
+
+  function automatic string request_kind(input bit desc);
+    return desc ? "descriptor" : "group data";
+  endfunction
+
+  // Requests of the kind given are held at the port, and a record of that
+  // kind is sent for the requesting slot, whole before the request is taken
+  // or with the request taken between its header and its payload. No answer
+  // goes until EVENTS has been read, so the event comes from the orphan.
+  task automatic orphan_trial(input bit desc, input bit between);
+    int          stream;
+    logic [31:0] events;
+    string       situation;
+
+    situation = between ? "taken only after the record's header" : "presented but not yet taken";
+    gate_desc = desc;
+    gate_hold = 1'b1;
+    wait (request_waiting && request_held[4] == desc);
+    stream = int'(request_held[3:0]);
+
+    producer_held     = 1'b1;
+    order_stall_until = '1;
+    queue_record(make_header(desc ? KIND_DESC : KIND_DATA, desc ? 12'd1 : 12'd2, 96'(stream)),
+                 desc ? 1 : 2, 1'b1);
+    gate_on_payload = between;
+    while (script_busy())
+      @(negedge clk);
+    repeat (ORPHAN_HOLD_CYCLES) @(negedge clk);
+    if (between && (!gate_force || request_waiting))
+      fail($sformatf("the %s request for slot %0h was not taken between the orphan's header and its payload",
+                     request_kind(desc), stream));
+
+    apb_wait(SNAPSHOT_WAIT);
+    apb_read(ADDR_EVENTS, events);
+    if ((events & EVENT_ORPHAN) == 0)
+      fail($sformatf("EVENTS 0x%08h after a %s record for slot %0h sent while its request was %s. A record with no accepted request outstanding is an orphan.",
+                     events, request_kind(desc), stream, situation));
+    $display("orphan %s record for slot %0h at cycle %0d, EVENTS 0x%08h",
+             request_kind(desc), stream, cycle, events);
+
+    // Request taken, then answered as usual
+    gate_hold  = 1'b0;
+    gate_force = 1'b1;
+    wait (!request_waiting);
+    @(negedge clk);
+    gate_force        = 1'b0;
+    producer_held     = 1'b0;
+    order_stall_until = 0;
+
+    apb_write(ADDR_EVENTS, EVENT_ORPHAN);
+    apb_wait(SNAPSHOT_WAIT);
+    apb_expect(ADDR_EVENTS, EVENT_ORPHAN, 32'h0, "EVENTS.orphan_record after its clear");
+  endtask
+
+  // ============================================================
+  // Status reads around resets
+  // ============================================================
+
+  logic [11:0] apb_reset_reads  [5] = '{ADDR_TOKENS0, ADDR_TOKENS1, ADDR_BLOCKS, ADDR_STATUS, ADDR_EVENTS};
+  logic [11:0] core_reset_reads [4] = '{ADDR_STATUS, ADDR_TOKENS0, ADDR_BLOCKS, ADDR_EVENTS};
+
+  // Decoding has started and an orphan event is held
+  task automatic status_ready();
+    logic [31:0] value;
+    int          polls;
+
+    inject_orphan(unused_stream());
+    polls = 0;
+    do begin
+      apb_wait(4);
+      apb_read(ADDR_BLOCKS, value);
+      polls++;
+      if (polls > APB_POLL_LIMIT)
+        fail("no block drained before the status reads");
+    end while (value == 0);
+    apb_expect(ADDR_EVENTS, EVENT_ORPHAN, EVENT_ORPHAN, "EVENTS.orphan_record before the status reads");
+    apb_expect(ADDR_STATUS, 32'h0000_0006, 32'h0000_0002, "STATUS before the status reads");
+  endtask
+
+  function automatic string register_name(input logic [11:0] address);
+    case (address)
+      ADDR_STATUS:  return "STATUS";
+      ADDR_EVENTS:  return "EVENTS";
+      ADDR_TOKENS0: return "TOKENS0";
+      ADDR_TOKENS1: return "TOKENS1";
+      ADDR_BLOCKS:  return "BLOCKS";
+      default:      return $sformatf("register 0x%03h", address);
+    endcase
+  endfunction
+
+  // A read of a core copy holds one of the values that the core sent
+  task automatic check_copy(input logic [11:0] address, input logic [31:0] prior,
+                            input logic [31:0] value, input logic [31:0] later, input string when);
+    string problem;
+
+    problem = "";
+    case (address)
+      ADDR_STATUS:
+        if ((value & 32'h0000_FF06) !== (prior & 32'h0000_FF06))
+          problem = $sformatf("0x%08h, where the core held 0x%08h", value, prior);
+      ADDR_EVENTS:
+        if ((value & EVENT_ERRORS) !== (prior & EVENT_ERRORS))
+          problem = $sformatf("0x%08h, where the core held 0x%08h in bits 4:0", value, prior);
+      default:
+        if (value == 0 || value < prior || value > later)
+          problem = later == '1 ? $sformatf("%0d, where the core had counted %0d", value, prior) :
+                                  $sformatf("%0d, where the core counted from %0d to %0d", value, prior, later);
+    endcase
+    if (problem != "")
+      fail($sformatf("%s read %s returned %s. A register read returns a value that the core held.",
+                     register_name(address), when, problem));
+  endtask
+
+  // Each read starts in the APB reset's last cycle and waits for apb_pready
+  task automatic apb_reset_read_sequence();
+    logic [31:0] prior;
+    logic [31:0] value;
+    logic [31:0] later;
+    logic        error;
+    logic [11:0] address;
+
+    status_ready();
+    for (int i = 0; i < 5; i++) begin
+      address = apb_reset_reads[i];
+      apb_read(address, prior);
+      @(negedge apb_pclk);
+      apb_presetn = 1'b0;
+      apb_wait(APB_PULSE_CYCLES - 1);
+      fork
+        apb_transfer(1'b0, address, '0, 1'b1, 1'b0, value, error);
+        begin
+          @(negedge apb_pclk);
+          apb_presetn = 1'b1;
+        end
+      join
+      if (error)
+        fail($sformatf("apb_pslverr reading 0x%03h after the APB reset", address));
+      apb_read(address, later);
+      check_copy(address, prior, value, later, "at once after an APB reset");
+    end
+
+    apb_write(ADDR_EVENTS, EVENT_ORPHAN);
+    apb_wait(SNAPSHOT_WAIT);
+  endtask
+
+  // rst_n falls shortly before the edge that ends a read's setup phase. That
+  // read returns the values from before the reset, since core_in_reset passes
+  // two APB flops first, and a STATUS read two cycles later shows it.
+  task automatic core_reset_read_sequence();
+    logic [31:0] prior;
+    logic [31:0] value;
+    logic [31:0] status;
+    logic        error;
+    logic [11:0] address;
+
+    for (int i = 0; i < 4; i++) begin
+      address = core_reset_reads[i];
+      status_ready();
+      apb_read(address, prior);
+      @(negedge apb_pclk);
+      fork
+        apb_transfer(1'b0, address, '0, 1'b1, 1'b0, value, error);
+        begin
+          #(APB_HALF_NS - RESET_LEAD_NS);
+          rst_n           = 1'b0;
+          reset_age       = 0;
+          core_reset_left = CORE_PULSE_CYCLES;
+        end
+      join
+      apb_transfer(1'b0, ADDR_STATUS, '0, 1'b1, 1'b0, status, error);
+      if (address == ADDR_STATUS && value[2] !== 1'b0)
+        fail($sformatf("STATUS 0x%08h in a read whose setup phase ends 1 ns after rst_n fell, where the core held 0x%08h. core_in_reset reaches the read data through two apb_pclk flops.",
+                       value, prior));
+      check_copy(address, prior, value, '1, "with its setup phase ending 1 ns after rst_n fell");
+      if (status[2] !== 1'b1)
+        fail($sformatf("STATUS 0x%08h in a read whose setup phase ends %0.0f ns after rst_n fell, expected core_in_reset",
+                       status, 4.0 * APB_HALF_NS + RESET_LEAD_NS));
+      wait (rst_n === 1'b1);
+    end
+
+    apb_write(ADDR_EVENTS, EVENT_ORPHAN | EVENT_CORE_RESET);
+    apb_wait(SNAPSHOT_WAIT);
+  endtask
+
+  task automatic end_run();
+    if (!failed) begin
+      $display("BENCH PASS");
+      $finish;
+    end
+  endtask
+
+  // ============================================================
   // End of run
   // ============================================================
 
@@ -1688,7 +2102,7 @@ module nosean_ctd_tb;
       join_none
   endtask
 
-  task automatic finish_run();
+  task automatic complete_phase();
     service_until_complete();
     traffic_done = 1'b1;
     if (idle_checks) begin
@@ -1699,10 +2113,50 @@ module nosean_ctd_tb;
     final_checks();
     $display("blocks drained %0d, skipped %0d, requests dropped after abandon %0d",
              blocks_since_reset, blocks_skipped, requests_dropped);
+  endtask
+
+  task automatic finish_run();
+    complete_phase();
     if (!failed) begin
       $display("BENCH PASS");
       $finish;
     end
+  endtask
+
+  // A run's second phase checks its first, then starts both domains from
+  // reset as at the start of the bench, with every run option cleared
+  task automatic next_phase();
+    complete_phase();
+    $display("first phase passed at cycle %0d", cycle);
+    @(negedge apb_pclk);
+    apb_presetn = 1'b0;
+    @(negedge clk);
+    core_reset_left = INITIAL_RESET_CYCLES;
+    wait (rst_n === 1'b0);
+
+    full_rate         = 1'b0;
+    long_stalls       = 1'b0;
+    starve_one_slot   = 1'b0;
+    stall_on_new_pass = 1'b0;
+    reset_in_table    = 1'b0;
+    refused_group     = 1'b0;
+    halt_from_reset   = 1'b0;
+    errors_expected   = 1'b0;
+    measure_window    = 1'b0;
+    idle_checks       = 1'b0;
+    shift_checks      = 1'b0;
+    hold_checks       = 1'b0;
+    request_checks    = 1'b0;
+    slow_drain        = 1'b0;
+    mid_reset_done    = 1'b0;
+    traffic_done      = 1'b0;
+    window_start_hit  = 1'b0;
+    window_end_hit    = 1'b0;
+    window_read[0]    = 1'b0;
+    window_read[1]    = 1'b0;
+    passes_taken      = 0;
+    hold_seen         = 1'b0;
+    pass_open         = 1'b0;
   endtask
 
   // ============================================================
@@ -1754,10 +2208,14 @@ module nosean_ctd_tb;
         clear_core_reset_event();
       end
 
+      // Then reads that meet the fall of rst_n
       "core_reset": begin
         reset_in_table = 1'b1;
         start_run("smoke");
         core_reset_sequence();
+        next_phase();
+        start_run("smoke");
+        core_reset_read_sequence();
       end
 
       // Abandon lines wait for header_error, which the service loop reads and clears
@@ -1772,16 +2230,32 @@ module nosean_ctd_tb;
         clear_core_reset_event();
       end
 
+      // Then invalid headers in mid-decode, each followed at once by a pass
+      // record and an order record
       "starved": begin
         starve_one_slot = 1'b1;
         start_run("starved");
         clear_core_reset_event();
+        next_phase();
+        full_rate      = 1'b1;
+        request_checks = 1'b1;
+        start_run("starved");
+        abort_trials(1'b1);
+        end_run();
       end
 
+      // Then lane 1 drains one beat in eight, so the second pass meets blocks
+      // still to drain
       "order_change": begin
         stall_on_new_pass = 1'b1;
         start_run("order_change");
         clear_core_reset_event();
+        next_phase();
+        hold_checks = 1'b1;
+        slow_drain  = 1'b1;
+        start_run("order_change");
+        clear_core_reset_event();
+        pass_hold_sequence();
       end
 
       "apb": begin
@@ -1791,11 +2265,21 @@ module nosean_ctd_tb;
         shift_checks    = 1'b1;
         start_run("smoke");
         apb_sequence();
+        next_phase();
+        start_run("smoke");
+        apb_reset_read_sequence();
       end
 
+      // Then orphan records that meet a request presented but not accepted
       "backpressure": begin
         long_stalls = 1'b1;
         start_run("smoke");
+        clear_core_reset_event();
+        next_phase();
+        start_run("smoke");
+        orphan_trial(1'b0, 1'b0);
+        orphan_trial(1'b1, 1'b0);
+        orphan_trial(1'b0, 1'b1);
         clear_core_reset_event();
       end
 
