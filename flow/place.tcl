@@ -22,12 +22,13 @@ set block [ord::get_db_block]
 # a leaf buffer would hang.
 # A copy has the gate's clock, enable and test enable inputs: it is
 # the gate cloned, and its registers keep their group and their chain.
-# Copies take the four-unit gate in the flops' Vt, which drives a
-# cluster as the tree's leaf buffers do. The SRAM gates each drive one
-# pin and stay as they are.
+# Copies take the five-unit gate in the flops' Vt, which drives a
+# cluster as the tree's leaf buffers do. With the four-unit gate a full
+# cluster's clock pins reached 63 ps of slew at TT, over the 60 ps
+# limit. The SRAM gates each drive one pin and stay as they are.
 set clone_size     16
 set clone_diameter 50.0
-set clone_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_$flop_vt]
+set clone_master [[ord::get_db] findMaster ICGx5_ASAP7_75t_$flop_vt]
 
 set clone_count 0
 set clone_gates 0

@@ -156,7 +156,9 @@ module ctd_in #(
   end
 
   // A copy of a beat that stays presented, so that the full header
-  // check of a held header runs from a register and not from the pins
+  // check of a held header runs from a register and not from the pins.
+  // The copy loads in every cycle without a transfer, whether or not a
+  // beat is presented, so that no port drives the clock gate's enable.
   logic           peek_valid_q;
   logic [127:0]   peek_q;
   logic           peek_clk;
@@ -171,7 +173,7 @@ module ctd_in #(
 
   ctd_clock_gate u_peek_gate (
     .clk         (clk),
-    .enable      (sec_valid & ~sec_ready_q),
+    .enable      (~sec_ready_q),
     .test_enable (scan_en),
     .gated_clk   (peek_clk)
   );
