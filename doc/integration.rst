@@ -28,7 +28,9 @@ in a folder of their own (Section 8).
 Port            SDC name     Frequency      Mode    Source and conditions
 ==============  ===========  =============  ======  ==================================================
 ``clk``         core_clk     up to 900 MHz  func    core clock; stopped, or held low, in shift
-``apb_pclk``    apb_clk      up to 100 MHz  func    APB clock of the system bus; stopped in shift
+``apb_pclk``    apb_clk      up to 100 MHz  func    APB clock of the system bus; stopped in shift;
+                                                    may stop in func when no access or ``CONTROL``
+                                                    write is in progress, while decoding goes on
 ``test_clk``    test_clk     400 MHz        shift   tester clock; held low in func
 ==============  ===========  =============  ======  ==================================================
 
@@ -58,10 +60,15 @@ its clock running, and is released through a two-stage synchronizer in
 its own domain. ``rst_n`` must be held low for at least two ``clk``
 cycles and ``apb_presetn`` for at least two ``apb_pclk`` cycles with the
 clock running, so that the synchronous resets behind the synchronizers
-take effect. Both ports accept their first transfer two cycles after the
-reset ends and hold it off until then (``sec_ready`` low, ``apb_pready``
-low). After a core reset the producer restarts at a pass record. A reset
-of one domain alone is allowed (interface specification, Section 6).
+take effect. Each port holds off its first transfer with its ready low.
+Counting rising edges of its own clock from the rise of its reset port,
+the section port takes its first beat at edge 5 and a pass record header,
+which producer rule 4 puts first, at edge 9 (interface specification,
+Section 3.2). The APB port takes its first access at edge 5 with the core
+in reset, and by edge ``7 + floor(3 x Tclk / Tpclk)`` with the core
+running (interface specification, Section 5). After a core reset the
+producer restarts at a pass record. A reset of one domain alone is
+allowed (interface specification, Section 6).
 
 At power-up, the following order is sufficient.
 

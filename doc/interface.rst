@@ -62,7 +62,8 @@ Port               Dir  Width  Clock         Function
 All three clocks are mutually asynchronous. Every output is driven from a
 register. Every valid/ready pair follows the same rule: a transfer happens
 in a cycle where both are high, and a source that has raised valid keeps
-valid and its data unchanged until the transfer.
+valid and its data unchanged until the transfer. The one exception is
+``sec_req_valid``, which an abort withdraws (Section 3.6).
 
 3 Section stream
 ================
@@ -117,15 +118,24 @@ Distribution, context map and order records are the table records.
 
 A header is valid when its marker, kind and payload length are as in the
 tables above, every bit outside its fields is zero, its lane field is not
-zero, its slot is below ``GROUPS``, and its table words lie inside the
-memory (2,048 distribution words, 256 context map words, 256 order words).
+zero, its slot is below ``GROUPS``, its table words lie inside the memory
+(2,048 distribution words, 256 context map words, 256 order words), and its
+fields hold values in the ranges that the table gives.
 
 3.2 Flow control and rate
 -------------------------
 
 A beat is written to the input buffer as two 64-bit words, so
-``sec_ready`` is high in at most every other cycle. ``sec_ready`` is low
-while the core is in reset and for two cycles after the reset ends.
+``sec_ready`` is high in at most every other cycle. Before a header,
+``sec_ready`` rises only for a beat already presented, in the cycle after
+``sec_valid`` rises at the earliest. ``sec_ready`` is low while the core is
+in reset. After ``rst_n`` rises, a beat is first accepted at the fifth
+rising ``clk`` edge, and a pass record header, which waits for idle
+(Section 3.5), at the ninth.
+
+``sec_ready`` is high for a presented group start in the first cycle after
+a pass record is applied, and in the second cycle after the last payload
+beat of a table record is accepted.
 
 3.3 Chunk and descriptor requests
 ---------------------------------
@@ -170,8 +180,9 @@ A pass record or table record is held at the head of the stream, with
 ``sec_ready`` low, until both lanes are idle. A lane is idle when no slot
 holds a current or next group, no token is in flight, and every decoded
 block has left the coefficient port. The tables and the pass id then change
-between two groups, never inside one. A pass record is applied when
-accepted, and each table record's words are written as its beats arrive.
+between two groups, never inside one. A pass record is applied after it
+is accepted and before the next beat is, and each table record's words are
+written as its beats arrive.
 
 A group start goes at once into its slot's one-deep next-group register,
 and becomes current when the slot's previous group has ended and all of
@@ -185,15 +196,22 @@ records than that pass record gave have been loaded since.
 ----------
 
 A header that is not valid sets the ``header_error`` event. Beats are then
-discarded until a valid pass record header. That pass record first aborts
-every slot: all current and next groups are dropped, requests not yet made
-are cancelled, buffer space is released, varblocks not yet complete are
-dropped, and complete varblocks still drain. It then waits for idle and is
-applied as usual.
+discarded until a valid pass record header is presented, and headers met
+while discarding set no event. That pass record header is held at the
+port, with ``sec_ready`` low, while it aborts every slot: all current and
+next groups are dropped, requests not yet made are cancelled, buffer space
+is released, varblocks not yet complete are dropped, and complete
+varblocks still drain. An abort withdraws a request that has not been
+accepted, so ``sec_req_valid`` then falls without a transfer. The pass
+record then waits for idle and is accepted and applied as usual, so no
+request of an aborted group is accepted after it.
 
-A group data or descriptor record for a slot that has no such request
-outstanding is discarded whole, and sets the ``orphan_record`` event. This
-happens to answers that arrive after an abort.
+A request is outstanding from the cycle after its transfer. A group data or
+descriptor record whose header is transferred while its slot has no such
+request outstanding is discarded whole, and sets the ``orphan_record``
+event. This happens to answers that arrive after an abort, and to a record
+whose header is transferred in or before the cycle in which the request is
+accepted.
 
 A group error ends a group early and sets the lane's ``group_error`` event.
 Its causes are listed in the block specification (Section 4.7). The slot
@@ -228,8 +246,9 @@ Bits     Field
 Data beat ``j`` carries the coefficients at natural positions ``4j`` to
 ``4j + 3``, position ``4j + i`` in bits ``16i + 15:16i``, as signed 16-bit
 values. Natural positions are row-major within the varblock, 8 or 16 wide.
-Positions that were not decoded, including the low-frequency positions,
-are zero.
+Positions that were not decoded are zero. The low-frequency positions are
+zero unless the order table places a coefficient on one (Section 4.6 of
+the block specification).
 
 Within one slot, blocks leave in decoding order, across that slot's groups
 too. Between slots of one lane the order is free. A varblock that a group
@@ -240,11 +259,18 @@ error cuts short is drained with its decoded coefficients and header bit
 ===============
 
 The APB slave has no wait states once out of reset. ``apb_pready`` is low
-while the APB domain is in reset and for two cycles after it ends, so an
-access that starts then is held until the slave is ready. An access to an
-address that is not in the following table, or a write to a read-only
-register, completes with ``apb_pslverr`` high, reads zero and changes
-nothing.
+while the APB domain is in reset, and after it until the status copies
+hold a snapshot taken since the reset (none is waited for while the core
+is in reset), so an access that starts then is held until the slave is
+ready. Counting rising ``apb_pclk`` edges from the rise of
+``apb_presetn``, the first access is taken at edge 5 with the core in
+reset, and by edge ``7 + floor(3 x Tclk / Tpclk)`` with the core running,
+where ``Tclk`` and ``Tpclk`` are the two clock periods.
+
+An access to an address that is not in the following table, or a write to
+a read-only register, completes with ``apb_pslverr`` high, reads zero and
+changes nothing. Bits that the table does not list read as zero and ignore
+writes.
 
 =======  ===========  ====  ============  ========================================================
 Offset   Register     Type  Reset         Fields
@@ -253,7 +279,7 @@ Offset   Register     Type  Reset         Fields
 0x004    ``CONTROL``  RW    0x0000_0000   0 ``halt``: lanes issue no token while 1
 0x008    ``STATUS``   RO    --            0 ``idle``, 1 ``tables_ready``, 2 ``core_in_reset``,
                                           15:8 ``pass_id``
-0x00C    ``EVENTS``   W1C   0x0000_0000   0 ``header_error``, 1 ``group_error`` lane 0,
+0x00C    ``EVENTS``   W1C   --            0 ``header_error``, 1 ``group_error`` lane 0,
                                           2 ``group_error`` lane 1, 3 ``group_refused``,
                                           4 ``orphan_record``, 5 ``core_reset``
 0x010    ``TOKENS0``  RO    --            tokens issued by lane 0, modulo 2^32
@@ -262,21 +288,35 @@ Offset   Register     Type  Reset         Fields
 0x01C    ``CONFIG``   RO    --            3:0 ``GROUPS``, 7:4 lanes (2)
 =======  ===========  ====  ============  ========================================================
 
-``STATUS``, the core-domain bits of ``EVENTS`` and the counters are copies
-taken in the core domain and sent to the APB domain at least every 16 APB
-cycles. ``core_in_reset`` reads 1 while the core domain is in reset, and the
-counters then read zero. ``TOKENS0`` and ``TOKENS1`` count every token
+``STATUS``, ``EVENTS`` bits 4:0 and the counters are copies taken in the
+core domain, one snapshot at least every ``3 x Tpclk + 3 x Tclk``. A read
+returns a value that the core held at most ``5 x Tpclk + 5 x Tclk`` before
+the read's setup phase. ``TOKENS0`` and ``TOKENS1`` count every token
 issued, including a token that meets a group error. A descriptor in error
-issues no token. ``tables_ready`` is 1 once a pass record and all
-its table records have been loaded since the last core reset or abort.
+issues no token.
+
+``STATUS.idle`` is 1 when both lanes are idle (Section 3.5) and the input
+unit holds no record, request or buffer word in progress. It reads 0 while
+a pass or table record is held or loading. ``tables_ready`` is 1 once a
+pass record and all its table records have been loaded since the last core
+reset or abort. ``pass_id`` reads 0 until the first pass record after a
+core reset is applied.
+
+``core_in_reset`` reaches the read data through two ``apb_pclk`` stages. A
+read whose setup phase starts at or after the second rising ``apb_pclk``
+edge after ``rst_n`` falls returns it as 1, with every core-domain field
+as zero. An earlier read returns the last copies whole. ``core_in_reset`` reads 0 again from the fourth rising
+``apb_pclk`` edge after ``rst_n`` rises.
 
 Writing ``CONTROL`` sends its value to the core domain by a handshake. The
-core applies it within 8 APB cycles, between two tokens. A second write
-before the first has been applied is applied after it, and only the last
-value stays. Writing 1 to an ``EVENTS`` bit clears it. An event that the
-core records after the clear reaches it sets the bit again, and a clear
-and a new event in the same core cycle leave the bit set. ``core_reset``
-is set in the APB domain whenever the core domain has been in reset.
+core applies it between two tokens, and tokens stop or resume within
+``Tpclk + 4 x Tclk`` of the write's access phase. A write made while an
+earlier one is still in its handshake waits for it, and is applied within
+``6 x Tpclk + 10 x Tclk``. Only the last value stays. Writing 1 to an
+``EVENTS`` bit clears it. An event that the core records after the clear
+reaches it sets the bit again, and a clear and a new event in the same core
+cycle leave the bit set. ``core_reset`` is set in the APB domain whenever
+the core domain has been in reset.
 
 6 Resets
 ========
@@ -286,14 +326,22 @@ released through a two-stage synchronizer. All other registers reset
 synchronously.
 
 A reset of the core domain alone empties both lanes and the input unit,
-drops every reservation and request, clears the tables-ready state and the
-counters, holds ``sec_ready``, ``sec_req_valid`` and both ``coefN_valid``
-low, and sets ``core_reset``. After it, the core takes ``CONTROL`` again
-from the APB domain, and the producer restarts at a pass record.
+drops every reservation and request, clears the tables-ready state, the
+counters and the core's ``EVENTS`` bits 4:0, holds ``sec_ready``,
+``sec_req_valid`` and both ``coefN_valid`` low, and sets ``core_reset``.
+The table memories keep their contents, so a table record cut by the reset
+is left part-written. The core is not halted until it takes ``CONTROL``
+again from the APB domain, within ``max(3 x Tpclk, 2 x Tclk) + 3 x Tclk``
+of the rise of ``rst_n``. The producer then restarts at a pass record.
 
-A reset of the APB domain alone returns the APB registers to their reset
-values. The core keeps its last ``CONTROL`` value until the next write, and
-decoding goes on.
+A reset of the APB domain alone returns ``CONTROL`` and ``EVENTS`` bit 5 to
+zero. The core keeps its ``EVENTS`` bits, its last ``CONTROL`` value until
+the next write, and the status and counter copies keep their values, so
+``EVENTS`` shows the core's bits again after the reset, and decoding goes
+on. A ``CONTROL`` write is lost if ``apb_presetn`` falls before the first
+rising ``apb_pclk`` edge after its access phase, or while the write waits
+behind an earlier one. A write whose request has been raised is applied
+when ``Tclk`` is at most ``Tpclk``.
 
 7 Scan
 ======

@@ -70,9 +70,9 @@ Decoding runs as follows.
 1. The ANS state is the first 32 bits of the section.
 2. For each varblock, in descriptor order, one nonzero-count token gives
    ``nz``, and then coefficient tokens follow for scan positions
-   ``k = covered, covered + 1, ...`` while ``nz_left > 0``, where
-   ``nz_left`` starts at ``nz`` and falls by one at each nonzero
-   coefficient.
+   ``k = covered, covered + 1, ...`` while ``nz_left > 0`` and
+   ``k < 64 x covered``, where ``nz_left`` starts at ``nz`` and falls by
+   one at each nonzero coefficient.
 3. After the last varblock, the ANS state must equal ``0x0013_0000``.
 
 4.2 Bit reader
@@ -159,7 +159,7 @@ whose channel is 3, is a group error.
 
 Context index ``c`` is ``set x 512 + local``, with ``set`` from the
 descriptor. Its cluster is byte ``c % 16`` (bits 5:0) of context map word
-``c / 16``.
+``c / 16`` (byte ``i`` is bits ``8i + 7`` to ``8i``).
 
 Nonzero-count token. Each lane keeps, per slot and channel, a count for
 every 8x8 block. After a varblock's count token gives ``nz``, every block
@@ -209,10 +209,12 @@ system, with entry 0 (never used) set to zero.
 
 The coefficient at scan position ``k`` goes to natural position
 ``order[size][k]``, read from the order memory: entry ``k`` of size ``s`` is
-byte ``k % 8`` of word ``base[s] + k / 8``, with ``base`` 0, 8, 24 and 40
-for the four sizes. Entries 0 to ``covered - 1`` name the low-frequency
-positions, which are never decoded and drain as zero. A coefficient placed
-twice keeps its later value.
+byte ``k % 8`` of word ``base[s] + k / 8`` (byte ``i`` is bits ``8i + 7`` to
+``8i``), with ``base`` 0, 8, 24 and 40 for the four sizes. Entries 0 to
+``covered - 1`` name the low-frequency positions, which are never decoded
+and drain as zero. Entries are taken modulo ``64 x covered``, and a
+coefficient placed on a low-frequency position drains there. A coefficient
+placed twice keeps its later value.
 
 4.7 Group errors
 ----------------
@@ -225,7 +227,8 @@ varblock whose count token was decoded before the error drains with the
 coefficients decoded so far, with header bit 29 set. An error on a count
 token or a descriptor drains nothing for that varblock, and no later
 varblock of the group is drained. A final-state error follows the last
-varblock, which drains as usual.
+varblock, which drains as usual. Nonzeros left after the last scan
+position are not a group error.
 
 5 Microarchitecture
 ===================
@@ -340,9 +343,13 @@ flight.
 The input buffer is one 128x64 two-port memory, 32 chunk spaces of four
 words. Each slot holds at most two chunk spaces. The record parser checks
 each header, writes group data into its reserved space, passes descriptor
-beats and table words to the lanes, and holds pass and table records until
-both lanes are idle. One read per cycle serves the window refills of both
-lanes, granted round-robin among requesting slots that have a word.
+beats and table words to the lanes, and holds pass and table headers at
+the port until both lanes are idle. Before a header it raises
+``sec_ready`` only for a beat already presented. A beat with the marker
+and a pass or table kind waits one cycle, in which a register copy of it
+is checked in full, so that only the marker and kind are decoded from the
+pins. One read per cycle serves the window refills of both lanes, granted
+round-robin among requesting slots that have a word.
 
 6 Clocks, resets and modes
 ==========================
@@ -603,7 +610,9 @@ piece of logic in the loop and stands alone in its cycle.
 Every port budget counts from the mean clock arrival at the registers, as
 the following table gives. Every port is registered at a flop near its
 pin, and the coefficient ports drive from an output register with a
-two-entry store, so no ready signal crosses the die.
+two-entry store, so no ready signal crosses the die. The marker and kind
+of the presented section beat also reach the ``sec_ready`` register
+through a short compare (Section 5.5).
 
 ==================================================  ===========  ============
 Ports                                               Input delay  Output delay
