@@ -167,10 +167,8 @@ module ctd_cdc (
     .q     (core_snapshot_ack_sync)
   );
 
-  // A new snapshot is taken as soon as the APB side has captured the last.
-  // None is taken in reset, because the APB side may still be capturing
-  // the held word until the reset reaches it.
-  assign core_snapshot_take = core_rst_n && core_snapshot_request == core_snapshot_ack_sync;
+  // A new snapshot is taken as soon as the APB side has captured the last
+  assign core_snapshot_take = core_snapshot_request == core_snapshot_ack_sync;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n)
