@@ -28,6 +28,64 @@ and the input unit lies around lane 1's context map.
 
 ## Status
 
+### Repairs after release 1.2 (release 1.3 in preparation)
+
+Release 1.2 broke the interface specification in five places in the RTL,
+and its shift constraints left `scan_en` untimed. The repairs are on
+`main` (`runs/rtl-4.rst`):
+
+- A pass or table record header now waits at the port with `sec_ready`
+  low until both lanes are idle (interface specification, Section 3.5).
+  Before a header, `sec_ready` rises only for a beat already presented;
+  a beat with the marker and a pass or table kind waits one cycle, in
+  which a register copy of it is checked in full.
+- After an invalid header, the presented pass record aborts every slot
+  only once the words, descriptor beats and group starts already sent
+  have reached the lanes, then waits for idle and crosses (Section 3.6).
+  The lane no longer hangs on a dropped buffer word, and no request of
+  an aborted group can follow the pass record.
+- A group data or descriptor record is an answer only to a request
+  accepted before its header crossed; one that meets a presented but
+  unaccepted request is an orphan.
+- The APB copies of `STATUS`, `EVENTS` and the counters keep their values
+  through an APB reset, and `apb_pready` waits for a snapshot taken since
+  the reset. `core_in_reset` reaches the read data through two
+  `apb_pclk` flops.
+- `scan_en` is timed in shift at the phase generator and the phase gates
+  (0 to 1,250 ps of input delay against `test_clk`), and the integration
+  notes give the tester's setup and hold (Section 4).
+- Each RTL fault has a testbench check that fails on release 1.2 and
+  passes now. Sign-off allows twelve bench runs, so each check runs as a
+  second phase of an existing run (`order_change`, `starved`,
+  `backpressure`, `apb`, `core_reset`).
+
+The first layout of the repairs, `full-13` at `9eed7f4`, failed sign-off
+on a shift hold path from `sec_valid` into the new copy's clock gate
+(-85.4 ps) and on 63.2 ps of clock slew at one gate copy (limit 60), and
+its synthesized netlist failed the four-state check (`runs/full-13.rst`).
+The copy's gate is now enabled from a register, the gate copies take the
+five-unit gate, and the status crossing again takes snapshots while the
+core is in reset. The whole run `full-14`, `make signoff` from an empty
+build folder at `5463a64`, is the candidate for release 1.3; until its
+record is in `runs/`, the repairs are **not signed off** and release 1.2
+stays the signed-off release.
+
+Open items of the repairs:
+
+- A core reset that asserts while a status snapshot is being captured can
+  change the held word under the capture, so a read in the next two
+  `apb_pclk` cycles could return a word that the core never held. Blocking
+  the snapshot load in reset removes the case, but the four-state check of
+  the synthesized netlist then failed, by a path that was not traced
+  (`runs/full-13.rst`).
+- The workload gives 1,980 tokens per 1,000 cycles, one fewer than 1.2,
+  because a header now waits a cycle for `sec_valid` when the producer had
+  none presented (goal at least 1,900).
+- The checks for the hang and the late request meet their window at about
+  one abort point in five and one in fourteen on release 1.2, so the phase
+  tries four points; a later RTL with other timing could pass all four
+  with the fault present.
+
 ### Release 1.2
 
 Release 1.2 (tag `v1.2`) gates the core clock and is **signed off at
