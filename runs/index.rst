@@ -52,6 +52,7 @@ Run           Stage         WNS (ps)   TNS (ps)   Hold      Overflow  DRC    Cel
 ``full-10``   sign-off      +4.9       0          -16.3 ps  0         0      10,364 um2  --
 ``full-11``   sign-off      +3.6       0          +4.3 ps   0         0      10,391 um2  53.1%
 ``full-12``   sign-off      +3.6       0          +4.3 ps   0         0      10,391 um2  53.1%
+``full-13``   sign-off      +18.6      0          -85.4 ps  0         0      10,471 um2  53.3%
 ============  ============  =========  =========  ========  ========  =====  ==========  =====
 
 From ``place-7`` on, the runs build the 900 MHz grade, and their slack
@@ -87,6 +88,9 @@ Run             Check                                   Result
 ``rtl-3``       sign-off register match, lane 1's       passes on the floorplan database of
                 folded queue counts                     the new synthesis; 54 points on
                                                         random runs
+``rtl-4``       bench phases for the five RTL faults    each fails on release 1.2 and
+                of release 1.2; ``scan_en`` timing      passes on the repairs; ``scan_en``
+                                                        met on 1.2's clock-tree database
 ==============  ======================================  =====================================
 
 Records of single problems that the runs above met are ``slew-1`` (the
@@ -151,3 +155,9 @@ same run at commit ``f813bbd``, which carries the same changes, on the
 next machine: it repeats ``full-11`` byte for byte and builds release
 1.2, and ``release-1.2`` applied the release bars of both grades to its
 build.
+
+``rtl-4`` mended five RTL faults of release 1.2 and timed ``scan_en``
+in shift. ``full-13`` is the first layout of those repairs: it missed
+shift hold on a path from ``sec_valid`` into the new peek copy's clock
+gate and clock slew at one gate copy, and its synthesized netlist failed
+the four-state check.
