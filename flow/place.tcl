@@ -17,18 +17,20 @@ set block [ord::get_db_block]
 
 # A register gate drives up to 712 registers spread over its unit. Each
 # gate is split here into copies that each drive one leaf cluster of
-# its registers, of at most 16 registers within 50 um (half the
+# its registers, of at most 16 registers within 40 um (half the
 # perimeter of their box), so that the tree step can hang a copy where
 # a leaf buffer would hang.
 # A copy has the gate's clock, enable and test enable inputs: it is
 # the gate cloned, and its registers keep their group and their chain.
-# Copies take the five-unit gate in the flops' Vt, which drives a
-# cluster as the tree's leaf buffers do. With the four-unit gate a full
-# cluster's clock pins reached 63 ps of slew at TT, over the 60 ps
-# limit. The SRAM gates each drive one pin and stay as they are.
+# Copies take the four-unit gate in the flops' Vt, which drives a
+# cluster as the tree's leaf buffers do. A full cluster 50 um across
+# reached 63 ps of clock slew at TT, over the 60 ps limit, hence 40 um.
+# The five-unit gate instead moved the gated branches so far ahead of
+# the free ones that hold repair ran out of buffers. The SRAM gates
+# each drive one pin and stay as they are.
 set clone_size     16
-set clone_diameter 50.0
-set clone_master [[ord::get_db] findMaster ICGx5_ASAP7_75t_$flop_vt]
+set clone_diameter 40.0
+set clone_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_$flop_vt]
 
 set clone_count 0
 set clone_gates 0

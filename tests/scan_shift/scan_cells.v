@@ -128,14 +128,11 @@ endmodule
 `CLOCK_GATE(ICGx1_ASAP7_75t_R)
 `CLOCK_GATE(ICGx1_ASAP7_75t_SL)
 
-// The register files' gates take the four-unit gate, and the gate
-// copies the five-unit gate
+// The tree step gives gate copies and the register files' gates the
+// four-unit gate
 `CLOCK_GATE(ICGx4_ASAP7_75t_L)
 `CLOCK_GATE(ICGx4_ASAP7_75t_R)
 `CLOCK_GATE(ICGx4_ASAP7_75t_SL)
-`CLOCK_GATE(ICGx5_ASAP7_75t_L)
-`CLOCK_GATE(ICGx5_ASAP7_75t_R)
-`CLOCK_GATE(ICGx5_ASAP7_75t_SL)
 
 // The ECO stage raises the phase gates to the three-unit gate
 `CLOCK_GATE(ICGx3_ASAP7_75t_L)
