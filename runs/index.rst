@@ -53,6 +53,7 @@ Run           Stage         WNS (ps)   TNS (ps)   Hold      Overflow  DRC    Cel
 ``full-11``   sign-off      +3.6       0          +4.3 ps   0         0      10,391 um2  53.1%
 ``full-12``   sign-off      +3.6       0          +4.3 ps   0         0      10,391 um2  53.1%
 ``full-13``   sign-off      +18.6      0          -85.4 ps  0         0      10,471 um2  53.3%
+``full-14``   clock tree    --         --         -125 ps   --        --     --          --
 ============  ============  =========  =========  ========  ========  =====  ==========  =====
 
 From ``place-7`` on, the runs build the 900 MHz grade, and their slack
@@ -160,4 +161,6 @@ build.
 in shift. ``full-13`` is the first layout of those repairs: it missed
 shift hold on a path from ``sec_valid`` into the new peek copy's clock
 gate and clock slew at one gate copy, and its synthesized netlist failed
-the four-state check.
+the four-state check. ``full-14``
+put the gate copies on the five-unit gate and stopped in the tree
+step's hold repair.

@@ -63,12 +63,14 @@ The first layout of the repairs, `full-13` at `9eed7f4`, failed sign-off
 on a shift hold path from `sec_valid` into the new copy's clock gate
 (-85.4 ps) and on 63.2 ps of clock slew at one gate copy (limit 60), and
 its synthesized netlist failed the four-state check (`runs/full-13.rst`).
-The copy's gate is now enabled from a register, the gate copies take the
-five-unit gate, and the status crossing again takes snapshots while the
-core is in reset. The whole run `full-14`, `make signoff` from an empty
-build folder at `5463a64`, is the candidate for release 1.3; until its
-record is in `runs/`, the repairs are **not signed off** and release 1.2
-stays the signed-off release.
+The copy's gate is now enabled from a register, and the status crossing
+again takes snapshots while the core is in reset. The five-unit gate for
+the gate copies stopped the next run, `full-14`, in the tree step's hold
+repair (`runs/full-14.rst`), so the copies keep the four-unit gate and
+leaf clusters are held to 40 um. The whole run `full-15`, `make signoff`
+from an empty build folder at `7b6aff1`, is the candidate for release
+1.3; until its record is in `runs/`, the repairs are **not signed off**
+and release 1.2 stays the signed-off release.
 
 Open items of the repairs:
 
