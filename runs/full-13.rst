@@ -43,8 +43,10 @@ where sign-off's copy checks it.
 The register gates are split at placement into copies of at most 16
 registers within 50 um, each a four-unit gate. One full cluster of lane
 0's bit reader reached 63.2 ps of clock slew at TT, over the 60 ps limit
-(release 1.2's worst was 54.2 ps). The copies now take the five-unit
-gate, whose output transition at 25 fF is about 15% lower.
+(release 1.2's worst was 54.2 ps). The copies were given the five-unit
+gate, whose output transition at 25 fF is about 15% lower; that stopped
+the next run in the tree step, and ``full-14`` gives the fix that
+replaced it.
 
 The four-state check of the synthesized netlist saw ``sec_req_valid``
 unknown from 1.72 us on; the unknowns had begun in lane 0's token loop at
