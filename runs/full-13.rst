@@ -56,8 +56,25 @@ of the crossing were then synthesized and simulated one at a time: the
 check failed with the snapshot load blocked while the core is in reset
 (``core_rst_n`` in ``core_snapshot_take``, and also with a registered
 copy of it), and passed with that term removed and every other change
-kept. The path by which the term reaches the lanes in the netlist was
-not traced. The term is removed, which reopens the case it guarded: a
+kept. The unknowns were then traced in the failing netlist: lane 0's
+``u_ctx.queue_index[0][0]`` (slot 0's descriptor queue index) never
+leaves X, because synthesis built its next state around the flop's own
+output, an inverter and an AO21 recombined by an OA21, whose other
+inputs are 0 in reset. In logic the D input is then ``Q & ~Q``, always 0,
+so the flop resets in silicon, but the cell models give X for an X
+input. When slot 0 takes its first descriptor the X index reaches the
+context map address and spreads through the loop. Forcing only that
+flop to its reset value during reset made the failing netlist pass
+with the passing netlist's counts (6,309 core and 786 APB cycles, 997
+coefficient beats). The term in the status crossing changed only where
+synthesis placed this structure: in the passing netlist it lies on
+slots the case does not use first (lane 0 slots 1 and 2, lane 1 slot
+3), so the check's pass there depends on the case as well. About 76
+other reset flops stay X through reset in both netlists, most of them
+data registers, and were not examined one by one. The failure was
+therefore a false one of the gate-level simulation, but the check is
+the project's, and the term is removed, which reopens the case it
+guarded: a
 core reset that asserts while a capture is in flight lets the core load
 the reset values into the held word while the APB side may still be
 capturing it, so a read in the next two ``apb_pclk`` cycles could return

@@ -78,8 +78,13 @@ Open items of the repairs:
   change the held word under the capture, so a read in the next two
   `apb_pclk` cycles could return a word that the core never held. Blocking
   the snapshot load in reset removes the case, but the four-state check of
-  the synthesized netlist then failed, by a path that was not traced
-  (`runs/full-13.rst`).
+  the synthesized netlist then failed. The unknowns were traced to
+  X-pessimism in the gate models: one descriptor queue index whose
+  synthesized reset logic is built around its own output stays X in
+  simulation though it resets in logic (`runs/full-13.rst`). The same
+  structure lies on other slots in the passing netlist, so the
+  four-state check of a netlist passes or fails with where synthesis
+  puts it and which slots the case uses first.
 - The workload gives 1,980 tokens per 1,000 cycles, one fewer than 1.2,
   because a header now waits a cycle for `sec_valid` when the producer had
   none presented (goal at least 1,900).
