@@ -372,6 +372,12 @@ Release  Tag         Built from   Run      Change from the release before
                                            the SDC. The shift SDC view opens the register
                                            gates. Function, shift constraints, pins and
                                            outline are unchanged.
+1.3      ``v1.3``    ``7b6aff1``  full-15  Pass and table headers wait at the port until the
+                                           lanes are idle, aborts wait for words in flight,
+                                           orphan records are judged against accepted
+                                           requests, status copies survive an APB reset and
+                                           see the core reset two APB stages late, and
+                                           ``scan_en`` is timed in shift.
 =======  ==========  ===========  =======  ===================================================
 
 The layout of 1.0.1 differs from that of 1.0, since the floorplan and

@@ -54,6 +54,7 @@ Run           Stage         WNS (ps)   TNS (ps)   Hold      Overflow  DRC    Cel
 ``full-12``   sign-off      +3.6       0          +4.3 ps   0         0      10,391 um2  53.1%
 ``full-13``   sign-off      +18.6      0          -85.4 ps  0         0      10,471 um2  53.3%
 ``full-14``   clock tree    --         --         -125 ps   --        --     --          --
+``full-15``   sign-off      +5.2       0          +2.8 ps   0         0      10,473 um2  53.3%
 ============  ============  =========  =========  ========  ========  =====  ==========  =====
 
 From ``place-7`` on, the runs build the 900 MHz grade, and their slack
@@ -163,4 +164,6 @@ shift hold on a path from ``sec_valid`` into the new peek copy's clock
 gate and clock slew at one gate copy, and its synthesized netlist failed
 the four-state check. ``full-14``
 put the gate copies on the five-unit gate and stopped in the tree
-step's hold repair.
+step's hold repair. ``full-15``
+is the whole run with leaf clusters held to 40 um; it signs release 1.3
+off in both grades.

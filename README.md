@@ -9,12 +9,12 @@ its own 64-bit coefficient port. An APB slave on its own clock holds
 configuration and status. The block is implemented flat in ASAP7, with
 13 SRAMs and full scan in four staggered shift groups. It is signed off at
 900 MHz and at 800 MHz on one layout, with its core clock gated (release
-1.2).
+1.3).
 
 ![Final layout](runs/layout.png)
 
-The picture shows the final layout of run `full-12`, the build of
-release 1.2. Each SRAM is outlined and named by its role, the
+The picture shows the final layout of run `full-15`, the build of
+release 1.3. Each SRAM is outlined and named by its role, the
 standard-cell area is coloured by unit (lane 0 dark, lane 1 light), and
 the pin groups are marked on the south and west edges. The macros follow
 the specification's rows. Lane 0's bit reader, rANS and context logic
@@ -28,52 +28,76 @@ and the input unit lies around lane 1's context map.
 
 ## Status
 
-### Repairs after release 1.2 (release 1.3 in preparation)
+### Release 1.3
 
-Release 1.2 broke the interface specification in five places in the RTL,
-and its shift constraints left `scan_en` untimed. The repairs are on
-`main` (`runs/rtl-4.rst`):
+Release 1.3 (tag `v1.3`) repairs five RTL faults of release 1.2 and the
+shift timing of `scan_en`, and is **signed off at 900 MHz and at
+800 MHz on one layout**. The whole run `full-15` built it with `make
+signoff` from an empty build folder in a fresh clone of commit
+`7b6aff1` (exit status 0), and the sign-off command gave `SIGNOFF PASS
+nosean_ctd-g900: 28 passed; not applicable: frozen, antenna, rebuilt,
+levels, faults, record` and `SIGNOFF PASS nosean_ctd: 28 passed; not
+applicable: frozen, antenna, rebuilt, levels, faults, record`. With
+`--release` on that build it gave `SIGNOFF PASS nosean_ctd-g900: 29
+passed; not applicable: frozen, antenna, rebuilt, levels, faults` and
+`SIGNOFF PASS nosean_ctd: 29 passed; not applicable: frozen, antenna,
+rebuilt, levels, faults` (`runs/full-15.rst`). Every own script passed in the same run, and the
+views of both grades were written and read back. `signoff/pending` is
+absent.
 
-- A pass or table record header now waits at the port with `sec_ready`
-  low until both lanes are idle (interface specification, Section 3.5).
+The repairs (`runs/rtl-4.rst`):
+
+- A pass or table record header waits at the port with `sec_ready` low
+  until both lanes are idle (interface specification, Section 3.5).
   Before a header, `sec_ready` rises only for a beat already presented;
   a beat with the marker and a pass or table kind waits one cycle, in
   which a register copy of it is checked in full.
 - After an invalid header, the presented pass record aborts every slot
   only once the words, descriptor beats and group starts already sent
   have reached the lanes, then waits for idle and crosses (Section 3.6).
-  The lane no longer hangs on a dropped buffer word, and no request of
-  an aborted group can follow the pass record.
 - A group data or descriptor record is an answer only to a request
-  accepted before its header crossed; one that meets a presented but
-  unaccepted request is an orphan.
-- The APB copies of `STATUS`, `EVENTS` and the counters keep their values
-  through an APB reset, and `apb_pready` waits for a snapshot taken since
-  the reset. `core_in_reset` reaches the read data through two
-  `apb_pclk` flops.
+  accepted before its header crossed.
+- The APB copies keep their values through an APB reset, `apb_pready`
+  waits for a fresh snapshot, and `core_in_reset` reaches the read data
+  through two `apb_pclk` flops.
 - `scan_en` is timed in shift at the phase generator and the phase gates
-  (0 to 1,250 ps of input delay against `test_clk`), and the integration
-  notes give the tester's setup and hold (Section 4).
+  (0 to 1,250 ps against `test_clk`; integration notes, Section 4).
 - Each RTL fault has a testbench check that fails on release 1.2 and
-  passes now. Sign-off allows twelve bench runs, so each check runs as a
-  second phase of an existing run (`order_change`, `starved`,
-  `backpressure`, `apb`, `core_reset`).
+  passes now, as a second phase of an existing run, since sign-off
+  allows twelve runs.
+- Layout: leaf clusters of the gate copies are held to 40 um (`full-13`,
+  `full-14`).
 
-The first layout of the repairs, `full-13` at `9eed7f4`, failed sign-off
-on a shift hold path from `sec_valid` into the new copy's clock gate
-(-85.4 ps) and on 63.2 ps of clock slew at one gate copy (limit 60), and
-its synthesized netlist failed the four-state check (`runs/full-13.rst`).
-The copy's gate is now enabled from a register, and the status crossing
-again takes snapshots while the core is in reset. The five-unit gate for
-the gate copies stopped the next run, `full-14`, in the tree step's hold
-repair (`runs/full-14.rst`), so the copies keep the four-unit gate and
-leaf clusters are held to 40 um. The whole run `full-15`, `make signoff`
-from an empty build folder at `7b6aff1`, is the candidate for release
-1.3; until its record is in `runs/`, the repairs are **not signed off**
-and release 1.2 stays the signed-off release.
+Figures of `full-15` against release 1.2's `full-12`:
 
-Open items of the repairs:
+| Target | Limit | 900 MHz | 800 MHz | Run |
+|---|---|---|---|---|
+| Power, sustained workload | at most 80.0 / 73.0 mW | 61.06 mW (1.2: 60.96) | 56.43 mW (1.2: 56.33) | full-15 |
+| Clock + sequential power | at most 20.0 mW at 900 MHz | 14.40 mW (1.2: 14.14) | -- | full-15 |
+| Setup at SS with OCV | WNS >= 0 | +5.2 ps (1.2: +3.6) | +144.2 ps (1.2: +142.6) | full-15 |
+| Hold, func, SS / FF | >= 0 | +19.3 / +2.8 ps (1.2: +22.7 / +5.3) | same | full-15 |
+| Hold, shift, SS / FF | >= 0 | +4.3 / +6.5 ps (1.2: +14.0 / +4.3) | same | full-15 |
+| Clock pin slew at TT | <= 60 ps | 49.0 ps (1.2: 54.2) | same | full-15 |
+| Port register skew, core_clk | 5% of the period | 45.1 ps (limit 55.6) | same | full-15 |
+| Sustained throughput | >= 1,900 per 1,000 cycles | 1,981 | 1,980 (1.2: 1,981) | full-15 |
+| Mutants caught | 85% of 30, 70% of 20 | 27 of 30, 19 of 20 | 28 of 30, 19 of 20 | full-15 |
+| Coverage, lines / branches | >= 90% | 99.8%, 99.7% | same | full-15 |
+| Static IR in func | <= 2.4% | 0.78% | 0.72% | full-15 |
+| Static IR in shift | <= 3% at 1.25 x | 1.49% VDD, 1.50% VSS | same layout | own scripts |
+| Hold buffers | < 10% of cell area | 6.59% (9,466 cells) | same layout | own scripts |
+| Scan | chains <= 200 | 72 chains of 180 to 181, 13,009 flops | same layout | own scripts |
+| Four-state check | no unknown control output | passes on RTL, synthesized and final netlist | same | own scripts |
+| Cells | about 47,000 planned | 55,696 synthesized, 71,330 placed | same | full-15 |
 
+The macro figures rest on typical-only fakeram views and are estimates.
+
+Open items of release 1.3:
+
+- The repairs leave three figures slightly worse than release 1.2's,
+  within every limit: hold at FF in func +2.8 ps (5.3), hold at SS in
+  shift +4.3 ps (14.0), and power +0.10 mW in both grades (the peek copy
+  and its gate). The worst func hold at FF is an APB input port path,
+  which the ECO stage leaves to sign-off.
 - A core reset that asserts while a status snapshot is being captured can
   change the held word under the capture, so a read in the next two
   `apb_pclk` cycles could return a word that the core never held. Blocking
