@@ -91,6 +91,10 @@ Figures of `full-15` against release 1.2's `full-12`:
 
 The macro figures rest on typical-only fakeram views and are estimates.
 
+CI: `.ci/run` was run by hand with an empty HOME in a fresh clone of
+`bf2f1c2` (the repaired RTL and testbench, before the last layout fixes):
+7 passed, 0 failed. It was not run again at `7b6aff1` or at the tag.
+
 Open items of release 1.3:
 
 - The repairs leave three figures slightly worse than release 1.2's,
