@@ -76,6 +76,7 @@ module ctd_cdc (
   logic        core_clear_ack;
   logic [4:0]  core_clear_mask;
   logic        core_snapshot_ack_sync;
+  logic        core_snapshot_run;
   logic        core_snapshot_take;
 
   // --------------------------------------------------------------
@@ -160,15 +161,23 @@ module ctd_cdc (
   // Status snapshot send
   // --------------------------------------------------------------
 
+  // Left without reset, so that after a core reset the request waits for
+  // the APB side to return to zero rather than restarting on its own.
   ctd_sync u_snapshot_ack_sync (
     .clk   (core_clk),
-    .rst_n (core_rst_n),
+    .rst_n (1'b1),
     .d     (apb_snapshot_ack),
     .q     (core_snapshot_ack_sync)
   );
 
+  // Zero from the first edge in reset to the first edge after it, so the
+  // held words keep their last value while the core registers reset
+  always_ff @(posedge core_clk) begin
+    core_snapshot_run <= core_rst_n;
+  end
+
   // A new snapshot is taken as soon as the APB side has captured the last
-  assign core_snapshot_take = core_snapshot_request == core_snapshot_ack_sync;
+  assign core_snapshot_take = core_snapshot_run && core_snapshot_request == core_snapshot_ack_sync;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n)
@@ -223,9 +232,10 @@ module ctd_cdc (
   // The core-side handshake state restarts with the core, so the APB side
   // of every crossing restarts with it too. The snapshot handshake ignores
   // the APB reset, so that a reset of APB alone cannot cut a capture short
-  // or leave the copies without a value.
+  // or leave the copies without a value. It takes the synchronized core
+  // reset, which cannot meet a capture's setup window.
   assign apb_link_rst_n     = apb_rst_n & ~apb_core_reset_async;
-  assign apb_snapshot_rst_n = ~apb_core_reset_async;
+  assign apb_snapshot_rst_n = ~apb_core_in_reset;
 
   // --------------------------------------------------------------
   // CONTROL send
