@@ -98,6 +98,11 @@ module nosean_ctd_tb;
   localparam real         RESET_LEAD_NS       = 1.0;
   localparam real         APB_HALF_NS         = 5.0;
 
+  // Status copies loaded every third APB edge, found from back-to-back reads
+  localparam int          SNAPSHOT_APB_CYCLES = 3;
+  localparam int          SNAPSHOT_READS      = 7;
+  localparam int          SNAPSHOT_ATTEMPTS   = 16;
+
   // All output ports together, scan_out included
   localparam int  OUTPUT_BITS         = 247;
 
@@ -1959,6 +1964,103 @@ module nosean_ctd_tb;
     apb_wait(SNAPSHOT_WAIT);
   endtask
 
+  // rst_n falls 2 to 9 ns ahead of an APB edge at which the status copies
+  // load, and each read's setup phase starts at that edge
+  real         capture_leads [8] = '{2.0, 3.0, 4.0, 5.0, 6.0, 7.0, 8.0, 9.0};
+  logic [11:0] capture_reads [8] = '{ADDR_STATUS, ADDR_TOKENS0, ADDR_TOKENS1, ADDR_BLOCKS,
+                                     ADDR_EVENTS, ADDR_STATUS, ADDR_TOKENS0, ADDR_TOKENS1};
+
+  // Reads of TOKENS0 every second APB edge see a change in two windows of
+  // three. The window that shows none ends at an edge where the copies load.
+  task automatic find_capture_edge(output realtime capture_edge);
+    logic [31:0] tokens      [SNAPSHOT_READS];
+    realtime     setup_edge  [SNAPSHOT_READS];
+    logic        error;
+    bit          found;
+    bit          fits;
+    int          attempts;
+
+    found    = 1'b0;
+    attempts = 0;
+    while (!found) begin
+      attempts++;
+      if (attempts > SNAPSHOT_ATTEMPTS)
+        fail($sformatf("no APB edge found at which the status copies load. In %0d runs of back-to-back TOKENS0 reads the value never changed in exactly two windows of three.",
+                       SNAPSHOT_ATTEMPTS));
+      @(negedge apb_pclk);
+      for (int k = 0; k < SNAPSHOT_READS; k++) begin
+        setup_edge[k] = $realtime + APB_HALF_NS;
+        apb_transfer(1'b0, ADDR_TOKENS0, '0, 1'b1, 1'b0, tokens[k], error);
+        if (error)
+          fail("apb_pslverr reading TOKENS0");
+      end
+
+      for (int quiet = 0; quiet < SNAPSHOT_APB_CYCLES && !found; quiet++) begin
+        fits = 1'b1;
+        for (int w = 0; w < SNAPSHOT_READS - 1; w++)
+          if ((tokens[w + 1] != tokens[w]) != (w % SNAPSHOT_APB_CYCLES != quiet))
+            fits = 1'b0;
+        if (fits) begin
+          found        = 1'b1;
+          capture_edge = setup_edge[quiet + 1];
+        end
+      end
+    end
+  endtask
+
+  // The copies still load at the capture edge, and must take the words held
+  // before the fall, since the core registers reset under them.
+  task automatic capture_reset_trial(input real lead_ns, input logic [11:0] address);
+    realtime     capture_edge;
+    logic [31:0] prior;
+    logic [31:0] value;
+    logic [31:0] status;
+    logic        error;
+    string       when;
+
+    status_ready();
+    find_capture_edge(capture_edge);
+    apb_transfer(1'b0, address, '0, 1'b1, 1'b0, prior, error);
+    if (error)
+      fail($sformatf("apb_pslverr reading 0x%03h", address));
+
+    // Next load far enough ahead for the lead
+    while (capture_edge - lead_ns <= $realtime)
+      capture_edge += SNAPSHOT_APB_CYCLES * 2.0 * APB_HALF_NS;
+    #(capture_edge - lead_ns - $realtime);
+    rst_n           = 1'b0;
+    reset_age       = 0;
+    core_reset_left = CORE_PULSE_CYCLES;
+
+    while ($realtime < capture_edge)
+      @(negedge apb_pclk);
+    apb_transfer(1'b0, address, '0, 1'b1, 1'b0, value, error);
+    if (error)
+      fail($sformatf("apb_pslverr reading 0x%03h as the core reset began", address));
+    apb_transfer(1'b0, ADDR_STATUS, '0, 1'b1, 1'b0, status, error);
+    if (error)
+      fail("apb_pslverr reading STATUS as the core reset began");
+
+    when = $sformatf("with its setup phase starting at the status capture %0.0f ns after rst_n fell", lead_ns);
+    if (address == ADDR_STATUS && value[2] !== 1'b0)
+      fail($sformatf("STATUS 0x%08h in a read %s, where the core held 0x%08h. The read starts before the second apb_pclk edge after the fall.",
+                     value, when, prior));
+    check_copy(address, prior, value, '1, when);
+    if (status[2] !== 1'b1)
+      fail($sformatf("STATUS 0x%08h in a read whose setup phase starts %0.0f ns after rst_n fell, expected core_in_reset",
+                     status, 4.0 * APB_HALF_NS + lead_ns));
+
+    check_after_core_reset();
+  endtask
+
+  task automatic capture_reset_sequence();
+    for (int i = 0; i < $size(capture_leads); i++)
+      capture_reset_trial(capture_leads[i], capture_reads[i]);
+
+    apb_write(ADDR_EVENTS, EVENT_ORPHAN | EVENT_CORE_RESET);
+    apb_wait(SNAPSHOT_WAIT);
+  endtask
+
   task automatic end_run();
     if (!failed) begin
       $display("BENCH PASS");
@@ -2208,7 +2310,8 @@ module nosean_ctd_tb;
         clear_core_reset_event();
       end
 
-      // Then reads that meet the fall of rst_n
+      // Then reads that meet the fall of rst_n, and core resets that meet a
+      // load of the status copies
       "core_reset": begin
         reset_in_table = 1'b1;
         start_run("smoke");
@@ -2216,6 +2319,9 @@ module nosean_ctd_tb;
         next_phase();
         start_run("smoke");
         core_reset_read_sequence();
+        next_phase();
+        start_run("smoke");
+        capture_reset_sequence();
       end
 
       // Abandon lines wait for header_error, which the service loop reads and clears
