@@ -414,6 +414,18 @@ module xcheck_tb;
   end
 
   // ============================================================
+  // Reset hold ends
+  // ============================================================
+
+  // The netlist check's probe samples the three reset holds and sets
+  // flops at their ends. Without the probe this does nothing.
+  task automatic hold_end();
+`ifdef XCHECK_PROBE
+    xcheck_probe.hold_end();
+`endif
+  endtask
+
+  // ============================================================
   // Resets and run
   // ============================================================
 
@@ -427,6 +439,7 @@ module xcheck_tb;
       rst_n = 1'b1;
     repeat (FIRST_RESET_CYCLES) @(posedge apb_pclk);
     @(negedge apb_pclk);
+    hold_end();
     apb_presetn = 1'b1;
     @(negedge clk);
     if (!skip_core_reset)
@@ -437,6 +450,7 @@ module xcheck_tb;
     @(negedge apb_pclk);
     apb_presetn = 1'b0;
     repeat (APB_RESET_CYCLES) @(negedge apb_pclk);
+    hold_end();
     apb_presetn = 1'b1;
 
     // Core reset alone, in mid-drain, after which the producer restarts
@@ -449,6 +463,7 @@ module xcheck_tb;
     reset_beats = coef_beats;
     repeat (MID_RESET_CYCLES) @(negedge clk);
     producer_clear();
+    hold_end();
     if (!skip_core_reset)
       rst_n = 1'b1;
 
