@@ -326,11 +326,6 @@ requirements where it departs from them.
 * The block has 55,136 cells after synthesis (release 1.2) against the planned
   47,000, and 72 scan chains of 178 or 179 flops against the planned 32,
   since 12,868 scan flops do not fit 32 chains of 200.
-* A core reset that asserts while a status snapshot is being captured
-  can change the held word under the capture, so an APB read in the next
-  two ``apb_pclk`` cycles can return a word that the core never held. A
-  read that must be exact around a core reset should wait until
-  ``STATUS.core_in_reset`` reads 1.
 * Hold slack inside the block is small: +5.3 ps in func at FF and
   +4.3 ps in shift at FF in run ``full-12``. That is all the margin the block
   leaves for a difference between its timing alone and the chip's flat

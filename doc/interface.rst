@@ -291,22 +291,28 @@ Offset   Register     Type  Reset         Fields
 ``STATUS``, ``EVENTS`` bits 4:0 and the counters are copies taken in the
 core domain, one snapshot at least every ``3 x Tpclk + 3 x Tclk``. A read
 returns a value that the core held at most ``5 x Tpclk + 5 x Tclk`` before
-the read's setup phase. ``TOKENS0`` and ``TOKENS1`` count every token
-issued, including a token that meets a group error. A descriptor in error
-issues no token.
+the read's setup phase. After a core reset this bound holds for a read
+whose setup phase starts at or after rising ``apb_pclk`` edge
+``10 + floor(3 x Tclk / Tpclk)``, counted from the rise of ``rst_n``. An
+earlier read that returns ``core_in_reset`` as 0 may return the core's
+state from its first cycle after the reset. ``TOKENS0`` and ``TOKENS1``
+count every token issued, including a token that meets a group error. A
+descriptor in error issues no token.
 
 ``STATUS.idle`` is 1 when both lanes are idle (Section 3.5) and the input
 unit holds no record, request or buffer word in progress. It reads 0 while
-a pass or table record is held or loading. ``tables_ready`` is 1 once a
-pass record and all its table records have been loaded since the last core
-reset or abort. ``pass_id`` reads 0 until the first pass record after a
-core reset is applied.
+a pass or table record is loading, from the transfer of its header until
+the pass is applied or the record's last word is written. ``tables_ready``
+is 1 once a pass record and all its table records have been loaded since
+the last core reset or abort. ``pass_id`` reads 0 until the first pass
+record after a core reset is applied.
 
 ``core_in_reset`` reaches the read data through two ``apb_pclk`` stages. A
 read whose setup phase starts at or after the second rising ``apb_pclk``
 edge after ``rst_n`` falls returns it as 1, with every core-domain field
-as zero. An earlier read returns the last copies whole. ``core_in_reset`` reads 0 again from the fourth rising
-``apb_pclk`` edge after ``rst_n`` rises.
+as zero. An earlier read returns the last copies whole. ``core_in_reset``
+reads 0 again from the fourth rising ``apb_pclk`` edge after ``rst_n``
+rises.
 
 Writing ``CONTROL`` sends its value to the core domain by a handshake. The
 core applies it between two tokens, and tokens stop or resume within

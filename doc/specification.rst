@@ -638,6 +638,13 @@ qualified by a synchronized toggle or level, and the data paths are
 bounded by a maximum delay of one period of the receiving clock, with
 hold checks removed. The raw resets reach only their synchronizers.
 
+A core reset leaves the snapshot's held words unchanged from its first
+``clk`` edge, and the core starts a new snapshot only after the reset
+and once the APB side has returned its acknowledge to zero. The APB side
+of the snapshot handshake resets from ``core_in_reset`` after its two
+``apb_clk`` stages, before a request change made in reset can reach a
+capture. No capture can therefore meet a change of the held words.
+
 10.4 Power and IR drop
 ----------------------
 
@@ -678,7 +685,9 @@ Run               Purpose
 ``sparse``        zero-count and count-2 blocks after dense ones (R3)
 ``endings``       sections ending on a chunk boundary, with 1 to 30 bits of
                   padding, and truncated (R5)
-``core_reset``    core reset in mid-table-record, then a full pass (R6)
+``core_reset``    core reset in mid-table-record, then a full pass (R6);
+                  reads that meet the fall of ``rst_n``; core resets that meet
+                  a load of the status copies
 ``bad_header``    corrupted header, abandon and a new pass (R6, S2)
 ``group_error``   each group-error cause, then the slot's next group (S2)
 ``starved``       one slot per lane starved of data, the others go on (R8)
@@ -702,7 +711,11 @@ Script                                  Check
                                         from X with ``scan_en`` low first: no group
                                         clocked, then group 0 first and one group a cycle
 ``tests/xcheck/run_xcheck.py``          four-state simulation (Icarus): no control output
-                                        unknown after reset, on RTL and netlist
+                                        unknown after reset, on RTL and netlist; in a
+                                        netlist, a flop left unknown in reset is set only
+                                        where an exact evaluation of its next state over
+                                        every value of its cone's unknowns gives one
+                                        constant
 ``tests/metrics/metrics.tcl``           SLVT share, hold-cell area, utilization, clock
                                         skew, scan groups and chains in the database
 ``tests/ir_shift/run_ir_shift.py``      static IR in shift at 1.25 times the power of
