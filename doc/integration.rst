@@ -17,9 +17,9 @@ interface specification and the design by the specification.
 ========
 
 The three clocks are asynchronous to one another and need no phase
-relation at the boundary, as the following table gives. Releases 1.1
-and 1.2 are each one layout signed off in two speed grades: ``nosean_ctd-g900`` allows a
-core clock of up to 900 MHz (1,111 ps) and ``nosean_ctd`` up to
+relation at the boundary, as the following table gives. Each release
+from 1.1 is one layout signed off in two speed grades:
+``nosean_ctd-g900`` allows a core clock of up to 900 MHz (1,111 ps) and ``nosean_ctd`` up to
 800 MHz (1,250 ps), each with the port budgets of Section 4, which do
 not scale with the period. The Liberty and SDC views of each grade are
 in a folder of their own (Section 8).
@@ -42,11 +42,11 @@ Liberty views carry, to its own clock latency at the pin.
 ``test_mode`` is static. It is changed only while every clock is
 stopped.
 
-From release 1.2 the core clock is gated inside the block. Of the 12,868
-scan flops, 6,834 are clocked through 88 clock gates by their load
-enables (506 gate cells in the release 1.2 layout, each gate split into
-copies at the leaf level of the tree), and the two clock pins of each 128x64 register file through a
-gate by its read or write enable. The gates need nothing at the
+The core clock is gated inside the block. Of the 13,010 scan flops,
+6,962 are clocked through 89 clock gates by their load enables (528 gate
+cells in the release 1.4 layout, each gate split into copies at the leaf
+level of the tree), and the two clock pins of each 128x64 register file
+through a gate by its read or write enable. The gates need nothing at the
 boundary. ``scan_en`` is the test enable of every register gate, so in
 shift all of them are open, and the register files' clocks stop while
 ``test_mode`` is 1. The Liberty views carry the clock arrival through the
@@ -139,8 +139,8 @@ only an inverting output. A pattern is applied as follows.
    1 by the sixth, group 2 by the seventh and group 3 by the eighth, and
    each group again on every fourth edge after that.
 5. Present a chain's next bit after its group's edge and before the same
-   group's next edge. The longest chain holds 179 flops, so loading every
-   chain takes 4 + 4 x 179 = 720 ``test_clk`` cycles.
+   group's next edge. The longest chain holds 181 flops, so loading every
+   chain takes 4 + 4 x 181 = 728 ``test_clk`` cycles.
 6. Lower ``scan_en`` in the same way. For capture, set ``test_mode`` to 0
    and give one or more ``clk`` pulses.
 7. Unload as in steps 1 to 5. The bit at ``scan_out`` of a chain after
@@ -166,46 +166,44 @@ the same rail at each of those places.
 The IR limit is 3% of the supply per rail at 1.25 times the power of
 the sustained workload, and of a shift pattern toggling half the scan
 flops. The block's own drop, from the bumps to the cells, is given in
-the following table for run ``full-12``, the build of release 1.2 (func
+the following table for run ``full-17``, the build of release 1.4 (func
 from the sign-off runs of both grades, shift from the project's own
 script on the same build).
 
 ======  ===================================  ======     ======     =============
 Mode    Power                                VDD        VSS        Limit
 ======  ===================================  ======     ======     =============
-func    61.0 mW, sustained workload,         0.73%      1.12%      2.4% at 1.0 x
+func    61.1 mW, sustained workload,         0.75%      1.33%      2.4% at 1.0 x
         900 MHz
-func    56.3 mW, sustained workload,         0.68%      1.01%      2.4% at 1.0 x
+func    56.4 mW, sustained workload,         0.68%      1.19%      2.4% at 1.0 x
         800 MHz
-shift   17.5 mW, 1.25 x half the flops       1.75%      1.72%      3% at 1.25 x
+shift   17.5 mW, 1.25 x half the flops       2.06%      1.91%      3% at 1.25 x
 ======  ===================================  ======     ======     =============
 
 The analysis takes the bumps as ideal sources, so the drop of the
 package and the bumps themselves is not included. At 1.25 times the
-900 MHz workload power the block's own drop in func is about 1.40%
-(VSS), which leaves 1.6% of the supply for the package and bumps within
-the 3% limit (1.1: 1.97% and 1.0%). The chip must keep its share within
-that.
+900 MHz workload power the block's own drop in func is about 1.66%
+(VSS), which leaves 1.3% of the supply for the package and bumps within
+the 3% limit, and in shift 2.06% (VDD), which leaves 0.9%. The chip must
+keep its share within that.
 
 The block's power on the sustained workload, at TT, from the sign-off
-runs of release 1.1 (``full-9``) and 1.2 (``full-12``):
+runs of ``full-17`` in both grades, is given in the following table.
 
-==================  ===========  ===========  ===========  ===========
-Group (mW)          1.1, 900     1.2, 900     1.1, 800     1.2, 800
-==================  ===========  ===========  ===========  ===========
-total               100.06       60.96        91.11        56.33
-macro               67.39        39.24        62.01        36.98
-sequential          14.91        7.82         13.27        6.96
-clock network       10.15        6.33         9.03         5.63
-combinational       7.61         7.58         6.79         6.76
-leakage (within)    1.77         1.77         1.77         1.77
-==================  ===========  ===========  ===========  ===========
+==================  ===========  ===========
+Group (mW)          900 MHz      800 MHz
+==================  ===========  ===========
+total               61.06        56.43
+macro               39.22        36.96
+sequential          7.96         7.09
+clock network       6.48         5.77
+combinational       7.41         6.61
+leakage (within)    1.77         1.77
+==================  ===========  ===========
 
-Release 1.2 gates the core clock (Section 2): registers that load in
-few cycles and each register file's read and write clocks stop in the
-cycles that do not use them. Power falls by 39% at 900 MHz and by 38%
-at 800 MHz, most of it in the register files' clock pins and in the flops and clock tree.
-The macro figures rest on typical-only fakeram views that charge every
+Registers that load in few cycles and each register file's read and
+write clocks stop in the cycles that do not use them (Section 2). The
+macro figures rest on typical-only fakeram views that charge every
 clock edge, so they, and every total, are estimates.
 
 7 Pin order
@@ -267,7 +265,7 @@ and the func IR reports) are written for each grade, in the folders
 ``nosean_ctd-g900/`` (900 MHz) and ``nosean_ctd/`` (800 MHz) there, and
 each is read back against that grade's sign-off run. Each Liberty view
 is written in a session with its one corner loaded. Each view was made
-and read back in run ``full-12``, the signed-off build of release 1.2.
+and read back in run ``full-17``, the signed-off build of release 1.4.
 
 ===========================================  ==========================================================
 File                                         Contents
@@ -299,7 +297,7 @@ port. The shift model is timed from ``test_clk``, since the model cannot
 hold the four phase clocks. Each scan arc keeps its group's clock delay,
 and the group's ``test_clk`` edge is given by Section 5.
 
-From release 1.2 the shift SDC view also sets case analysis 0 on the test
+The shift SDC view also sets case analysis 0 on the test
 enable of each register clock gate and cuts the check on each gate's
 enable. In shift ``scan_en`` holds every register gate open, and OpenSTA
 passes no clock edge through a gate whose test enable is held at 1, so
@@ -323,13 +321,13 @@ requirements where it departs from them.
   words for each slot (design review, R12). The block is built at 4.
 * The SRAM views are typical-only fakeram models, so every timing and
   power figure that involves a macro is an estimate.
-* The block has 55,136 cells after synthesis (release 1.2) against the planned
-  47,000, and 72 scan chains of 178 or 179 flops against the planned 32,
-  since 12,868 scan flops do not fit 32 chains of 200.
-* Hold slack inside the block is small: +5.3 ps in func at FF and
-  +4.3 ps in shift at FF in run ``full-12``. That is all the margin the block
-  leaves for a difference between its timing alone and the chip's flat
-  timing of it.
+* The block has 55,548 cells after synthesis against the planned
+  47,000, and 72 scan chains of 180 or 181 flops against the planned 32,
+  since 13,010 scan flops do not fit 32 chains of 200.
+* Hold slack inside the block is small: +4.3 ps in func at FF and
+  +5.7 ps in shift at FF in run ``full-17``. That is all the margin the
+  block leaves for a difference between its timing alone and the chip's
+  flat timing of it.
 
 10 Releases
 ===========
@@ -373,10 +371,13 @@ Release  Tag         Built from   Run      Change from the release before
                                            requests, status copies survive an APB reset and
                                            see the core reset two APB stages late, and
                                            ``scan_en`` is timed in shift.
+1.4      ``v1.4``    ``fc2dbe5``  full-17  The status snapshot's held words keep their value
+                                           through a core reset, and the APB side of its
+                                           handshake resets from the synchronized core
+                                           reset, so no capture meets a change. Pins and
+                                           outline are unchanged.
 =======  ==========  ===========  =======  ===================================================
 
-The layout of 1.0.1 differs from that of 1.0, since the floorplan and
-placement differ between runs, that of 1.1 from both, and that of 1.2
-from all three (README, Repeatability). The views and figures of
-Sections 6 and 8 and the hold margins of Section 9 are those of 1.2.
+Each release has a layout of its own. The views and figures of
+Sections 2, 5, 6, 8 and 9 are those of release 1.4.
 

@@ -401,8 +401,9 @@ following table lists the gates of the core domain.
 ===================  =====  ======  =================================================
 Unit                 Gates  Flops   Groups
 ===================  =====  ======  =================================================
-``ctd_in``           11     716     lane data, fetched words, start registers, and
-                                    each slot's next-group registers
+``ctd_in``           12     844     lane data, fetched words, start registers,
+                                    each slot's next-group registers, and the copy
+                                    of a presented header beat
 ``ctd_lane``, each   2      205     table write registers, group identifiers
 ``ctd_bitrd``, each  12     612     each slot's two window words and arrival count
 ``ctd_ctx``, each    18     804     each slot's descriptor queue beats, block and
@@ -412,11 +413,12 @@ Unit                 Gates  Flops   Groups
 ``ctd_cdc``          1      112     core-side status snapshot
 ===================  =====  ======  =================================================
 
-In all, 88 gates clock 6,834 of the 12,868 scan flops. In the layout
-each gate is split into copies of at most 16 of its registers (506 gate
-cells for the 88 gates in the release 1.2 layout), each with the gate's clock, enable and test
-enable, so that every gate copy sits at the leaf level of the clock
-tree where a leaf buffer would sit. The token loop's
+In all, 89 gates clock 6,962 of the 13,010 scan flops. In the layout
+each gate is split into copies of at most 16 of its registers within
+40 um (528 gate cells for the 89 gates in the release 1.4 layout), each
+with the gate's clock, enable and test enable, so that every gate copy
+sits at the leaf level of the clock tree where a leaf buffer would sit.
+The token loop's
 registers, the port registers, the counters and the clock-crossing
 handshake registers are clocked without a gate. Every gate's test enable
 is ``scan_en``, so in shift each gate is open and its registers shift on
@@ -571,9 +573,9 @@ side.
 
 Scan is full, apart from the reset synchronizers and the phase generator,
 which clock or reset the chains themselves. The synthesis at
-``GROUPS`` = 4 has 12,868 flops to scan, more than 32 chains of 200 can
+``GROUPS`` = 4 has 13,010 flops to scan, more than 32 chains of 200 can
 hold, so the block has 72 chains: 18 in each of the four shift groups,
-about 178 flops a chain. Each chain lies inside one group, so no chain
+of 180 or 181 flops in the release 1.4 layout. Each chain lies inside one group, so no chain
 crosses between phase groups and none needs a lockup latch. Each chain
 ends on a core flop that no APB register reads, because ``scan_out`` is
 timed against ``core_clk`` in func.
