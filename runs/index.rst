@@ -55,6 +55,8 @@ Run           Stage         WNS (ps)   TNS (ps)   Hold      Overflow  DRC    Cel
 ``full-13``   sign-off      +18.6      0          -85.4 ps  0         0      10,471 um2  53.3%
 ``full-14``   clock tree    --         --         -125 ps   --        --     --          --
 ``full-15``   sign-off      +5.2       0          +2.8 ps   0         0      10,473 um2  53.3%
+``full-16``   sign-off      +16.7      0          +4.3 ps   0         0      10,491 um2  53.3%
+``full-17``   sign-off      +16.7      0          +4.3 ps   0         0      10,491 um2  53.3%
 ============  ============  =========  =========  ========  ========  =====  ==========  =====
 
 From ``place-7`` on, the runs build the 900 MHz grade, and their slack
@@ -93,6 +95,9 @@ Run             Check                                   Result
 ``rtl-4``       bench phases for the five RTL faults    each fails on release 1.2 and
                 of release 1.2; ``scan_en`` timing      passes on the repairs; ``scan_en``
                                                         met on 1.2's clock-tree database
+``rtl-5``       bench phase for a core reset that       fails on release 1.3 and passes on
+                meets a snapshot capture; exact         the mend; the netlist that failed
+                next state in the four-state check      in ``full-13`` passes on its merits
 ==============  ======================================  =====================================
 
 Records of single problems that the runs above met are ``slew-1`` (the
@@ -167,3 +172,9 @@ put the gate copies on the five-unit gate and stopped in the tree
 step's hold repair. ``full-15``
 is the whole run with leaf clusters held to 40 um; it signs release 1.3
 off in both grades.
+
+``rtl-5`` mended the status snapshot crossing across a core reset and
+the four-state check of netlists. ``full-16`` judged the layout of the
+mend at four threads, and ``full-17``, the same flow at eight threads
+with the bench phase and the check's mend, repeats it byte for byte and
+builds release 1.4.
