@@ -1,6 +1,6 @@
-==============================================================
+====================================================================
 rtl-5: status snapshot across a core reset, netlist four-state check
-==============================================================
+====================================================================
 
 Release 1.3 left one case of the interface specification, Section 5,
 open: a core reset that meets a capture of the status snapshot could
