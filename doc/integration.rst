@@ -64,9 +64,12 @@ take effect. Each port holds off its first transfer with its ready low.
 Counting rising edges of its own clock from the rise of its reset port,
 the section port takes its first beat at edge 5 and a pass record header,
 which producer rule 4 puts first, at edge 9 (interface specification,
-Section 3.2). The APB port takes its first access at edge 5 with the core
-in reset, and by edge ``7 + floor(3 x Tclk / Tpclk)`` with the core
-running (interface specification, Section 5). After a core reset the
+Section 3.2). At the APB port the first access is taken at edge 5 if
+``rst_n`` is low when ``apb_presetn`` rises, and otherwise by the latest
+of edges 8, ``5 + floor(4 x Tclk / Tpclk)`` and
+``7 + floor(3 x Tclk / Tpclk)``, where ``Tclk`` and ``Tpclk`` are the
+periods of ``clk`` and ``apb_pclk`` (interface specification, Section 5).
+At the planned clocks the bound is edge 8. After a core reset the
 producer restarts at a pass record. A reset of one domain alone is
 allowed (interface specification, Section 6).
 

@@ -263,9 +263,10 @@ while the APB domain is in reset, and after it until the status copies
 hold a snapshot taken since the reset (none is waited for while the core
 is in reset), so an access that starts then is held until the slave is
 ready. Counting rising ``apb_pclk`` edges from the rise of
-``apb_presetn``, the first access is taken at edge 5 with the core in
-reset, and by edge ``7 + floor(3 x Tclk / Tpclk)`` with the core running,
-where ``Tclk`` and ``Tpclk`` are the two clock periods.
+``apb_presetn``, the first access is taken at edge 5 if ``rst_n`` is low
+when ``apb_presetn`` rises, and otherwise by the latest of edges 8,
+``5 + floor(4 x Tclk / Tpclk)`` and ``7 + floor(3 x Tclk / Tpclk)``,
+where ``Tclk`` and ``Tpclk`` are the periods of ``clk`` and ``apb_pclk``.
 
 An access to an address that is not in the following table, or a write to
 a read-only register, completes with ``apb_pslverr`` high, reads zero and

@@ -98,6 +98,9 @@ Run             Check                                   Result
 ``rtl-5``       bench phase for a core reset that       fails on release 1.3 and passes on
                 meets a snapshot capture; exact         the mend; the netlist that failed
                 next state in the four-state check      in ``full-13`` passes on its merits
+``rtl-6``       edge of the first APB access after      derived bound met in 12,000 trials
+                the two resets, in a directed           at each of 13 ``clk`` periods;
+                simulation of the crossing              edge 8 at the planned clocks
 ==============  ======================================  =====================================
 
 Records of single problems that the runs above met are ``slew-1`` (the
@@ -178,3 +181,7 @@ the four-state check of netlists. ``full-16`` judged the layout of the
 mend at four threads, and ``full-17``, the same flow at eight threads
 with the bench phase and the check's mend, repeats it byte for byte and
 builds release 1.4.
+
+``rtl-6`` derived the edge by which the first APB access is taken after
+the two resets, for every order of their releases, and checked it in a
+directed simulation of release 1.4's crossing. The RTL is unchanged.
