@@ -101,6 +101,9 @@ Run             Check                                   Result
 ``rtl-6``       edge of the first APB access after      derived bound met in 12,000 trials
                 the two resets, in a directed           at each of 13 ``clk`` periods;
                 simulation of the crossing              edge 8 at the planned clocks
+``bench-2``     bench under Verilator's random start    6 of 12 seeds stop at the first
+                of registers                            edge, since ``rst_n`` never falls;
+                                                        a copy where it falls passes
 ==============  ======================================  =====================================
 
 Records of single problems that the runs above met are ``slew-1`` (the

@@ -49,7 +49,11 @@ them (specification, Section 10.3), and the four-state check of a
 netlist sets a flop left unknown by gate-level X-pessimism only where an
 exact evaluation of its next state proves the value (`runs/rtl-5.rst`).
 Earlier releases are listed in the integration notes, Section 10, with
-their run records.
+their run records. Since the release, the interface specification,
+Section 5, and the integration notes, Section 3, give the edge by which
+the first APB access is taken after the two resets for every order of
+their releases, derived from the crossing of release 1.4 and checked in
+a directed simulation (`runs/rtl-6.rst`); the design is unchanged.
 
 The following table gives the targets against `full-17`, for both
 grades on the one layout. The own scripts ran on that build in the same
@@ -121,10 +125,12 @@ Open items:
   with the reset of `drain_header_pending` cut passes, since that flop
   reaches no control output in the case.
 - With Verilator's random start of registers (`+verilator+rand+reset+2`),
-  an assertion of `ctd_lane` (`rtl/ctd_lane.sv`, the `band_used` bound)
-  fires at 1 ns, also with the bench before this release's phase. The
-  sign-off bench does not start that way, and the cause was not
-  examined.
+  the bench stops at the first `clk` edge on a lane assertion in about
+  half of the seeds. The bench holds `rst_n` low from time 0 without a
+  falling edge, so the simulated reset synchronizer keeps its random
+  start until that edge. A copy of the bench in which `rst_n` falls at
+  1 ps passes every run; the committed bench is unchanged, and the
+  sign-off bench starts every register at zero (`runs/bench-2.rst`).
 - Outside the sign-off command's checks, Section 9 of the integration
   notes lists: the SRAM views are typical-only models, the distribution
   precision is 9 bits, `GROUPS` is at most 5, and the block has 55,548
@@ -133,8 +139,8 @@ Open items:
   ECO stage is part of every build.
 
 CI: `.ci/run` was run by hand with an empty HOME in a fresh clone of
-`135da78` (the build's commit with the documents of this release):
-7 passed, 0 failed (14 min).
+`3993958` (the build's design with the corrected documents): 7 passed,
+0 failed (13 min).
 
 ## Repeatability
 
