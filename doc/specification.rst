@@ -684,7 +684,11 @@ Run               Purpose
 ``workload``      sustained full-rate decode, all coefficients coded, an
                   all-16x16 stretch, ``FIGURE tokens_per_kcycle``
 ``bitrates``      slots at about 1 and about 14 bits per token (R1)
-``sparse``        zero-count and count-2 blocks after dense ones (R3)
+``sparse``        zero-count and count-2 blocks after dense ones (R3); then
+                  the ``counts`` case: counts spread from 0 to 63 per block
+                  over three rows, with a context map that gives each pair of
+                  count contexts its own cluster, so that a count context
+                  formed from a wrong neighbour count changes the distribution
 ``endings``       sections ending on a chunk boundary, with 1 to 30 bits of
                   padding, and truncated (R5)
 ``core_reset``    core reset in mid-table-record, then a full pass (R6);

@@ -2299,8 +2299,12 @@ module nosean_ctd_tb;
         clear_core_reset_event();
       end
 
+      // Then the count contexts, with a cluster for each pair of them
       "sparse": begin
         start_run("sparse");
+        clear_core_reset_event();
+        next_phase();
+        start_run("counts");
         clear_core_reset_event();
       end
 

@@ -722,8 +722,34 @@ def case_order_change():
     return case
 
 
+# Count contexts: nonzero counts spread from 0 to 63 per block over three
+# rows that cross a column word, in two slots of each lane, with a context
+# map that gives each pair of count contexts a cluster of its own (18 count
+# clusters), so that a count context formed from a wrong neighbour count
+# decodes the count token with another distribution
+def case_counts():
+    case = Case("counts", 1111)
+    rng = case.rng
+    tables = TableSet(rng, [2, 5], 18, 4)
+    encoder = PassEncoder(0x2C, [tables, tables])
+
+    def spread(rng, size):
+        return rng.randrange(0, 63 * COVERED[size] + 1)
+
+    for stream in (0, 2, 9, 11):
+        encoder.add(mixed_group(rng, tables, stream, case.next_group_id(), 3, 10,
+                                (4, 1, 1, 1), spread, geometric(2.5), (2, 5, 2),
+                                same_tiling=stream in (0, 9)))
+    encoded = encode_all(case, encoder)
+    case.start_pass(encoder)
+    case.schedule(encoder, encoded)
+    case.end()
+    return case
+
+
 CASES = [case_smoke, case_workload, case_bitrates, case_sparse, case_endings,
-         case_bad_header, case_group_error, case_starved, case_order_change]
+         case_bad_header, case_group_error, case_starved, case_order_change,
+         case_counts]
 
 
 # --------------------------------------------------------------
