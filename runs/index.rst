@@ -104,6 +104,9 @@ Run             Check                                   Result
 ``bench-2``     bench under Verilator's random start    6 of 12 seeds stop at the first
                 of registers                            edge, since ``rst_n`` never falls;
                                                         a copy where it falls passes
+``bench-3``     a fault in the count context's top      the new ``counts`` phase fails on
+                count; sign-off function checks with    it; both grades' function checks
+                the ``counts`` phase                    pass with unchanged figures
 ==============  ======================================  =====================================
 
 Records of single problems that the runs above met are ``slew-1`` (the
@@ -188,3 +191,7 @@ builds release 1.4.
 ``rtl-6`` derived the edge by which the first APB access is taken after
 the two resets, for every order of their releases, and checked it in a
 directed simulation of release 1.4's crossing. The RTL is unchanged.
+
+``bench-3`` added the ``counts`` case as a second phase of the
+``sparse`` run, since no case's context map told two count contexts on
+one side of context 18 apart. The RTL is unchanged.

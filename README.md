@@ -53,7 +53,11 @@ their run records. Since the release, the interface specification,
 Section 5, and the integration notes, Section 3, give the edge by which
 the first APB access is taken after the two resets for every order of
 their releases, derived from the crossing of release 1.4 and checked in
-a directed simulation (`runs/rtl-6.rst`); the design is unchanged.
+a directed simulation (`runs/rtl-6.rst`), and the bench's `sparse` run
+has a second phase, the `counts` case, whose context map gives each pair
+of count contexts its own cluster, so that a count context formed from a
+wrong neighbour count changes the decoded output (`runs/bench-3.rst`).
+The design and the locked cases are unchanged.
 
 The following table gives the targets against `full-17`, for both
 grades on the one layout. The own scripts ran on that build in the same
@@ -139,8 +143,8 @@ Open items:
   ECO stage is part of every build.
 
 CI: `.ci/run` was run by hand with an empty HOME in a fresh clone of
-`3993958` (the build's design with the corrected documents): 7 passed,
-0 failed (13 min).
+`938f6d5` (the build's design with the `counts` phase): 7 passed,
+0 failed (14 min).
 
 ## Repeatability
 
