@@ -91,5 +91,5 @@ twelve runs together took 1.9 s of simulation.
 
 * The monitor and the copy with the fault are not in the repository.
 * Only the first seed was run, as in every sign-off run.
-* The ``counts`` phase runs on the RTL here; its gate simulation on the
-  netlists is part of a whole run of the sign-off command.
+* The fault was run on the RTL only. The ``counts`` phase itself passed
+  in the gate simulation of both netlists in ``full-18``.

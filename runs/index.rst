@@ -57,6 +57,7 @@ Run           Stage         WNS (ps)   TNS (ps)   Hold      Overflow  DRC    Cel
 ``full-15``   sign-off      +5.2       0          +2.8 ps   0         0      10,473 um2  53.3%
 ``full-16``   sign-off      +16.7      0          +4.3 ps   0         0      10,491 um2  53.3%
 ``full-17``   sign-off      +16.7      0          +4.3 ps   0         0      10,491 um2  53.3%
+``full-18``   sign-off      +16.7      0          +4.3 ps   0         0      10,491 um2  53.3%
 ============  ============  =========  =========  ========  ========  =====  ==========  =====
 
 From ``place-7`` on, the runs build the 900 MHz grade, and their slack
@@ -194,4 +195,7 @@ directed simulation of release 1.4's crossing. The RTL is unchanged.
 
 ``bench-3`` added the ``counts`` case as a second phase of the
 ``sparse`` run, since no case's context map told two count contexts on
-one side of context 18 apart. The RTL is unchanged.
+one side of context 18 apart. The RTL is unchanged. ``full-18`` is the whole
+run at that commit: it repeats ``full-17`` byte for byte and signs it off
+in both grades, with the ``counts`` phase in the bench and in the gate
+simulation of both netlists.

@@ -57,7 +57,13 @@ a directed simulation (`runs/rtl-6.rst`), and the bench's `sparse` run
 has a second phase, the `counts` case, whose context map gives each pair
 of count contexts its own cluster, so that a count context formed from a
 wrong neighbour count changes the decoded output (`runs/bench-3.rst`).
-The design and the locked cases are unchanged.
+The design and the locked cases are unchanged. The whole run `full-18`,
+with `make signoff` from an empty build folder in a fresh clone of
+`938f6d5`, repeated the layout of `full-17` byte for byte and gave
+SIGNOFF PASS in both grades with the same figures, the `counts` phase
+included in the bench and in the gate simulation of both netlists; its
+lock check ran on the same clone afterwards and passed
+(`runs/full-18.rst`).
 
 The following table gives the targets against `full-17`, for both
 grades on the one layout. The own scripts ran on that build in the same
@@ -75,7 +81,7 @@ run.
 | Clock pin slew at TT | <= 60 ps | 54.3 ps | same | full-17 |
 | Port register skew | 5% of the period | 45.2 ps on core_clk at SS (limit 55.6) | 45.2 ps (limit 62.5) | full-17 |
 | Sustained throughput | >= 1,900 tokens per 1,000 cycles | 1,981 (1.78 Gtokens/s) | 1,980 (1.58 Gtokens/s) | full-17 |
-| Bench runs | pass | 12 runs pass on RTL; gate simulation of both netlists | same | full-17 |
+| Bench runs | pass | 12 runs pass on RTL; gate simulation of both netlists | same | full-17; with the `counts` phase, full-18 |
 | Line and branch coverage | >= 90% | 99.8%, 99.7% | same | full-17 |
 | Mutants caught | 85% of 30, 70% of 20 | 27 of 30, 19 of 20 | 28 of 30, 19 of 20 | full-17 |
 | Clock gates | -- | 89 gates (528 cells) on 6,962 of 13,010 flops, 53.5%; 14 register-file clock gates | same layout | full-17 |
